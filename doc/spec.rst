@@ -47,24 +47,36 @@ passes straight through.
 Open-cluster table and overflow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each strip holds at most ``OPEN_DEPTH`` open fragments (16, legal from 10 to
-16). The new fragments of a row are ranked west to east by their westmost
-pixel. They take entries in that order from, first, the entries that are
-free at the start of the row, then the entries that close in the row, and
-then, below a depth of 16, the entries that are merged away in the row.
-A new fragment that finds no entry is closed at once as a one-row record
-with the overflow flag set. Its pixels are not lost. In the next row its
-continuation is a new fragment again, which takes an entry if one is free.
+Each strip holds at most ``OPEN_DEPTH`` open fragments. The depth is legal
+from 10 to 16 and is set to 10, which brings the strip nearest its planned
+size (see Size and depth below). The new fragments of a row are ranked west
+to east by their westmost pixel. They take entries in that order from,
+first, the entries that are free at the start of the row, then the entries
+that close in the row, and then, below a depth of 16, the entries that are
+merged away in the row. A new fragment that finds no entry is closed at once
+as a one-row record with the overflow flag set. Its pixels are not lost. In
+the next row its continuation is a new fragment again, which takes an entry
+if one is free.
 
 Overflow fragments never take part in a join. A fragment of the next strip
 that touches one is joined without it, and the two records are emitted
 apart. This can only happen beyond the depth envelope.
 
-At a depth of 16, a row never overflows while the open fragments of a strip
-stay within 16. The continuing fragments and the new runs each own at least
-one pixel of a 2 by 32 window in which no two of these pixels touch, and at
-most 16 such pixels fit. So the entries that were free at the start of the
-row and those that close in it always suffice.
+A row never overflows while the open fragments of a strip stay within the
+depth. Let S be the fragments that continue, M the entries merged away and
+N the new fragments of a row. Every entry that is not a survivor is free at
+the start, closes or is merged away, so S + N open fragments after the row
+fit exactly when N is at most ``OPEN_DEPTH`` minus S, which is the number of
+entries that the rule offers. At a depth of 16 the merged-away entries are
+not needed. The continuing fragments and the new fragments each own at
+least one pixel of a 2 by 32 window in which no two of these pixels touch,
+so together with M they number at most 16, and the free and closing entries
+alone suffice.
+
+A row therefore never takes a second cycle. It can produce at most 16
+records. When it allocates all it can, its records are its closes C plus
+N minus the entries offered, which is at most N, and otherwise its records
+are its closes, at most ``OPEN_DEPTH``. Both are at most 16.
 
 Record fields
 ~~~~~~~~~~~~~
@@ -219,6 +231,31 @@ A strip contains five stages.
    the row's exact record count (its closes from the match matrix plus its
    overflow records) exceeds the room that the queue is sure to have. An
    empty queue always takes a whole row, so the strip cannot deadlock.
+
+Loop budgets
+~~~~~~~~~~~~
+
+Two loops in the strip must close in one cycle, because the next row reads
+their result. The merge-and-close loop updates masks, valid bits and the
+free list, and the accumulate loop updates sums, bounding columns, first row
+and end pixels. Each has the same budget at the slow corner
+(ss_100C_1v60):
+
+=====================================  ==========
+item                                   ns
+=====================================  ==========
+period                                 13.333
+setup uncertainty                      -0.4
+5% late derate on the rest             -0.62
+clock to output (scan flop, ss)        -0.7
+setup of a scan flop (ss)              -0.5
+left for cells and wires               11.1
+=====================================  ==========
+
+The plan keeps 11.0 ns of Liberty cell delay for either loop and lets wires
+come out of that margin. The clock-to-output and setup figures are the
+slow-corner Liberty values of ``sky130_fd_sc_hd__sdfxtp_1`` at a moderate
+load.
 
 Strip port timing
 ~~~~~~~~~~~~~~~~~

@@ -9,7 +9,7 @@ package clu_pkg;
   localparam int ROW_W = 10;
 
   // Open-cluster table depth of each strip, legal from 10 to 16
-  localparam int OPEN_DEPTH = 16;
+  localparam int OPEN_DEPTH = 10;
   localparam int ENTRY_W = 4;
 
   // At most 16 runs or window groups fit in 32 columns

@@ -1,0 +1,563 @@
+// Row engine of the boundary merge. It takes one row from the link queue heads
+// and updates the group tag of every open entry: merges inside the strips,
+// then the boundary pairs, then closes and allocations. The one-cycle path
+// covers rows without grouped merges and with at most one union. Other rows
+// are first worked off in extra cycles, one grouped merge per strip or one
+// union per cycle, until the rest fits the one-cycle path. Each union is
+// followed by one cycle without a row, in which the stored tags are renamed.
+// Closes leave a ticket per strip, in record order, that the record path
+// follows to find the group of each record.
+module clu_join_engine
+  import clu_pkg::*;
+(
+  input  logic clk_core,
+  input  logic rst_core_n,
+  input  logic scan_en,
+
+  input  logic [STRIPS-1:0] head_valid,
+  input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] west_current,
+  input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] west_old,
+  input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] east_current,
+  input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] east_old,
+  input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] merged,
+  input  logic [STRIPS-1:0][OPEN_DEPTH-1:0][ENTRY_W-1:0] target,
+  input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] closed,
+  output logic head_pop,
+  output logic row_retired,
+
+  input  logic [$clog2(STRIPS)-1:0] spare_count,
+  input  logic [STRIPS-2:0][GROUP_W-1:0] spare_gid,
+  output logic [$clog2(STRIPS)-1:0] spare_take,
+
+  input  logic job_free,
+  output logic job_push,
+  output logic [GROUP_W-1:0] job_keep,
+  output logic [GROUP_W-1:0] job_drop,
+
+  output logic [STRIPS-1:0] ticket_valid,
+  output logic [STRIPS-1:0] ticket_grouped,
+  output logic [STRIPS-1:0][GROUP_W-1:0] ticket_gid,
+  input  logic [STRIPS-1:0] ticket_take,
+
+  input  logic [GROUP_W-1:0] check_gid,
+  output logic check_busy
+);
+
+  localparam int BOUNDS = STRIPS - 1;
+  localparam int REFS = 4;
+  localparam int SPARE_W = $clog2(STRIPS);
+  localparam int ITEM_DEPTH = 4;
+  localparam int ITEM_PTR_W = $clog2(ITEM_DEPTH);
+  localparam int ITEM_W = 2 * OPEN_DEPTH;
+
+  // Boundary reference slots, east side of strip k then west side of strip k+1
+  localparam int REF_EAST = 0;
+  localparam int REF_EAST_PREV = 1;
+  localparam int REF_WEST = 2;
+  localparam int REF_WEST_PREV = 3;
+
+  typedef struct packed {
+    logic valid;
+    logic [GROUP_W-1:0] gid;
+  } group_tag_t;
+
+  function automatic group_tag_t pick_tag(input group_tag_t [OPEN_DEPTH-1:0] tags,
+                                          input logic [OPEN_DEPTH-1:0] hit);
+    group_tag_t picked;
+    picked = '0;
+    for (int e = 0; e < OPEN_DEPTH; e++) begin
+      picked |= tags[e] & {($bits(group_tag_t)){hit[e]}};
+    end
+    return picked;
+  endfunction
+
+  function automatic logic [ENTRY_W-1:0] pick_target(input logic [OPEN_DEPTH-1:0][ENTRY_W-1:0] targets,
+                                                     input logic [OPEN_DEPTH-1:0] hit);
+    logic [ENTRY_W-1:0] picked;
+    picked = '0;
+    for (int e = 0; e < OPEN_DEPTH; e++) begin
+      picked |= targets[e] & {ENTRY_W{hit[e]}};
+    end
+    return picked;
+  endfunction
+
+  function automatic logic [OPEN_DEPTH-1:0] decode(input logic enable, input logic [ENTRY_W-1:0] entry);
+    logic [OPEN_DEPTH-1:0] decoded;
+    decoded = '0;
+    decoded[entry] = enable;
+    return decoded;
+  endfunction
+
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] tag;
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] close_tag;
+
+  // Union renaming
+  // The stored tags take a union in the cycle after it, and the engine holds
+  // its rows during that cycle, so the row logic reads plain stored tags.
+  logic rename_pending;
+  logic [GROUP_W-1:0] rename_from;
+  logic [GROUP_W-1:0] rename_to;
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] live_tag;
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] live_close;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] tag_valid;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] gone;
+
+  always_comb begin
+    for (int s = 0; s < STRIPS; s++) begin
+      for (int e = 0; e < OPEN_DEPTH; e++) begin
+        live_tag[s][e] = tag[s][e];
+        if (rename_pending && tag[s][e].gid == rename_from) begin
+          live_tag[s][e].gid = rename_to;
+        end
+        live_close[s][e] = close_tag[s][e];
+        if (rename_pending && close_tag[s][e].gid == rename_from) begin
+          live_close[s][e].gid = rename_to;
+        end
+        tag_valid[s][e] = tag[s][e].valid;
+      end
+      gone[s] = merged[s] | closed[s];
+    end
+  end
+
+  // Step 1: grouped merges inside each strip
+  // These rows leave the one-cycle path. Each extra cycle moves the group of
+  // the lowest grouped merged entry of every strip to its target, and at most
+  // one of these moves may be a union.
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] grouped_merge;
+  logic [STRIPS-1:0] move_any;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] low_merge;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] low_target_hit;
+  logic [STRIPS-1:0] low_union;
+  logic [STRIPS-1:0][GROUP_W-1:0] low_source_gid;
+  group_tag_t [STRIPS-1:0] low_target_tag;
+  group_tag_t [STRIPS-1:0] low_moved_tag;
+  logic any_move;
+  logic [STRIPS-1:0] low_chosen;
+  logic [GROUP_W-1:0] low_keep;
+  logic [GROUP_W-1:0] low_drop;
+
+  always_comb begin
+    for (int s = 0; s < STRIPS; s++) begin
+      grouped_merge[s] = merged[s] & tag_valid[s];
+      move_any[s] = |grouped_merge[s];
+      low_merge[s] = grouped_merge[s] & (~grouped_merge[s] + 1'b1);
+      low_source_gid[s] = pick_tag(tag[s], low_merge[s]).gid;
+      low_target_hit[s] = decode(move_any[s], pick_target(target[s], low_merge[s]));
+      low_target_tag[s] = pick_tag(tag[s], low_target_hit[s]);
+      low_moved_tag[s] = low_target_tag[s].valid ? low_target_tag[s] : {1'b1, low_source_gid[s]};
+      low_union[s] = move_any[s] && low_target_tag[s].valid && low_target_tag[s].gid != low_source_gid[s];
+    end
+
+    any_move = |move_any;
+    low_chosen = low_union & (~low_union + 1'b1);
+    low_keep = '0;
+    low_drop = '0;
+    for (int s = 0; s < STRIPS; s++) begin
+      low_keep |= low_target_tag[s].gid & {GROUP_W{low_chosen[s]}};
+      low_drop |= low_source_gid[s] & {GROUP_W{low_chosen[s]}};
+    end
+  end
+
+  // Step 2: boundary references and pairs
+  // A current-row reference to an entry that closed or merged away in this
+  // row names the entry's new fragment, which has no group yet. Each boundary
+  // finds its first group (base) and at most one other group to unite with.
+  group_tag_t [BOUNDS-1:0][REFS-1:0] ref_tag;
+  logic [BOUNDS-1:0][REFS-1:0] ref_active;
+  logic [BOUNDS-1:0][REFS-1:0] ref_differs;
+  logic [BOUNDS-1:0] pair_any;
+  logic [BOUNDS-1:0] local_union;
+  logic [BOUNDS-1:0] local_third;
+  group_tag_t [BOUNDS-1:0] local_base;
+  logic [BOUNDS-1:0][GROUP_W-1:0] local_other;
+
+  always_comb begin
+    for (int k = 0; k < BOUNDS; k++) begin
+      logic east_hit;
+      logic east_prev;
+      logic west_hit;
+      logic west_prev;
+      logic [REFS-1:0] other_hit;
+      logic [REFS-1:0] ref_valid;
+      logic [REFS-1:0] base_hit;
+      logic [REFS-1:0][REFS-1:0] same;
+
+      ref_tag[k][REF_EAST] = |(east_current[k] & gone[k]) ? '0 : pick_tag(tag[k], east_current[k]);
+      ref_tag[k][REF_EAST_PREV] = pick_tag(tag[k], east_old[k]);
+      ref_tag[k][REF_WEST] = |(west_current[k+1] & gone[k+1]) ? '0 : pick_tag(tag[k+1], west_current[k+1]);
+      ref_tag[k][REF_WEST_PREV] = pick_tag(tag[k+1], west_old[k+1]);
+
+      east_hit = |east_current[k];
+      east_prev = |east_old[k];
+      west_hit = |west_current[k+1];
+      west_prev = |west_old[k+1];
+      ref_active[k][REF_EAST] = east_hit && (west_hit || west_prev);
+      ref_active[k][REF_EAST_PREV] = east_prev && west_hit;
+      ref_active[k][REF_WEST] = west_hit && (east_hit || east_prev);
+      ref_active[k][REF_WEST_PREV] = west_prev && east_hit;
+      pair_any[k] = ref_active[k][REF_WEST] || ref_active[k][REF_WEST_PREV];
+
+      // Pairwise compares keep the base, the second group and a third one apart
+      for (int r = 0; r < REFS; r++) begin
+        ref_valid[r] = ref_active[k][r] && ref_tag[k][r].valid;
+        for (int q = 0; q < REFS; q++) begin
+          same[r][q] = ref_tag[k][r].gid == ref_tag[k][q].gid;
+        end
+      end
+      base_hit = ref_valid & (~ref_valid + 1'b1);
+      local_base[k] = '0;
+      for (int r = 0; r < REFS; r++) begin
+        local_base[k] |= ref_tag[k][r] & {($bits(group_tag_t)){base_hit[r]}};
+        ref_differs[k][r] = ref_valid[r] && !(|(base_hit & same[r]));
+      end
+      local_third[k] = 1'b0;
+      for (int r = 0; r < REFS; r++) begin
+        for (int q = r + 1; q < REFS; q++) begin
+          if (ref_differs[k][r] && ref_differs[k][q] && !same[r][q]) begin
+            local_third[k] = 1'b1;
+          end
+        end
+      end
+      local_union[k] = |ref_differs[k];
+      other_hit = ref_differs[k] & (~ref_differs[k] + 1'b1);
+      local_other[k] = '0;
+      for (int r = 0; r < REFS; r++) begin
+        local_other[k] |= ref_tag[k][r].gid & {GROUP_W{other_hit[r]}};
+      end
+    end
+  end
+
+  // Components chained through a shared node in a middle strip
+  logic [BOUNDS-1:0] link;
+  group_tag_t [BOUNDS-1:0] forward_base;
+  group_tag_t [BOUNDS-1:0] chain_base;
+  logic [BOUNDS-1:0] new_here;
+  logic [BOUNDS-1:0][SPARE_W-1:0] new_rank;
+  logic [BOUNDS-1:0][SPARE_W-1:0] spare_select;
+  logic [SPARE_W-1:0] new_count;
+
+  always_comb begin
+    link[0] = 1'b0;
+    for (int k = 1; k < BOUNDS; k++) begin
+      link[k] = (ref_active[k-1][REF_WEST] && ref_active[k][REF_EAST]
+                 && |(west_current[k] & east_current[k]))
+             || (ref_active[k-1][REF_WEST] && ref_active[k][REF_EAST_PREV]
+                 && |(west_current[k] & east_old[k] & ~gone[k]))
+             || (ref_active[k-1][REF_WEST_PREV] && ref_active[k][REF_EAST]
+                 && |(west_old[k] & east_current[k] & ~gone[k]))
+             || (ref_active[k-1][REF_WEST_PREV] && ref_active[k][REF_EAST_PREV]
+                 && |(west_old[k] & east_old[k]));
+    end
+
+    for (int k = 0; k < BOUNDS; k++) begin
+      if (k > 0 && link[k] && forward_base[(k+BOUNDS-1) % BOUNDS].valid) begin
+        forward_base[k] = forward_base[(k+BOUNDS-1) % BOUNDS];
+      end else begin
+        forward_base[k] = local_base[k];
+      end
+    end
+
+    new_count = '0;
+    for (int k = 0; k < BOUNDS; k++) begin
+      new_here[k] = pair_any[k] && !forward_base[k].valid && (k == BOUNDS - 1 || !link[(k+1) % BOUNDS]);
+      new_rank[k] = new_count;
+      new_count = new_count + SPARE_W'(new_here[k]);
+    end
+
+    chain_base[BOUNDS-1] = forward_base[BOUNDS-1];
+    spare_select[BOUNDS-1] = new_rank[BOUNDS-1];
+    for (int k = BOUNDS - 2; k >= 0; k--) begin
+      chain_base[k] = link[k+1] ? chain_base[k+1] : forward_base[k];
+      spare_select[k] = link[k+1] ? spare_select[k+1] : new_rank[k];
+    end
+  end
+
+  // Union candidates: one per boundary and one per chain link
+  localparam int CANDIDATES = 2 * BOUNDS - 1;
+
+  logic [CANDIDATES-1:0] cand_valid;
+  logic [CANDIDATES-1:0][GROUP_W-1:0] cand_keep;
+  logic [CANDIDATES-1:0][GROUP_W-1:0] cand_drop;
+  logic [CANDIDATES-1:0] cand_first;
+  logic any_union;
+  logic several_unions;
+  logic [GROUP_W-1:0] keep;
+  logic [GROUP_W-1:0] drop;
+
+  always_comb begin
+    for (int k = 0; k < BOUNDS; k++) begin
+      cand_valid[k] = local_union[k];
+      cand_keep[k] = local_base[k].gid;
+      cand_drop[k] = local_other[k];
+    end
+    for (int k = 1; k < BOUNDS; k++) begin
+      cand_valid[BOUNDS + k - 1] = link[k] && forward_base[k-1].valid && local_base[k].valid
+                                && forward_base[k-1].gid != local_base[k].gid;
+      cand_keep[BOUNDS + k - 1] = forward_base[k-1].gid;
+      cand_drop[BOUNDS + k - 1] = local_base[k].gid;
+    end
+
+    cand_first = cand_valid & (~cand_valid + 1'b1);
+    any_union = |cand_valid;
+    several_unions = |local_third;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      for (int j = i + 1; j < CANDIDATES; j++) begin
+        if (cand_valid[i] && cand_valid[j]) begin
+          several_unions = 1'b1;
+        end
+      end
+    end
+    keep = '0;
+    drop = '0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      keep |= cand_keep[i] & {GROUP_W{cand_first[i]}};
+      drop |= cand_drop[i] & {GROUP_W{cand_first[i]}};
+    end
+  end
+
+  // Group of each component after the row
+  logic [BOUNDS-1:0][GROUP_W-1:0] final_gid;
+
+  always_comb begin
+    for (int k = 0; k < BOUNDS; k++) begin
+      final_gid[k] = chain_base[k].valid ? chain_base[k].gid : spare_gid[spare_select[k]];
+    end
+  end
+
+  // Walker over the ticket items, one record per take
+  // The head item is copied into registers that already hold its next record,
+  // so that a strip's ticket comes straight from flops.
+  logic [STRIPS-1:0][ITEM_DEPTH-1:0][ITEM_W-1:0] item_slot;
+  logic [STRIPS-1:0][ITEM_PTR_W-1:0] item_write_ptr;
+  logic [STRIPS-1:0][ITEM_PTR_W-1:0] item_read_ptr;
+  logic [STRIPS-1:0][ITEM_PTR_W:0] item_count;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] remaining;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] item_grouped;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] record_hit;
+  logic [STRIPS-1:0] ticket_last;
+
+  always_comb begin
+    for (int s = 0; s < STRIPS; s++) begin
+      ticket_valid[s] = item_count[s] != '0;
+      ticket_grouped[s] = |(record_hit[s] & item_grouped[s]);
+      ticket_gid[s] = pick_tag(live_close[s], record_hit[s]).gid;
+    end
+  end
+
+  // Step 3 and 4: closes and the entries' new tags
+  // Old tags follow the old fragment through the pairs, and closes take them.
+  // Partial tags carry the grouped merges of an extra cycle. A union reaches
+  // the stored tags through the renaming in the next cycle.
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] old_tag;
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] final_tag;
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] part_tag;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] grouped_close;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] pending;
+  logic [STRIPS-1:0] item_room;
+  logic [STRIPS-1:0] collide;
+  logic [STRIPS-1:0] move_commit;
+  logic partial_commit;
+
+  always_comb begin
+    for (int s = 0; s < STRIPS; s++) begin
+      logic [OPEN_DEPTH-1:0] west_write;
+      logic [OPEN_DEPTH-1:0] west_keep;
+      logic [OPEN_DEPTH-1:0] east_write;
+      logic [OPEN_DEPTH-1:0] east_keep;
+      group_tag_t west_final;
+      group_tag_t east_final;
+
+      west_write = s > 0 && ref_active[(s+BOUNDS-1) % BOUNDS][REF_WEST] ? west_current[s] : '0;
+      west_keep = s > 0 && ref_active[(s+BOUNDS-1) % BOUNDS][REF_WEST_PREV] ? west_old[s] : '0;
+      east_write = s < BOUNDS && ref_active[s % BOUNDS][REF_EAST] ? east_current[s] : '0;
+      east_keep = s < BOUNDS && ref_active[s % BOUNDS][REF_EAST_PREV] ? east_old[s] : '0;
+      west_final = {1'b1, final_gid[(s+BOUNDS-1) % BOUNDS]};
+      east_final = {1'b1, final_gid[s % BOUNDS]};
+
+      for (int e = 0; e < OPEN_DEPTH; e++) begin
+        if (west_keep[e]) begin
+          old_tag[s][e] = west_final;
+        end else if (east_keep[e]) begin
+          old_tag[s][e] = east_final;
+        end else begin
+          old_tag[s][e] = tag[s][e];
+        end
+
+        if (west_write[e]) begin
+          final_tag[s][e] = west_final;
+        end else if (east_write[e]) begin
+          final_tag[s][e] = east_final;
+        end else if (gone[s][e]) begin
+          final_tag[s][e] = '0;
+        end else begin
+          final_tag[s][e] = old_tag[s][e];
+        end
+
+        if (move_commit[s] && low_merge[s][e]) begin
+          part_tag[s][e] = '0;
+        end else if (move_commit[s] && low_target_hit[s][e]) begin
+          part_tag[s][e] = low_moved_tag[s];
+        end else begin
+          part_tag[s][e] = live_tag[s][e];
+        end
+
+        grouped_close[s][e] = closed[s][e] && (tag_valid[s][e] || west_keep[e] || east_keep[e]);
+        pending[s][e] = close_tag[s][e].valid;
+      end
+
+      item_room[s] = closed[s] == '0 || item_count[s] != (ITEM_PTR_W + 1)'(ITEM_DEPTH);
+      collide[s] = |(grouped_close[s] & pending[s]);
+    end
+  end
+
+  // Commit
+  logic heads_ready;
+  logic full_commit;
+  logic union_commit;
+  logic [GROUP_W-1:0] union_keep;
+  logic [GROUP_W-1:0] union_drop;
+
+  assign heads_ready = &head_valid && !rename_pending;
+  assign full_commit = heads_ready && !any_move && !several_unions && (!any_union || job_free)
+                    && new_count <= spare_count && &item_room && !(|collide);
+  assign partial_commit = heads_ready && (any_move ? (!(|low_union) || job_free) : several_unions && job_free);
+  assign union_commit = full_commit ? any_union : partial_commit && (!any_move || |low_union);
+  assign union_keep = any_move ? low_keep : keep;
+  assign union_drop = any_move ? low_drop : drop;
+
+  always_comb begin
+    for (int s = 0; s < STRIPS; s++) begin
+      move_commit[s] = partial_commit && any_move && move_any[s] && (!low_union[s] || low_chosen[s]);
+    end
+  end
+
+  assign head_pop = full_commit;
+  assign spare_take = full_commit ? new_count : '0;
+  assign job_push = union_commit;
+  assign job_keep = union_keep;
+  assign job_drop = union_drop;
+
+  // Open tags
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      tag <= '0;
+      rename_pending <= 1'b0;
+      rename_from <= '0;
+      rename_to <= '0;
+      row_retired <= 1'b0;
+    end else begin
+      tag <= full_commit ? final_tag : part_tag;
+      rename_pending <= union_commit;
+      rename_from <= union_drop;
+      rename_to <= union_keep;
+      row_retired <= full_commit;
+    end
+  end
+
+  // Close tags, one per entry, pending until the record has been taken
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      close_tag <= '0;
+    end else begin
+      for (int s = 0; s < STRIPS; s++) begin
+        for (int e = 0; e < OPEN_DEPTH; e++) begin
+          if (full_commit && grouped_close[s][e]) begin
+            close_tag[s][e] <= old_tag[s][e];
+          end else if (ticket_take[s] && ticket_grouped[s] && record_hit[s][e]) begin
+            close_tag[s][e].valid <= 1'b0;
+          end else begin
+            close_tag[s][e] <= live_close[s][e];
+          end
+        end
+      end
+    end
+  end
+
+  // Ticket items, one per row and strip with closes
+  function automatic logic [OPEN_DEPTH-1:0] lowest(input logic [OPEN_DEPTH-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
+
+  for (genvar s = 0; s < STRIPS; s++) begin : g_item
+    logic item_push;
+    logic item_pop;
+    logic [OPEN_DEPTH-1:0] next_closed;
+    logic [OPEN_DEPTH-1:0] next_grouped;
+    logic [OPEN_DEPTH-1:0] rest;
+
+    assign item_push = full_commit && closed[s] != '0;
+    assign item_pop = ticket_take[s] && ticket_last[s];
+
+    for (genvar i = 0; i < ITEM_DEPTH; i++) begin : g_slot
+      logic slot_clk;
+
+      clu_clock_gate u_gate (
+        .clk      (clk_core),
+        .enable   (item_push && item_write_ptr[s] == ITEM_PTR_W'(i)),
+        .scan_en  (scan_en),
+        .gated_clk(slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        item_slot[s][i] <= {closed[s], grouped_close[s]};
+      end
+    end
+
+    // The item after the head, or the one being pushed when there is none
+    always_comb begin
+      if (item_count[s] > (ITEM_PTR_W + 1)'(1)) begin
+        {next_closed, next_grouped} = item_slot[s][item_read_ptr[s] + 1'b1];
+      end else begin
+        next_closed = closed[s];
+        next_grouped = grouped_close[s];
+      end
+      rest = remaining[s] & ~record_hit[s];
+    end
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        item_write_ptr[s] <= '0;
+        item_read_ptr[s] <= '0;
+        item_count[s] <= '0;
+      end else begin
+        if (item_push) begin
+          item_write_ptr[s] <= item_write_ptr[s] + 1'b1;
+        end
+        if (item_pop) begin
+          item_read_ptr[s] <= item_read_ptr[s] + 1'b1;
+        end
+        item_count[s] <= item_count[s] + (ITEM_PTR_W + 1)'(item_push) - (ITEM_PTR_W + 1)'(item_pop);
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (item_pop || item_count[s] == '0) begin
+        remaining[s] <= next_closed;
+        item_grouped[s] <= next_grouped;
+        record_hit[s] <= lowest(next_closed);
+        ticket_last[s] <= (next_closed & ~lowest(next_closed)) == '0;
+      end else if (ticket_take[s]) begin
+        remaining[s] <= rest;
+        record_hit[s] <= lowest(rest);
+        ticket_last[s] <= (rest & ~lowest(rest)) == '0;
+      end
+    end
+  end
+
+  // Completion check
+  // A group is complete when no open entry and no pending close tag names it.
+  always_comb begin
+    check_busy = 1'b0;
+    for (int s = 0; s < STRIPS; s++) begin
+      for (int e = 0; e < OPEN_DEPTH; e++) begin
+        if (live_tag[s][e].valid && live_tag[s][e].gid == check_gid) begin
+          check_busy = 1'b1;
+        end
+        if (live_close[s][e].valid && live_close[s][e].gid == check_gid) begin
+          check_busy = 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,237 @@
+// Link word queue of one strip, with the head word in its own register
+module clu_join_link_queue
+  import clu_pkg::*;
+#(
+  parameter bit HAS_WEST = 1'b1,
+  parameter bit HAS_EAST = 1'b1
+) (
+  input  logic clk_core,
+  input  logic rst_core_n,
+  input  logic scan_en,
+
+  input  logic link_valid,
+  input  logic link_west_hit,
+  input  logic [ENTRY_W-1:0] link_west_entry,
+  input  logic link_west_prev,
+  input  logic [ENTRY_W-1:0] link_west_prev_entry,
+  input  logic link_east_hit,
+  input  logic [ENTRY_W-1:0] link_east_entry,
+  input  logic link_east_prev,
+  input  logic [ENTRY_W-1:0] link_east_prev_entry,
+  input  logic [OPEN_DEPTH-1:0] link_merged,
+  input  logic [OPEN_DEPTH*ENTRY_W-1:0] link_target,
+  input  logic [OPEN_DEPTH-1:0] link_closed,
+
+  output logic head_valid,
+  output logic [OPEN_DEPTH-1:0] head_west_current,
+  output logic [OPEN_DEPTH-1:0] head_west_old,
+  output logic [OPEN_DEPTH-1:0] head_east_current,
+  output logic [OPEN_DEPTH-1:0] head_east_old,
+  output logic [OPEN_DEPTH-1:0] head_merged,
+  output logic [OPEN_DEPTH-1:0][ENTRY_W-1:0] head_target,
+  output logic [OPEN_DEPTH-1:0] head_closed,
+  input  logic head_pop
+);
+
+  // The head register is one of the LINK_DEPTH places
+  localparam int SLOTS = LINK_DEPTH - 1;
+  localparam int PTR_W = $clog2(SLOTS);
+  localparam int COUNT_W = $clog2(LINK_DEPTH + 1);
+  localparam int EDGE_W = 2 * ENTRY_W + 2;
+
+  // A merged entry always names a lower entry as its target, so entry e
+  // needs only clog2(e) target bits and entry 0 is never merged.
+  function automatic int target_width(int entry);
+    return entry < 2 ? 0 : $clog2(entry);
+  endfunction
+
+  function automatic int target_offset(int entry);
+    int offset;
+    offset = 0;
+    for (int i = 0; i < entry; i++) begin
+      offset += target_width(i);
+    end
+    return offset;
+  endfunction
+
+  localparam int TARGET_BITS = target_offset(OPEN_DEPTH);
+  localparam int CORE_W = 2 * OPEN_DEPTH - 1 + TARGET_BITS;
+
+  function automatic logic [OPEN_DEPTH-1:0] entry_hit(input logic hit, input logic [ENTRY_W-1:0] entry);
+    logic [OPEN_DEPTH-1:0] decoded;
+    decoded = '0;
+    decoded[entry] = hit;
+    return decoded;
+  endfunction
+
+  logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W-1:0] read_ptr;
+  logic [COUNT_W-1:0] count;
+  logic [COUNT_W-1:0] stored;
+  logic head_load;
+  logic from_slot;
+  logic from_input;
+  logic slot_write;
+  logic [TARGET_BITS-1:0] packed_target;
+  logic [CORE_W-1:0] input_core;
+  logic [EDGE_W-1:0] input_west;
+  logic [EDGE_W-1:0] input_east;
+  logic [CORE_W-1:0] next_core;
+  logic [EDGE_W-1:0] next_west;
+  logic [EDGE_W-1:0] next_east;
+  logic [SLOTS-1:0][CORE_W-1:0] core_slot;
+  logic [CORE_W-1:0] head_core;
+
+  // Target packing
+  for (genvar e = 1; e < OPEN_DEPTH; e++) begin : g_pack
+    if (target_width(e) > 0) begin : g_bits
+      assign packed_target[target_offset(e) +: target_width(e)] =
+          link_target[e*ENTRY_W +: target_width(e)];
+    end
+  end
+
+  assign input_core = {link_closed, link_merged[OPEN_DEPTH-1:1], packed_target};
+  assign input_west = {link_west_hit, link_west_entry, link_west_prev, link_west_prev_entry};
+  assign input_east = {link_east_hit, link_east_entry, link_east_prev, link_east_prev_entry};
+
+  // Flow control
+  assign stored = count - COUNT_W'(head_valid);
+  assign head_load = !head_valid || head_pop;
+  assign from_slot = head_load && stored != '0;
+  assign from_input = head_load && stored == '0 && link_valid;
+  assign slot_write = link_valid && !from_input;
+
+  function automatic logic [PTR_W-1:0] next_ptr(input logic [PTR_W-1:0] ptr);
+    return ptr == PTR_W'(SLOTS - 1) ? '0 : ptr + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      if (slot_write) begin
+        write_ptr <= next_ptr(write_ptr);
+      end
+      if (from_slot) begin
+        read_ptr <= next_ptr(read_ptr);
+      end
+      if (head_load) begin
+        head_valid <= from_slot || from_input;
+      end
+      count <= count + COUNT_W'(link_valid) - COUNT_W'(head_valid && head_pop);
+    end
+  end
+
+  // Slot storage
+  logic [SLOTS-1:0] slot_clk;
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    clu_clock_gate u_gate (
+      .clk      (clk_core),
+      .enable   (slot_write && write_ptr == PTR_W'(i)),
+      .scan_en  (scan_en),
+      .gated_clk(slot_clk[i])
+    );
+
+    always_ff @(posedge slot_clk[i]) begin
+      core_slot[i] <= input_core;
+    end
+  end
+
+  // Head register
+  logic head_clk;
+
+  clu_clock_gate u_head_gate (
+    .clk      (clk_core),
+    .enable   (from_slot || from_input),
+    .scan_en  (scan_en),
+    .gated_clk(head_clk)
+  );
+
+  assign next_core = from_slot ? core_slot[read_ptr] : input_core;
+
+  always_ff @(posedge head_clk) begin
+    head_core <= next_core;
+  end
+
+  assign head_closed = head_core[CORE_W-1 -: OPEN_DEPTH];
+  assign head_merged = {head_core[TARGET_BITS +: OPEN_DEPTH-1], 1'b0};
+
+  // Target unpacking
+  assign head_target[0] = '0;
+  for (genvar e = 1; e < OPEN_DEPTH; e++) begin : g_unpack
+    if (target_width(e) > 0) begin : g_bits
+      assign head_target[e] = ENTRY_W'(head_core[target_offset(e) +: target_width(e)]);
+    end else begin : g_zero
+      assign head_target[e] = '0;
+    end
+  end
+
+  // Edge owners, decoded into entry masks on the way into the head
+  // Both sources are decoded before the late head select.
+  if (HAS_WEST) begin : g_west
+    logic [SLOTS-1:0][EDGE_W-1:0] west_slot;
+
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+      always_ff @(posedge slot_clk[i]) begin
+        west_slot[i] <= input_west;
+      end
+    end
+
+    assign next_west = west_slot[read_ptr];
+
+    always_ff @(posedge head_clk) begin
+      if (from_slot) begin
+        head_west_current <= entry_hit(next_west[EDGE_W-1], next_west[EDGE_W-2 -: ENTRY_W]);
+        head_west_old <= entry_hit(next_west[ENTRY_W], next_west[ENTRY_W-1:0]);
+      end else begin
+        head_west_current <= entry_hit(link_west_hit, link_west_entry);
+        head_west_old <= entry_hit(link_west_prev, link_west_prev_entry);
+      end
+    end
+  end else begin : g_no_west
+    assign next_west = '0;
+    assign head_west_current = '0;
+    assign head_west_old = '0;
+  end
+
+  if (HAS_EAST) begin : g_east
+    logic [SLOTS-1:0][EDGE_W-1:0] east_slot;
+
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+      always_ff @(posedge slot_clk[i]) begin
+        east_slot[i] <= input_east;
+      end
+    end
+
+    assign next_east = east_slot[read_ptr];
+
+    always_ff @(posedge head_clk) begin
+      if (from_slot) begin
+        head_east_current <= entry_hit(next_east[EDGE_W-1], next_east[EDGE_W-2 -: ENTRY_W]);
+        head_east_old <= entry_hit(next_east[ENTRY_W], next_east[ENTRY_W-1:0]);
+      end else begin
+        head_east_current <= entry_hit(link_east_hit, link_east_entry);
+        head_east_old <= entry_hit(link_east_prev, link_east_prev_entry);
+      end
+    end
+  end else begin : g_no_east
+    assign next_east = '0;
+    assign head_east_current = '0;
+    assign head_east_old = '0;
+  end
+
+  // Strip contract checks
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n && link_valid) begin
+      for (int e = 1; e < OPEN_DEPTH; e++) begin
+        assert (!link_merged[e] || link_target[e*ENTRY_W +: ENTRY_W] < ENTRY_W'(e));
+      end
+      assert (count < COUNT_W'(LINK_DEPTH) || head_pop);
+    end
+  end
+
+endmodule
