@@ -1,3 +1,5 @@
+// Strip partition: slice skid, run finder, merge and close, accumulate and
+// close queue for 32 columns of the matrix
 module clu_strip
   import clu_pkg::*;
 (
@@ -36,6 +38,206 @@ module clu_strip
   output logic [4:0] link_overflows
 );
 
-  // Port skeleton only; the pipeline is filled in by the strip units.
+  localparam int SLOT_W = $clog2(MAX_RUNS);
+  localparam int GSUM_W = $clog2(STRIP_COLS * ((1 << TOT_W) - 1) + 1);
+  localparam int CNT_W = $clog2(CLOSE_DEPTH) + 1;
+
+  // Scan chains are stitched after synthesis
+  assign scan_out = '0;
+
+  // Slice skid
+  logic skid_valid;
+  logic skid_ready;
+  logic [ROW_W-1:0] skid_row;
+  logic [STRIP_COLS-1:0] skid_hit;
+  logic [STRIP_COLS*TOT_W-1:0] skid_tot;
+
+  clu_strip_skid u_skid (
+    .clk      (clk_core),
+    .rst_n    (rst_core_n),
+    .scan_en  (scan_en),
+    .in_valid (slice_valid),
+    .in_row   (slice_row),
+    .in_hit   (slice_hit),
+    .in_tot   (slice_tot),
+    .hold     (slice_hold),
+    .out_valid(skid_valid),
+    .out_row  (skid_row),
+    .out_hit  (skid_hit),
+    .out_tot  (skid_tot),
+    .out_ready(skid_ready)
+  );
+
+  // Run finder
+  logic find_valid;
+  logic find_ready;
+  logic [ROW_W-1:0] find_row;
+  logic find_adjacent;
+  logic [STRIP_COLS-1:0] find_hit;
+  logic [STRIP_COLS-1:0] find_window;
+  logic [STRIP_COLS-1:0][SLOT_W-1:0] find_slot;
+  logic [MAX_RUNS-1:0] find_active;
+  logic [MAX_RUNS-1:0][GSUM_W-1:0] find_sum;
+  logic [MAX_RUNS-1:0][LCOL_W-1:0] find_first_col;
+  logic [MAX_RUNS-1:0][TOT_W-1:0] find_first_tot;
+  logic [MAX_RUNS-1:0][LCOL_W-1:0] find_last_col;
+  logic [MAX_RUNS-1:0][TOT_W-1:0] find_last_tot;
+
+  clu_strip_run_finder #(
+    .SLOT_W(SLOT_W),
+    .GSUM_W(GSUM_W)
+  ) u_find (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
+    .in_valid     (skid_valid),
+    .in_row       (skid_row),
+    .in_hit       (skid_hit),
+    .in_tot       (skid_tot),
+    .in_ready     (skid_ready),
+    .out_valid    (find_valid),
+    .out_row      (find_row),
+    .out_adjacent (find_adjacent),
+    .out_hit      (find_hit),
+    .out_window   (find_window),
+    .out_slot     (find_slot),
+    .out_active   (find_active),
+    .out_sum      (find_sum),
+    .out_first_col(find_first_col),
+    .out_first_tot(find_first_tot),
+    .out_last_col (find_last_col),
+    .out_last_tot (find_last_tot),
+    .out_ready    (find_ready)
+  );
+
+  // Merge and close
+  logic apply;
+  logic [CNT_W-1:0] queue_pending;
+  logic [OPEN_DEPTH-1:0] shadow_busy;
+  logic [OPEN_DEPTH-1:0] live_busy;
+  logic [MAX_RUNS-1:0] overflow_busy;
+  logic acc_valid;
+  logic [ROW_W-1:0] acc_row;
+  logic [ROW_W-1:0] acc_last_row;
+  logic [OPEN_DEPTH-1:0] acc_survivor;
+  logic [OPEN_DEPTH-1:0] acc_close;
+  logic [OPEN_DEPTH-1:0] acc_alloc;
+  logic [OPEN_DEPTH-1:0][OPEN_DEPTH-1:0] acc_class;
+  logic [MAX_RUNS-1:0] acc_owned;
+  logic [MAX_RUNS-1:0][ENTRY_W-1:0] acc_owner;
+  logic [MAX_RUNS-1:0] acc_overflow;
+  logic [4:0] acc_records;
+
+  clu_strip_merge #(
+    .SLOT_W(SLOT_W)
+  ) u_merge (
+    .clk                 (clk_core),
+    .rst_n               (rst_core_n),
+    .scan_en             (scan_en),
+    .find_valid          (find_valid),
+    .find_row            (find_row),
+    .find_adjacent       (find_adjacent),
+    .find_hit            (find_hit),
+    .find_window         (find_window),
+    .find_slot           (find_slot),
+    .find_active         (find_active),
+    .find_ready          (find_ready),
+    .apply               (apply),
+    .queue_pending       (queue_pending),
+    .shadow_busy         (shadow_busy),
+    .live_busy           (live_busy),
+    .overflow_busy       (overflow_busy),
+    .acc_valid           (acc_valid),
+    .acc_row             (acc_row),
+    .acc_last_row        (acc_last_row),
+    .acc_survivor        (acc_survivor),
+    .acc_close           (acc_close),
+    .acc_alloc           (acc_alloc),
+    .acc_class           (acc_class),
+    .acc_owned           (acc_owned),
+    .acc_owner           (acc_owner),
+    .acc_overflow        (acc_overflow),
+    .acc_records         (acc_records),
+    .link_valid          (link_valid),
+    .link_row            (link_row),
+    .link_adjacent       (link_adjacent),
+    .link_west_hit       (link_west_hit),
+    .link_west_entry     (link_west_entry),
+    .link_west_prev      (link_west_prev),
+    .link_west_prev_entry(link_west_prev_entry),
+    .link_east_hit       (link_east_hit),
+    .link_east_entry     (link_east_entry),
+    .link_east_prev      (link_east_prev),
+    .link_east_prev_entry(link_east_prev_entry),
+    .link_merged         (link_merged),
+    .link_target         (link_target),
+    .link_alloc          (link_alloc),
+    .link_closed         (link_closed),
+    .link_overflows      (link_overflows)
+  );
+
+  // Accumulate
+  strip_record_t [OPEN_DEPTH-1:0] live_record;
+  strip_record_t [OPEN_DEPTH-1:0] shadow_record;
+  strip_record_t [MAX_RUNS-1:0] overflow_record;
+  logic [OPEN_DEPTH-1:0] shadow_pending;
+  logic [OPEN_DEPTH-1:0] send_entry;
+  logic [MAX_RUNS-1:0] send_overflow;
+
+  clu_strip_accumulate #(
+    .SLOT_W(SLOT_W),
+    .GSUM_W(GSUM_W)
+  ) u_accumulate (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
+    .apply          (apply),
+    .find_sum       (find_sum),
+    .find_first_col (find_first_col),
+    .find_first_tot (find_first_tot),
+    .find_last_col  (find_last_col),
+    .find_last_tot  (find_last_tot),
+    .acc_valid      (acc_valid),
+    .acc_row        (acc_row),
+    .acc_survivor   (acc_survivor),
+    .acc_close      (acc_close),
+    .acc_alloc      (acc_alloc),
+    .acc_class      (acc_class),
+    .acc_owned      (acc_owned),
+    .acc_owner      (acc_owner),
+    .acc_overflow   (acc_overflow),
+    .send_entry     (send_entry),
+    .send_overflow  (send_overflow),
+    .live_record    (live_record),
+    .shadow_record  (shadow_record),
+    .shadow_pending (shadow_pending),
+    .overflow_record(overflow_record),
+    .shadow_busy    (shadow_busy),
+    .live_busy      (live_busy),
+    .overflow_busy  (overflow_busy)
+  );
+
+  // Close queue
+  clu_strip_close_queue u_queue (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
+    .push_valid     (acc_valid && acc_records != '0),
+    .push_records   (acc_records),
+    .push_close     (acc_close),
+    .push_overflow  (acc_overflow),
+    .push_row       (acc_row),
+    .push_last_row  (acc_last_row),
+    .live_record    (live_record),
+    .shadow_record  (shadow_record),
+    .shadow_pending (shadow_pending),
+    .overflow_record(overflow_record),
+    .send_entry     (send_entry),
+    .send_overflow  (send_overflow),
+    .pending        (queue_pending),
+    .clo_ready      (clo_ready),
+    .clo_valid      (clo_valid),
+    .clo_data       (clo_data)
+  );
 
 endmodule

@@ -1,0 +1,178 @@
+// Close queue: records stay in the entry, shadow and overflow registers, and
+// this queue keeps one line per row that produced records. The head line is
+// sent record by record, closing entries by entry number and then overflow
+// records west to east, one record in every cycle with clo_ready set.
+module clu_strip_close_queue
+  import clu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic push_valid,
+  input  logic [4:0] push_records,
+  input  logic [OPEN_DEPTH-1:0] push_close,
+  input  logic [MAX_RUNS-1:0] push_overflow,
+  input  logic [ROW_W-1:0] push_row,
+  input  logic [ROW_W-1:0] push_last_row,
+
+  input  strip_record_t [OPEN_DEPTH-1:0] live_record,
+  input  strip_record_t [OPEN_DEPTH-1:0] shadow_record,
+  input  logic [OPEN_DEPTH-1:0] shadow_pending,
+  input  strip_record_t [MAX_RUNS-1:0] overflow_record,
+  output logic [OPEN_DEPTH-1:0] send_entry,
+  output logic [MAX_RUNS-1:0] send_overflow,
+  output logic [$clog2(CLOSE_DEPTH):0] pending,
+
+  input  logic clo_ready,
+  output logic clo_valid,
+  output logic [CLO_W-1:0] clo_data
+);
+
+  localparam int D = OPEN_DEPTH;
+  localparam int G = MAX_RUNS;
+  localparam int LINES = CLOSE_DEPTH;
+  localparam int PTR_W = $clog2(LINES);
+  localparam int CNT_W = $clog2(CLOSE_DEPTH) + 1;
+  localparam bit SPARE = D < 16;
+
+  // Line store
+  logic [LINES-1:0][D-1:0] line_close;
+  logic [LINES-1:0][G-1:0] line_overflow;
+  logic [LINES-1:0][ROW_W-1:0] line_row;
+  logic [LINES-1:0][ROW_W-1:0] line_last_row;
+  logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W-1:0] read_ptr;
+  logic [PTR_W:0] lines;
+
+  for (genvar i = 0; i < LINES; i++) begin : g_line
+    logic line_clk;
+
+    clu_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (push_valid && write_ptr == PTR_W'(i)),
+      .scan_en  (scan_en),
+      .gated_clk(line_clk)
+    );
+
+    logic [D-1:0] close;
+    logic [ROW_W-1:0] row;
+    logic [ROW_W-1:0] last_row;
+
+    always_ff @(posedge line_clk) begin
+      close <= push_close;
+      row <= push_row;
+      last_row <= push_last_row;
+    end
+
+    assign line_close[i] = close;
+    assign line_row[i] = row;
+    assign line_last_row[i] = last_row;
+
+    if (SPARE) begin : g_overflow
+      logic [G-1:0] overflow;
+
+      always_ff @(posedge line_clk) begin
+        overflow <= push_overflow;
+      end
+
+      assign line_overflow[i] = overflow;
+    end else begin : g_no_overflow
+      assign line_overflow[i] = '0;
+    end
+  end
+
+  // Next record of the head line
+  logic clo_ready_q;
+  logic [D-1:0] done_close;
+  logic [G-1:0] done_overflow;
+  logic [D-1:0] left_close;
+  logic [G-1:0] left_overflow;
+  logic send;
+  logic line_done;
+  strip_record_t record;
+
+  always_comb begin
+    left_close = line_close[read_ptr] & ~done_close;
+    left_overflow = line_overflow[read_ptr] & ~done_overflow;
+    send = clo_ready_q && lines != '0;
+
+    send_entry = '0;
+    send_overflow = '0;
+    for (int e = D - 1; e >= 0; e--) begin
+      if (left_close[e]) begin
+        send_entry = D'(1) << e;
+      end
+    end
+    if (left_close == '0) begin
+      for (int k = G - 1; k >= 0; k--) begin
+        if (left_overflow[k]) begin
+          send_overflow = G'(1) << k;
+        end
+      end
+    end
+    line_done = (left_close & ~send_entry) == '0 && (left_overflow & ~send_overflow) == '0;
+
+    record = '0;
+    for (int e = 0; e < D; e++) begin
+      if (send_entry[e]) begin
+        record = shadow_pending[e] ? shadow_record[e] : live_record[e];
+      end
+    end
+    for (int k = 0; k < G; k++) begin
+      if (send_overflow[k]) begin
+        record = overflow_record[k];
+        record.first_row = line_row[read_ptr];
+      end
+    end
+    if (send_entry != '0) begin
+      record.last_row = line_last_row[read_ptr];
+    end else begin
+      record.last_row = line_row[read_ptr];
+    end
+
+    if (!send) begin
+      send_entry = '0;
+      send_overflow = '0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      lines <= '0;
+      pending <= '0;
+      done_close <= '0;
+      done_overflow <= '0;
+      clo_ready_q <= 1'b0;
+      clo_valid <= 1'b0;
+    end else begin
+      clo_ready_q <= clo_ready;
+      clo_valid <= send;
+      if (push_valid) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (send && line_done) begin
+        read_ptr <= read_ptr + 1'b1;
+        done_close <= '0;
+        done_overflow <= '0;
+      end else if (send) begin
+        done_close <= done_close | send_entry;
+        done_overflow <= done_overflow | send_overflow;
+      end
+      lines <= lines + (PTR_W+1)'(push_valid) - (PTR_W+1)'(send && line_done);
+      pending <= pending + (push_valid ? CNT_W'(push_records) : '0) - CNT_W'(send);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      clo_data <= record;
+    end
+  end
+
+  no_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+    !push_valid || int'(pending) + int'(push_records) - int'(send) <= CLOSE_DEPTH);
+
+endmodule

@@ -1,0 +1,627 @@
+// Self-checking testbench of one strip against a behavioural fragment model
+module strip_tb;
+  import clu_pkg::*;
+
+  localparam int D = OPEN_DEPTH;
+  localparam int C = STRIP_COLS;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #5 clk = !clk;
+
+  logic slice_valid;
+  logic [ROW_W-1:0] slice_row;
+  logic [C-1:0] slice_hit;
+  logic [C*TOT_W-1:0] slice_tot;
+  logic slice_hold;
+  logic clo_valid;
+  logic [CLO_W-1:0] clo_data;
+  logic clo_ready;
+  logic [1:0] scan_out;
+  logic link_valid;
+  logic [ROW_W-1:0] link_row;
+  logic link_adjacent;
+  logic link_west_hit;
+  logic [ENTRY_W-1:0] link_west_entry;
+  logic link_west_prev;
+  logic [ENTRY_W-1:0] link_west_prev_entry;
+  logic link_east_hit;
+  logic [ENTRY_W-1:0] link_east_entry;
+  logic link_east_prev;
+  logic [ENTRY_W-1:0] link_east_prev_entry;
+  logic [D-1:0] link_merged;
+  logic [D*ENTRY_W-1:0] link_target;
+  logic [D-1:0] link_alloc;
+  logic [D-1:0] link_closed;
+  logic [4:0] link_overflows;
+
+  clu_strip dut (
+    .clk_core            (clk),
+    .rst_core_n          (rst_n),
+    .scan_en             (1'b0),
+    .scan_in             (2'b00),
+    .scan_out            (scan_out),
+    .slice_valid         (slice_valid),
+    .slice_row           (slice_row),
+    .slice_hit           (slice_hit),
+    .slice_tot           (slice_tot),
+    .slice_hold          (slice_hold),
+    .clo_valid           (clo_valid),
+    .clo_data            (clo_data),
+    .clo_ready           (clo_ready),
+    .link_valid          (link_valid),
+    .link_row            (link_row),
+    .link_adjacent       (link_adjacent),
+    .link_west_hit       (link_west_hit),
+    .link_west_entry     (link_west_entry),
+    .link_west_prev      (link_west_prev),
+    .link_west_prev_entry(link_west_prev_entry),
+    .link_east_hit       (link_east_hit),
+    .link_east_entry     (link_east_entry),
+    .link_east_prev      (link_east_prev),
+    .link_east_prev_entry(link_east_prev_entry),
+    .link_merged         (link_merged),
+    .link_target         (link_target),
+    .link_alloc          (link_alloc),
+    .link_closed         (link_closed),
+    .link_overflows      (link_overflows)
+  );
+
+  // Link word as compared
+  typedef struct packed {
+    logic [ROW_W-1:0] row;
+    logic adjacent;
+    logic west_hit;
+    logic [ENTRY_W-1:0] west_entry;
+    logic west_prev;
+    logic [ENTRY_W-1:0] west_prev_entry;
+    logic east_hit;
+    logic [ENTRY_W-1:0] east_entry;
+    logic east_prev;
+    logic [ENTRY_W-1:0] east_prev_entry;
+    logic [D-1:0] merged;
+    logic [D*ENTRY_W-1:0] target;
+    logic [D-1:0] alloc;
+    logic [D-1:0] closed;
+    logic [4:0] overflows;
+  } link_t;
+
+  // Reference model state
+  bit model_valid [D];
+  bit [C-1:0] model_mask [D];
+  strip_record_t model_entry [D];
+  bit [C-1:0] model_prev_hit;
+  int model_prev_row;
+  bit model_have_prev;
+
+  strip_record_t expected_records [$];
+  link_t expected_links [$];
+
+  // Stimulus rows
+  typedef struct {
+    int row;
+    bit [C-1:0] hit;
+    bit [C*TOT_W-1:0] tot;
+  } row_t;
+
+  row_t rows [$];
+
+  function automatic bit [3:0] tot_of(bit [C*TOT_W-1:0] tot, int c);
+    return tot[TOT_W*c +: TOT_W];
+  endfunction
+
+  // Exact fragment tracking with the allocation order of the specification
+  function automatic void model_row(row_t r);
+    bit adjacent;
+    bit [C-1:0] window;
+    int group_count;
+    int group_start [16];
+    int group_end [16];
+    bit [C-1:0] group_cols [16];
+    bit group_active [16];
+    bit touch [D][16];
+    bit cont [D];
+    int class_of [D];
+    bit changed;
+    bit survivor [D];
+    bit merged [D];
+    bit closing [D];
+    int group_owner [16];
+    bit group_new [16];
+    int order [$];
+    int new_count;
+    int overflow_count;
+    strip_record_t next_entry [D];
+    bit next_valid [D];
+    bit [C-1:0] next_mask [D];
+    link_t link;
+    strip_record_t rec;
+
+    adjacent = model_have_prev && r.row == model_prev_row + 1;
+    window = r.hit | (adjacent ? model_prev_hit : '0);
+
+    group_count = 0;
+    for (int c = 0; c < C; c++) begin
+      if (window[c] && (c == 0 || !window[c-1])) begin
+        group_start[group_count] = c;
+        group_cols[group_count] = '0;
+        group_active[group_count] = 1'b0;
+        group_count++;
+      end
+      if (window[c]) begin
+        group_end[group_count-1] = c;
+        group_cols[group_count-1][c] = 1'b1;
+        if (r.hit[c]) begin
+          group_active[group_count-1] = 1'b1;
+        end
+      end
+    end
+
+    for (int e = 0; e < D; e++) begin
+      cont[e] = 1'b0;
+      class_of[e] = e;
+      for (int g = 0; g < group_count; g++) begin
+        touch[e][g] = adjacent && model_valid[e] && group_active[g] && (model_mask[e] & group_cols[g]) != '0;
+        cont[e] |= touch[e][g];
+      end
+    end
+
+    // Classes by repeated relabelling
+    do begin
+      changed = 1'b0;
+      for (int g = 0; g < group_count; g++) begin
+        int low;
+        low = D;
+        for (int e = 0; e < D; e++) begin
+          if (touch[e][g] && class_of[e] < low) begin
+            low = class_of[e];
+          end
+        end
+        for (int e = 0; e < D; e++) begin
+          if (touch[e][g] && class_of[e] != low) begin
+            for (int f = 0; f < D; f++) begin
+              if (f != e && class_of[f] == class_of[e]) begin
+                class_of[f] = low;
+              end
+            end
+            class_of[e] = low;
+            changed = 1'b1;
+          end
+        end
+      end
+    end while (changed);
+
+    for (int e = 0; e < D; e++) begin
+      survivor[e] = cont[e] && class_of[e] == e;
+      merged[e] = cont[e] && class_of[e] != e;
+      closing[e] = model_valid[e] && !cont[e];
+    end
+
+    // Records of closing entries
+    for (int e = 0; e < D; e++) begin
+      if (closing[e]) begin
+        rec = model_entry[e];
+        rec.last_row = ROW_W'(model_prev_row);
+        expected_records.push_back(rec);
+      end
+    end
+
+    // Group owners and new fragments
+    for (int e = 0; e < D; e++) begin
+      if (!model_valid[e]) order.push_back(e);
+    end
+    for (int e = 0; e < D; e++) begin
+      if (closing[e]) order.push_back(e);
+    end
+    if (D < 16) begin
+      for (int e = 0; e < D; e++) begin
+        if (merged[e]) order.push_back(e);
+      end
+    end
+
+    new_count = 0;
+    overflow_count = 0;
+    for (int g = 0; g < group_count; g++) begin
+      group_owner[g] = -1;
+      group_new[g] = 1'b0;
+      for (int e = 0; e < D; e++) begin
+        if (touch[e][g]) group_owner[g] = class_of[e];
+      end
+      if (group_active[g] && group_owner[g] < 0) begin
+        group_new[g] = 1'b1;
+        if (new_count < order.size()) begin
+          group_owner[g] = order[new_count];
+        end else begin
+          overflow_count++;
+        end
+        new_count++;
+      end
+    end
+
+    // Overflow records
+    for (int g = 0; g < group_count; g++) begin
+      if (group_new[g] && group_owner[g] < 0) begin
+        rec = '0;
+        rec.overflow = 1'b1;
+        rec.first_row = ROW_W'(r.row);
+        rec.last_row = ROW_W'(r.row);
+        for (int c = group_end[g]; c >= group_start[g]; c--) begin
+          if (r.hit[c]) begin
+            rec.first_row_col = LCOL_W'(c);
+            rec.q_first = tot_of(r.tot, c);
+            rec.min_col = LCOL_W'(c);
+          end
+        end
+        for (int c = group_start[g]; c <= group_end[g]; c++) begin
+          if (r.hit[c]) begin
+            rec.last_row_col = LCOL_W'(c);
+            rec.q_last = tot_of(r.tot, c);
+            rec.max_col = LCOL_W'(c);
+            rec.sum += SUM_W'(tot_of(r.tot, c));
+          end
+        end
+        expected_records.push_back(rec);
+      end
+    end
+
+    // Next entry state
+    for (int e = 0; e < D; e++) begin
+      next_entry[e] = model_entry[e];
+      next_valid[e] = 1'b0;
+      next_mask[e] = '0;
+    end
+    for (int s = 0; s < D; s++) begin
+      if (survivor[s]) begin
+        int total;
+        strip_record_t acc;
+        acc = model_entry[s];
+        total = 0;
+        for (int f = 0; f < D; f++) begin
+          if (cont[f] && class_of[f] == s) begin
+            total += model_entry[f].sum;
+            if ({model_entry[f].first_row, model_entry[f].first_row_col} < {acc.first_row, acc.first_row_col}) begin
+              acc.first_row = model_entry[f].first_row;
+              acc.first_row_col = model_entry[f].first_row_col;
+              acc.q_first = model_entry[f].q_first;
+            end
+            if (model_entry[f].min_col < acc.min_col) acc.min_col = model_entry[f].min_col;
+            if (model_entry[f].max_col > acc.max_col) acc.max_col = model_entry[f].max_col;
+          end
+        end
+        for (int g = 0; g < group_count; g++) begin
+          if (group_owner[g] == s && !group_new[g]) begin
+            for (int c = group_start[g]; c <= group_end[g]; c++) begin
+              if (r.hit[c]) begin
+                total += tot_of(r.tot, c);
+                acc.last_row_col = LCOL_W'(c);
+                acc.q_last = tot_of(r.tot, c);
+                if (LCOL_W'(c) < acc.min_col) acc.min_col = LCOL_W'(c);
+                if (LCOL_W'(c) > acc.max_col) acc.max_col = LCOL_W'(c);
+                next_mask[s][c] = 1'b1;
+              end
+            end
+          end
+        end
+        acc.sum = total > 4095 ? 12'd4095 : SUM_W'(total);
+        next_entry[s] = acc;
+        next_valid[s] = 1'b1;
+      end
+    end
+    for (int g = 0; g < group_count; g++) begin
+      if (group_new[g] && group_owner[g] >= 0) begin
+        int e;
+        strip_record_t acc;
+        e = group_owner[g];
+        acc = '0;
+        acc.first_row = ROW_W'(r.row);
+        for (int c = group_end[g]; c >= group_start[g]; c--) begin
+          if (r.hit[c]) begin
+            acc.first_row_col = LCOL_W'(c);
+            acc.q_first = tot_of(r.tot, c);
+            acc.min_col = LCOL_W'(c);
+          end
+        end
+        for (int c = group_start[g]; c <= group_end[g]; c++) begin
+          if (r.hit[c]) begin
+            acc.last_row_col = LCOL_W'(c);
+            acc.q_last = tot_of(r.tot, c);
+            acc.max_col = LCOL_W'(c);
+            acc.sum += SUM_W'(tot_of(r.tot, c));
+            next_mask[e][c] = 1'b1;
+          end
+        end
+        next_entry[e] = acc;
+        next_valid[e] = 1'b1;
+      end
+    end
+
+    // Link word
+    link = '0;
+    link.row = ROW_W'(r.row);
+    link.adjacent = adjacent;
+    for (int g = 0; g < group_count; g++) begin
+      if (group_start[g] == 0 && r.hit[0] && group_owner[g] >= 0) begin
+        link.west_hit = 1'b1;
+        link.west_entry = ENTRY_W'(group_owner[g]);
+      end
+      if (group_end[g] == C - 1 && r.hit[C-1] && group_owner[g] >= 0) begin
+        link.east_hit = 1'b1;
+        link.east_entry = ENTRY_W'(group_owner[g]);
+      end
+    end
+    for (int e = 0; e < D; e++) begin
+      if (adjacent && model_valid[e] && model_mask[e][0]) begin
+        link.west_prev = 1'b1;
+        link.west_prev_entry = ENTRY_W'(merged[e] ? class_of[e] : e);
+      end
+      if (adjacent && model_valid[e] && model_mask[e][C-1]) begin
+        link.east_prev = 1'b1;
+        link.east_prev_entry = ENTRY_W'(merged[e] ? class_of[e] : e);
+      end
+      link.merged[e] = merged[e];
+      if (merged[e]) link.target[ENTRY_W*e +: ENTRY_W] = ENTRY_W'(class_of[e]);
+      link.closed[e] = closing[e];
+    end
+    for (int g = 0; g < group_count; g++) begin
+      if (group_new[g] && group_owner[g] >= 0) link.alloc[group_owner[g]] = 1'b1;
+    end
+    link.overflows = 5'(overflow_count);
+    expected_links.push_back(link);
+
+    for (int e = 0; e < D; e++) begin
+      model_entry[e] = next_entry[e];
+      model_valid[e] = next_valid[e];
+      model_mask[e] = next_mask[e];
+    end
+    model_prev_hit = r.hit;
+    model_prev_row = r.row;
+    model_have_prev = 1'b1;
+  endfunction
+
+  // Row builders
+  int next_row_number = 0;
+
+  function automatic bit [C*TOT_W-1:0] random_tot();
+    bit [C*TOT_W-1:0] tot;
+    for (int c = 0; c < C; c++) tot[TOT_W*c +: TOT_W] = 4'($urandom);
+    return tot;
+  endfunction
+
+  function automatic void add_row(bit [C-1:0] hit);
+    row_t r;
+    r.row = next_row_number;
+    r.hit = hit;
+    r.tot = random_tot();
+    rows.push_back(r);
+    next_row_number = (next_row_number + 1) % 1024;
+  endfunction
+
+  function automatic void add_gap(int jump);
+    next_row_number = (next_row_number + jump) % 1024;
+  endfunction
+
+  function automatic bit [C-1:0] random_hits(int percent);
+    bit [C-1:0] hit;
+    for (int c = 0; c < C; c++) hit[c] = ($urandom % 100) < percent;
+    return hit;
+  endfunction
+
+  function automatic void directed_rows();
+    bit [C-1:0] even;
+    bit [C-1:0] hit;
+    even = '0;
+    for (int c = 0; c < C; c += 2) even[c] = 1'b1;
+
+    // One run joins every open fragment
+    add_gap(5);
+    add_row(even);
+    add_row('1);
+    add_row('0);
+
+    // All entries close in one row
+    add_row(even);
+    add_row(even);
+    add_row('0);
+
+    // A U shape whose arms meet around an inner fragment
+    add_row(32'h0000_01FC);
+    add_row(32'h0000_0104);
+    add_row(32'h0000_0154);
+    add_row(32'h0000_0104);
+    add_row(32'h0000_01FC);
+    add_row('0);
+
+    // V shape
+    add_row(32'h0000_0104);
+    add_row(32'h0000_0088);
+    add_row(32'h0000_0050);
+    add_row(32'h0000_0020);
+    add_row('0);
+
+    // Chain of fragments, each reaching two groups
+    hit = '0;
+    for (int j = 0; j < 8; j++) hit[4*j+3] = 1'b1;
+    add_row(hit);
+    hit = '0;
+    for (int j = 0; j < 8; j++) begin
+      hit[4*j+2] = 1'b1;
+      if (4 * j + 4 < C) hit[4*j+4] = 1'b1;
+    end
+    add_row(hit);
+    hit = '0;
+    for (int j = 0; j < 7; j++) hit[4*j+5] = 1'b1;
+    add_row(hit);
+    add_row('0);
+
+    // Frame wrap with a full table
+    next_row_number = 1021;
+    add_row(even);
+    add_row(even);
+    add_row(even);
+    add_row(even ^ 32'h0000_0002);
+    add_row(even);
+    add_row('0);
+
+    // Rows beyond the depth envelope
+    add_row(even);
+    add_row(32'h5555_5555 << 1);
+    add_row(even);
+    add_row('1);
+    add_row(even);
+    add_row('0);
+  endfunction
+
+  // Driver: a row is presented only after slice_hold was sampled low
+  int ready_percent = 100;
+  int valid_percent = 100;
+  longint cycles = 0;
+  longint records_seen = 0;
+  longint links_seen = 0;
+  longint hold_cycles = 0;
+  int errors = 0;
+
+  always_ff @(posedge clk) begin
+    cycles <= cycles + 1;
+    if (!rst_n) begin
+      slice_valid <= 1'b0;
+    end else if (!slice_hold && rows.size() != 0 && ($urandom % 100) < valid_percent) begin
+      row_t r;
+      r = rows.pop_front();
+      model_row(r);
+      slice_valid <= 1'b1;
+      slice_row <= ROW_W'(r.row);
+      slice_hit <= r.hit;
+      slice_tot <= r.tot;
+    end else begin
+      slice_valid <= 1'b0;
+      slice_row <= 'x;
+      slice_hit <= 'x;
+      slice_tot <= 'x;
+    end
+    clo_ready <= ($urandom % 100) < ready_percent;
+    if (slice_hold) hold_cycles <= hold_cycles + 1;
+  end
+
+  // Monitor
+  always_ff @(posedge clk) begin
+    if (rst_n && clo_valid) begin
+      records_seen <= records_seen + 1;
+      if (expected_records.size() == 0) begin
+        $display("ERROR unexpected record %h", clo_data);
+        errors++;
+      end else begin
+        strip_record_t want;
+        want = expected_records.pop_front();
+        if (clo_data !== CLO_W'(want)) begin
+          $display("ERROR record %0d", records_seen);
+          $display("  got  %p", strip_record_t'(clo_data));
+          $display("  want %p", want);
+          errors++;
+        end
+      end
+    end
+    if (rst_n && link_valid) begin
+      link_t got;
+      links_seen <= links_seen + 1;
+      got = {link_row, link_adjacent, link_west_hit, link_west_entry, link_west_prev,
+             link_west_prev_entry, link_east_hit, link_east_entry, link_east_prev,
+             link_east_prev_entry, link_merged, link_target, link_alloc, link_closed,
+             link_overflows};
+      if (expected_links.size() == 0) begin
+        $display("ERROR unexpected link word");
+        errors++;
+      end else begin
+        link_t want;
+        want = expected_links.pop_front();
+        if (got !== want) begin
+          $display("ERROR link %0d row %0d", links_seen, link_row);
+          $display("  got  west %b %h %b %h east %b %h %b %h merged %h target %h alloc %h closed %h ovf %0d",
+                   got.west_hit, got.west_entry, got.west_prev, got.west_prev_entry, got.east_hit,
+                   got.east_entry, got.east_prev, got.east_prev_entry, got.merged, got.target,
+                   got.alloc, got.closed, got.overflows);
+          $display("  want west %b %h %b %h east %b %h %b %h merged %h target %h alloc %h closed %h ovf %0d",
+                   want.west_hit, want.west_entry, want.west_prev, want.west_prev_entry, want.east_hit,
+                   want.east_entry, want.east_prev, want.east_prev_entry, want.merged, want.target,
+                   want.alloc, want.closed, want.overflows);
+          errors++;
+        end
+      end
+    end
+    if (errors > 10) begin
+      $display("FAIL too many errors");
+      $finish;
+    end
+  end
+
+  task automatic run_until_empty(int limit);
+    int waited;
+    waited = 0;
+    while ((rows.size() != 0 || expected_records.size() != 0 || expected_links.size() != 0)
+           && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      $display("ERROR stuck with %0d rows, %0d records, %0d links left",
+               rows.size(), expected_records.size(), expected_links.size());
+      errors++;
+    end
+  endtask
+
+  int random_rows = 20000;
+
+  initial begin
+    void'($value$plusargs("rows=%d", random_rows));
+    repeat (20) @(posedge clk);
+    rst_n <= 1'b1;
+
+    // Directed shapes at full rate
+    directed_rows();
+    run_until_empty(10000);
+
+    // Directed shapes with clo_ready toggling
+    ready_percent = 30;
+    directed_rows();
+    run_until_empty(10000);
+
+    // Random rows in blocks of different density and back-pressure
+    for (int block = 0; block < random_rows / 500; block++) begin
+      int percent;
+      percent = int'($urandom % 70);
+      ready_percent = (block % 4 == 0) ? 20 + int'($urandom % 60) : 100;
+      valid_percent = (block % 3 == 0) ? 70 : 100;
+      for (int i = 0; i < 500; i++) begin
+        if ($urandom % 60 == 0) add_gap(2 + int'($urandom % 40));
+        add_row(random_hits(percent));
+      end
+      run_until_empty(200000);
+    end
+
+    // Stream of single-row clusters at full rate, one record per row
+    ready_percent = 100;
+    valid_percent = 100;
+    begin
+      longint start_cycles;
+      longint start_holds;
+      start_cycles = cycles;
+      start_holds = hold_cycles;
+      for (int i = 0; i < 2000; i++) begin
+        add_row(i % 2 == 0 ? 32'h0001_0000 : 32'h0);
+      end
+      for (int i = 0; i < 2000; i++) begin
+        add_row(random_hits(10));
+      end
+      run_until_empty(100000);
+      $display("full-rate stream: %0d cycles for 4000 rows, hold high in %0d cycles",
+               cycles - start_cycles, hold_cycles - start_holds);
+    end
+
+    repeat (20) @(posedge clk);
+    $display("rows %0d, records %0d, links %0d, errors %0d", links_seen, records_seen, links_seen, errors);
+    if (errors == 0) $display("PASS");
+    else $display("FAIL");
+    $finish;
+  end
+
+endmodule
