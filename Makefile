@@ -1,0 +1,174 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+OPENROAD ?= openroad
+YOSYS ?= yosys
+SIGNOFF ?= signoff
+CLOCK_PERIOD_PS := 13333
+
+KIT := $(PDK_ROOT)/sky130A
+SRAM_DIR := $(KIT)/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8
+PLATFORM_DIR := build/platform
+SRAM_VIEWS := $(foreach name,$(SRAMS),$(PLATFORM_DIR)/$(name).lef $(PLATFORM_DIR)/$(name)_TT_1p8V_25C.lib)
+
+STRIP_DIR := build/clu_strip
+STRIP_RTL ?= rtl/clu_pkg.sv rtl/clu_clock_gate.sv $(sort $(wildcard rtl/clu_strip*.sv))
+TOP_RTL ?= rtl/clu_pkg.sv $(sort $(filter-out rtl/clu_pkg.sv,$(wildcard rtl/*.sv)))
+
+# Each stage runs from the repository root in its own session
+define openroad_stage
+	@mkdir -p build/$(1)/logs
+	BLOCK=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1)/$(2).tcl 2>&1 | tee build/$(1)/logs/$(2).log
+endef
+
+.PHONY: all platform synth floorplan global_place place cts route finish abstract strip \
+        check-floorplan check-floorplan-bad early-strip design-lists signoff-design ci ci-checks clean-strip
+
+all: place
+
+# Run-time SRAM views
+# The kit's views are copied, never edited: the Liberty copy loses the
+# 0.04 ns slew limit on address and mask pins, and the LEF copy gets an
+# antenna gate area on every input pin.
+platform: $(SRAM_VIEWS)
+
+$(PLATFORM_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	grep -q ANTENNAGATEAREA $@
+
+$(PLATFORM_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+	! grep -q 'max_transition *: *0\.04' $@
+
+# Strip synthesis
+$(STRIP_DIR)/1_synth.v: $(STRIP_RTL) flow/synth/synth.tcl flow/synth/cell_count.tcl
+	@mkdir -p $(STRIP_DIR)/logs
+	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) SYNTH_FILES="$(STRIP_RTL)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  $(YOSYS) -q -l $(STRIP_DIR)/logs/1_synth.log -c flow/synth/synth.tcl
+	tclsh flow/synth/cell_count.tcl $(STRIP_DIR)/reports/synth_stat.txt | tee $(STRIP_DIR)/reports/synth_cells.txt
+
+synth: $(STRIP_DIR)/1_synth.v
+
+# Strip layout stages
+$(STRIP_DIR)/2_floorplan.odb: $(STRIP_DIR)/1_synth.v constraints/clu_strip.sdc $(wildcard flow/common/*.tcl) flow/clu_strip/setup.tcl flow/clu_strip/floorplan.tcl flow/clu_strip/pdn.tcl
+	$(call openroad_stage,clu_strip,floorplan)
+
+# CI places without timing (see global_place.tcl)
+GPL_TIMING_DRIVEN ?= 1
+export GPL_TIMING_DRIVEN
+$(STRIP_DIR)/3_1_gpl.odb: $(STRIP_DIR)/2_floorplan.odb flow/clu_strip/global_place.tcl
+	$(call openroad_stage,clu_strip,global_place)
+
+$(STRIP_DIR)/3_place.odb: $(STRIP_DIR)/3_1_gpl.odb flow/clu_strip/place.tcl
+	$(call openroad_stage,clu_strip,place)
+
+$(STRIP_DIR)/4_cts.odb: $(STRIP_DIR)/3_place.odb flow/clu_strip/cts.tcl
+	$(call openroad_stage,clu_strip,cts)
+
+$(STRIP_DIR)/5_route.odb: $(STRIP_DIR)/4_cts.odb flow/clu_strip/route.tcl
+	$(call openroad_stage,clu_strip,route)
+
+$(STRIP_DIR)/6_final.odb: $(STRIP_DIR)/5_route.odb flow/clu_strip/finish.tcl
+	$(call openroad_stage,clu_strip,finish)
+
+# GDS: the DEF merged with the cells' layout
+# The technology file lists its LEFs relative to the DEF's folder, so it is
+# written next to the DEF.
+STRIP_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+$(STRIP_DIR)/6_final.gds: $(STRIP_DIR)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  --output $(STRIP_DIR)/clu_strip.lyt --lef-files $(STRIP_LEFS) --reference-dir $(abspath $(STRIP_DIR)) --use-relative-paths
+	klayout -zz -rd design_name=clu_strip -rd in_def=$(STRIP_DIR)/6_final.def \
+	  -rd in_files="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds" \
+	  -rd seal_file="" -rd tech_file=$(STRIP_DIR)/clu_strip.lyt -rd layer_map="" -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(STRIP_DIR)/logs/6_gds.log
+
+# Abstract LEF, then one Liberty view per corner, each in its own session
+# ABSTRACT_SOURCE=4_cts (or 3_place) gives the top views before routing.
+ABSTRACT_SOURCE ?= 6_final
+export ABSTRACT_SOURCE
+$(STRIP_DIR)/clu_strip.lef: $(STRIP_DIR)/$(ABSTRACT_SOURCE).odb flow/clu_strip/abstract.tcl
+	$(call openroad_stage,clu_strip,abstract)
+
+$(STRIP_DIR)/clu_strip_%.lib: $(STRIP_DIR)/$(ABSTRACT_SOURCE).odb flow/clu_strip/timing_view.tcl constraints/clu_strip.sdc
+	@mkdir -p $(STRIP_DIR)/logs
+	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) THREADS=$(THREADS) VIEW_CORNER=$* \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_strip/timing_view.tcl 2>&1 | tee $(STRIP_DIR)/logs/view_$*.log
+
+floorplan: $(STRIP_DIR)/2_floorplan.odb
+global_place: $(STRIP_DIR)/3_1_gpl.odb
+place: $(STRIP_DIR)/3_place.odb
+cts: $(STRIP_DIR)/4_cts.odb
+route: $(STRIP_DIR)/5_route.odb
+finish: $(STRIP_DIR)/6_final.gds
+abstract: $(STRIP_DIR)/clu_strip.lef $(STRIP_DIR)/clu_strip_slow.lib $(STRIP_DIR)/clu_strip_typical.lib $(STRIP_DIR)/clu_strip_fast.lib
+strip: finish abstract
+
+clean-strip:
+	rm -rf $(STRIP_DIR)
+
+# Floorplan and scan targets
+# CHECK_ODB picks the strip database, TOP_ODB adds the top's floorplan.
+CHECK_ODB ?= $(STRIP_DIR)/3_1_gpl.odb
+TOP_ODB ?=
+check-floorplan: $(CHECK_ODB)
+	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) CHECK_ODB=$(CHECK_ODB) TOP_ODB=$(TOP_ODB) \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(STRIP_DIR)/logs/check_floorplan.log
+
+# The check must reject the fixture, a damaged copy of the floorplan
+check-floorplan-bad: $(STRIP_DIR)/2_floorplan.odb
+	@mkdir -p build/check_bad
+	BLOCK=clu_strip BUILD_DIR=build/check_bad GOOD_ODB=$(STRIP_DIR)/2_floorplan.odb \
+	  $(OPENROAD) -exit -no_init tests/cases/floorplan_bad/make_bad.tcl > build/check_bad/make_bad.log 2>&1
+	if CHECK_ODB=build/check_bad/bad.odb TOP_ODB= $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+	    > build/check_bad/check.log 2>&1; then \
+	  cat build/check_bad/check.log; echo "check_floorplan passed the bad floorplan"; exit 1; fi
+	grep '^FAIL' build/check_bad/check.log
+	while read -r pattern; do \
+	  grep -q -E "$$pattern" build/check_bad/check.log || { echo "check_floorplan missed: $$pattern"; exit 1; }; \
+	done < tests/cases/floorplan_bad/expected.txt
+	@echo "check_floorplan rejected the bad floorplan as expected"
+
+# Sign-off
+EARLY_STRIP_ODB ?= $(STRIP_DIR)/3_1_gpl.odb
+early-strip: $(EARLY_STRIP_ODB)
+	$(SIGNOFF) run signoff/clu_strip.toml --early $(EARLY_STRIP_ODB) 2>&1 | tee $(STRIP_DIR)/logs/early.log
+	tail -1 $(STRIP_DIR)/logs/early.log | grep -q 'SIGNOFF PARTIAL'
+
+# design.json and designs/clu_strip.json must list every RTL and bench file
+# and every bench run of tests/cases/runs.txt
+BENCH_FILES := $(sort $(wildcard model/sram/*.sv)) $(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/clu_tb*.sv))
+design-lists:
+	for file in $(TOP_RTL) $(BENCH_FILES); do \
+	  grep -q "\"$$file\"" design.json || { echo "design.json lacks $$file"; exit 1; }; done
+	for file in $(BENCH_FILES); do \
+	  grep -q "\"$$file\"" designs/clu_strip.json || { echo "designs/clu_strip.json lacks $$file"; exit 1; }; done
+	for file in $(STRIP_RTL); do \
+	  grep -q "\"$$file\"" designs/clu_strip.json || { echo "designs/clu_strip.json lacks $$file"; exit 1; }; done
+	sed -e 's/#.*//' -e '/^ *$$/d' tests/cases/runs.txt | while read -r run; do \
+	  for json in design.json designs/clu_strip.json; do \
+	    grep -qF "\"$$run\"" $$json || { echo "$$json lacks the run '$$run'"; exit 1; }; done; done
+
+signoff-design: design-lists
+	@mkdir -p build/ci
+	$(SIGNOFF) validate signoff/clu_strip.toml
+	$(SIGNOFF) validate signoff/clu_top.toml
+	$(SIGNOFF) run signoff/clu_top.toml --only lock,design,bench 2>&1 | tee build/ci/top_function.log
+	tail -1 build/ci/top_function.log | grep -q 'SIGNOFF PARTIAL'
+	$(SIGNOFF) run signoff/clu_strip.toml --only lock,design 2>&1 | tee build/ci/strip_function.log
+	tail -1 build/ci/strip_function.log | grep -q 'SIGNOFF PARTIAL'
+
+-include flow/clu_top.mk
+
+# CI runs its checks four at a time, and places without timing
+ci:
+	$(MAKE) -j4 GPL_TIMING_DRIVEN=0 ci-checks
+
+ci-checks: signoff-design check-floorplan check-floorplan-bad early-strip early-top

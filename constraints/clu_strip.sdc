@@ -1,0 +1,66 @@
+# clu_strip constraints, modes func (default), shift and flow
+
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} else {
+  set mode func
+}
+if {$mode ni {func shift flow}} {
+  error "clu_strip.sdc: unknown mode '$mode'"
+}
+
+# clk_core
+if {$mode eq "shift"} {
+  set period 40.0
+} else {
+  set period 13.333
+}
+create_clock -name clk_core -period $period [get_ports clk_core]
+set_clock_uncertainty -setup 0.4 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk_core]
+}
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test mode
+# Functional mode keeps the scan muxes on the data input and shift mode on
+# the chain. The flow leaves scan_en free so that repair sees both sets of
+# paths, the shift paths included for hold.
+if {$mode eq "func"} {
+  # Scan enable is low in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # Scan enable is high while the tester shifts the chains
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Drivers and loads
+# A timing view is written without a driver on the clock port, because
+# write_timing_model would add that cell's delay to every arc of the view.
+set inputs [all_inputs -no_clocks]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $inputs
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports clk_core]
+}
+set_load 0.010 [all_outputs]
+
+# Port budgets
+# The top takes half the period on the way into a strip and 60% on the
+# way out. Every strip port is registered inside the strip, and
+# rst_core_n is the top's synchronized reset, so it is timed like data.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set input_budget [expr {0.50 * $period}]
+set output_budget [expr {0.60 * $period}]
+set_input_delay {*}$outside -max $input_budget $inputs
+set_input_delay {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max $output_budget [all_outputs]
+set_output_delay {*}$outside -min 0.0 [all_outputs]

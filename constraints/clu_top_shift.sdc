@@ -1,0 +1,89 @@
+# clu_top constraints, scan shift mode (shift)
+
+# Flat instance names; the wildcards stand for the hierarchy divider
+set ctrl_buffer_out [get_pins u_clock_reset*u_ctrl_buf*u_cell/X]
+
+# clk_core, from the tester
+create_clock -name clk_core -period 40.0 [get_ports clk_core]
+
+# clk_ctrl
+# In test mode the clock mux passes clk_core itself, so the control side
+# shifts on the same edges as the core.
+create_generated_clock -name clk_ctrl -source [get_ports clk_core] -divide_by 1 $ctrl_buffer_out
+
+# clk_ctrl_out on ctrl_clk_o
+create_generated_clock -name clk_ctrl_out -source $ctrl_buffer_out -master_clock clk_ctrl \
+  -divide_by 1 [get_ports ctrl_clk_o]
+
+# clk_rd, from the tester
+create_clock -name clk_rd -period 40.0 [get_ports clk_rd]
+
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test mode
+# The tester holds test mode on: the clock mux passes clk_core and the
+# reset synchronizers are bypassed
+set_case_analysis 1 [get_ports test_mode]
+# Scan enable is high while the tester shifts the chains
+set_case_analysis 1 [get_ports scan_en]
+# The tester holds every reset inactive while it shifts
+set_case_analysis 1 [get_ports {rst_core_n rst_ctrl_n rst_rd_n}]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set srams [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_8x1024_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# SRAM input slew, as in functional mode
+set_max_transition 0.75 [current_design]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+
+# Scan chains and the row port on clk_core
+set core_outside [at_mean_arrival clk_core]
+set core_inputs [get_ports {scan_in* row_valid row_number* row_hit* row_tot*}]
+set_input_delay {*}$core_outside -max 5.3 $core_inputs
+set_input_delay {*}$core_outside -min 0.0 $core_inputs
+set_output_delay {*}$core_outside -max 3.3 [get_ports {scan_out* row_stall}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out* row_stall}]
+
+# Readout on clk_rd
+set read_outside [at_mean_arrival clk_rd]
+set_input_delay {*}$read_outside -max 6.2 [get_ports rd_ready]
+set_input_delay {*}$read_outside -min 0.0 [get_ports rd_ready]
+set_output_delay {*}$read_outside -max 6.2 [get_ports {rd_valid rd_data*}]
+set_output_delay {*}$read_outside -min 0.0 [get_ports {rd_valid rd_data*}]
+
+# Control port against the forwarded clock at ctrl_clk_o
+set axi_inputs [get_ports {s_axi_*} -filter "direction == input"]
+set axi_outputs [get_ports {s_axi_*} -filter "direction == output"]
+set_input_delay -clock clk_ctrl_out -max 12.0 $axi_inputs
+set_input_delay -clock clk_ctrl_out -min 0.0 $axi_inputs
+set_output_delay -clock clk_ctrl_out -max 12.0 $axi_outputs
+set_output_delay -clock clk_ctrl_out -min 0.0 $axi_outputs
+
+# Record buffer pointers between clk_core and clk_rd
+set write_sync [get_pins u_buffer_read*u_write_pointer_sync*stage1*/D]
+set read_sync [get_pins u_buffer_write*u_read_pointer_sync*stage1*/D]
+# The tester's two clocks keep no fixed phase, so the pointers stay bounded
+# as in operation: Gray-coded, one bit changing at a time
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_core] -to $write_sync
+# The synchronizer samples asynchronously, so hold is not checked
+set_false_path -hold -from [get_clocks clk_core] -to $write_sync
+# Read pointer into the write side's synchronizer, as above
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_rd] -to $read_sync
+# The synchronizer samples asynchronously, so hold is not checked
+set_false_path -hold -from [get_clocks clk_rd] -to $read_sync

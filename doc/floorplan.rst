@@ -1,0 +1,171 @@
+Meltwater-CLU top floorplan
+===========================
+
+The top is a stack of horizontal bands, because the data flows from the
+row pins on the north edge to the readout pins on the south edge. From
+north to south the die holds the north band (row capture and skid), the
+strip row with the four hardened strips, the join band (capture queues),
+the table row with the two shape-table SRAMs, an 80 um SRAM channel, the
+buffer row with the two halves of the record buffer, and the south band
+(readout register and the south pins). The top's own logic fills the
+bands and the free area around the SRAMs.
+
+The floorplan script places nothing by fixed coordinates. It reads the
+strip's width w and height h from the strip's LEF and the SRAM sizes from
+theirs, finds every macro by its master or its wrapper instance, and
+derives every position from those sizes and the band heights below. The
+figures in this page are for a strip outline of 492.20 x 745.28 um, and
+they move with the strip's LEF.
+
+Bands
+-----
+
+Each band is sized from its contents at no more than 60% utilization
+before the clock tree and repair. Every flop is counted as its scan twin
+(``sdfxtp_1``, 26.28 um2), since scan replaces them all later. The rows
+run across the whole core width of 2,029.52 um, except where a halo or a
+blockage cuts them.
+
+The north band holds the capture register at the pins (651 flops), the
+five-row skid (5 x 650 flops, and a 5-to-1 read multiplexer of about
+37.5 um2 per bit) and the four slice registers (4 x 171 flops). That is
+4,585 flops and about 145,000 um2. At 60% it needs 119 um of rows, and
+the strip halo and the taps bring it to 130 um.
+
+The join band holds the four capture queues, 8 x 61 flops each with an
+8-to-1 read multiplexer, about 68,000 um2. At 60% that is 56 um, and with
+the strip halo 62 um. The link queues, the boundary merge and the lanes
+have no band of their own. They sit in the table row between and beside
+the shape tables, about 1,100 um by 446 um of free rows.
+
+The south band carries the readout register, the readout synchronizers
+and the escape of about 180 south pins, so its height is set by routing
+rather than by area. We keep at least 50 um.
+
+=================  =========  ===========================================
+band               height um  content
+=================  =========  ===========================================
+north band         130.56     capture, skid and slice registers
+strip row          745.28     u_strip0 to u_strip3
+join band          62.02      capture queues
+table row          446.46     u_shape0, u_shape1, merge and lanes between
+SRAM channel       84.84      routing to both SRAM rows
+buffer row         416.54     u_buf_lo, u_buf_hi, write and read logic
+south band         56.38      readout register, south pins
+=================  =========  ===========================================
+
+Heights are rounded up to whole rows (2.72 um) or, next to an SRAM, to
+the SRAM rule below, which is why the channel and the south band come out
+a little above their targets.
+
+Strip row
+---------
+
+The strips are placed R0, u_strip0 at the west and u_strip3 at the east,
+flush with the core's west and east edges. Their pitch is w + 20 um,
+rounded up to the met4 pitch of 0.92 um, which gives 512.44 um and a
+channel of 20.24 um. Every strip origin lies on the met4 pitch and on a
+row boundary, so that the strip's pins land on the top's tracks. The 10
+um halo removes all rows from the channels, because a 20 um row between
+two hard blocks would hold logic that can only route in the channel.
+
+SRAM rows
+---------
+
+Each shape table sits under a strip boundary, u_shape0 under strips 0 and
+1 and u_shape1 under strips 2 and 3, both R0. Port 0 (lane 0 or 2, and
+the AXI access) then faces west and south, and port 1 (lane 1 or 3)
+faces east and north, toward the lane's own strip.
+
+The two buffer halves sit side by side in the centre with 60 um between
+them. u_buf_lo is mirrored (MX) and u_buf_hi rotated (R180), so both
+write ports (port 0) face north toward the arbiter, both read ports
+(port 1) face south toward the readout pins, and both port 1 address
+edges face the centre gap.
+
+An SRAM's top edge must lie 0.8 um above a multiple of 6.9 um. Other
+offsets (2.5 and 3.6 um were tried on sky130) left the pins on that edge
+unroutable. Each SRAM row is therefore placed at the lowest position that
+keeps its band and channel heights and meets this rule.
+
+========  =============  ======  ==================  ==================
+instance  master         orient  x um                y um
+========  =============  ======  ==================  ==================
+u_strip0  clu_strip      R0      10.12 to 502.32     1077.12 to 1822.40
+u_strip1  clu_strip      R0      522.56 to 1014.76   1077.12 to 1822.40
+u_strip2  clu_strip      R0      1035.00 to 1527.20  1077.12 to 1822.40
+u_strip3  clu_strip      R0      1547.44 to 2039.64  1077.12 to 1822.40
+u_shape0  1kbyte 8x1024  R0      285.20 to 740.50    568.64 to 1015.10
+u_shape1  1kbyte 8x1024  R0      1310.08 to 1765.38  568.64 to 1015.10
+u_buf_lo  2kbyte 32x512  MX      311.88 to 994.98    67.26 to 483.80
+u_buf_hi  2kbyte 32x512  R180    1055.24 to 1738.34  67.26 to 483.80
+========  =============  ======  ==================  ==================
+
+The SRAMs are 84.84 um apart vertically and 60.26 um apart in the buffer
+row, and 62.02 um clear of the strips. They stand away from the core
+edges, so no short rows form beside them.
+
+Die size
+--------
+
+With a core margin of 10.12 um at the sides and 10.88 um at top and
+bottom (room for the pins' escape):
+
+- width = 2 x 10.12 + 3 x 512.44 + w = 2,049.76 um
+- height = 10.88 + 56.38 + 416.54 + 84.84 + 446.46 + 62.02 + h + 130.56
+  + 10.88 = 1,963.84 um
+
+Pins
+----
+
+The row port is on the north edge on met2. Each matrix column's hit bit
+and four ToT bits are placed together, column 0 at the west, every
+column above the strip that takes it, at a pitch of 2.76 um.
+``row_valid``, ``row_number`` and ``row_stall`` sit at the centre of the
+north edge, since they serve all four strips. On the south edge the
+readout pins are in the centre between the two buffer halves (``rd_data``
+31:0 toward u_buf_lo, 63:32 toward u_buf_hi), with the AXI port and
+``ctrl_clk_o`` to the west and the clocks, resets and scan ports to the
+east. The clock pins stand 20 um from their neighbours.
+
+Halos and blockages
+-------------------
+
+Every macro gets a hard blockage over its outline plus a halo of 10 um at
+the sides and two rows (5.44 um) above and below. The same halo cuts the
+rows, and rows shorter than 14 um are removed, since they would get no
+tap. The channels between SRAMs (the SRAM channel over each pair that
+overlaps, and the gap between the buffer halves) get soft blockages. The
+global placer otherwise fills them and routing overflows at their
+mouths, while repair buffers may still use them.
+
+Power grid
+----------
+
+The supplies are VPWR and VGND. The strips connect through their own
+VPWR and VGND pins, and the SRAMs through vccd1 and vssd1.
+
+===========  =====================================================
+layer        use
+===========  =====================================================
+met1         rails of the top's rows, 0.48 um
+met4         straps in the top's own area, 1.6 um at a 27.14 um pitch
+met5         straps across the whole die, 3.2 um, one every 27.2 um
+             alternating VPWR and VGND; the top's block pins
+===========  =====================================================
+
+The met5 straps cross the strips' met4 power pins and the vertical met4
+sides of the SRAM rings, and are joined to both by via arrays. The met4
+straps stop at the macro halos. The script picks the met5 offset, on met5
+tracks, that keeps the straps farthest from the macros' top and bottom
+edges (2.48 um here), since a strap across such an edge gets no vias.
+
+IR drop is budgeted as 1% in the strip and 2% for the whole top. The
+strip meets its 1% from its own met4 pins at its own level. At the top
+the limit covers the path from the met5 block pins to any cell, so the
+strips' cells use their 1% and the top's part of that path (met5 via
+arrays into the strip pins) may take the other 1%. The top's own cells
+sit at most 13.6 um from a met4 strap along a met1 rail, whose resistance
+is about 0.26 ohm/um, so a rail would need about 20 mA to lose 1%, far
+more than a row segment of 27 um draws. Each SRAM (7.2 mW, 4 mA) is fed
+by about 15 via arrays per net on the two met4 sides of its ring.

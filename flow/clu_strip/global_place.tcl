@@ -1,0 +1,26 @@
+# Strip global placement, timing-driven
+source [file join [file dirname [info script]] setup.tcl]
+source $::repo_root/flow/common/checks.tcl
+
+open_strip 2_floorplan.odb
+require_constrained 3_1_gpl
+suppress_message PPL 70
+
+# Pins follow a first, coarse placement
+global_placement -skip_io -skip_nesterov_place -density $::strip(place_density)
+place_pins -hor_layers $::strip(pin_layer_horizontal) -ver_layers $::strip(pin_layer_vertical) \
+  -min_distance 2 -min_distance_in_tracks
+
+# CI sets GPL_TIMING_DRIVEN=0: it judges constraints and the floorplan, not
+# slack, and the timing-driven run on the full strip takes over half an hour.
+if {![info exists ::env(GPL_TIMING_DRIVEN)] || $::env(GPL_TIMING_DRIVEN)} {
+  global_placement -timing_driven -density $::strip(place_density)
+} else {
+  global_placement -density $::strip(place_density)
+}
+
+estimate_parasitics -placement
+report_stage_area 3_1_gpl
+report_stage_timing 3_1_gpl
+require_supplies_connected pins
+write_stage 3_1_gpl.odb

@@ -1,0 +1,33 @@
+# Strip repair and detailed placement
+source [file join [file dirname [info script]] setup.tcl]
+source $::repo_root/flow/common/checks.tcl
+
+open_strip 3_1_gpl.odb
+
+# Electrical repair
+repair_tie_fanout -separation 0 $::tie_cell/HI
+repair_tie_fanout -separation 0 $::tie_cell/LO
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name [stage_report 3_place.check_placement.txt]
+require_legal_macros
+require_supplies_connected full
+
+estimate_parasitics -placement
+require_constrained 3_place
+report_stage_area 3_place
+report_stage_timing 3_place
+write_stage 3_place.odb
+
+# Congestion estimate with the routing stage's layer adjustments
+source [file join [file dirname [info script]] grt_layers.tcl]
+utl::teeStringBegin
+global_route -verbose -allow_congestion -congestion_iterations 5 -congestion_report_file [stage_report 3_place.congestion.rpt]
+set text [utl::teeStringEnd]
+set handle [open [stage_report 3_place.congestion.txt] w]
+puts $handle $text
+close $handle

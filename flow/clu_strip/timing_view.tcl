@@ -1,0 +1,16 @@
+# Strip Liberty view for one corner (VIEW_CORNER), in a session of its own
+# With several corners loaded, every view would get the slow clock-to-output.
+source [file join [file dirname [info script]] setup.tcl]
+
+set corner $::env(VIEW_CORNER)
+set source [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "6_final"}]
+set ::timing_view 1
+open_strip $source.odb [list $corner]
+
+if {$source eq "6_final"} {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::rcx_rules_dir/rules.openrcx.sky130A.$::corner_rc($corner).calibre
+} else {
+  estimate_parasitics -placement
+}
+write_timing_model -library_name clu_strip_$corner -cell_name clu_strip $::build_dir/clu_strip_$corner.lib

@@ -1,0 +1,68 @@
+# clu_top targets, included by the root Makefile
+
+TOP_DIR := build/clu_top
+TOP_STAGE_TCL := flow/clu_top/setup.tcl $(wildcard flow/common/*.tcl)
+STRIP_VIEWS := $(STRIP_DIR)/clu_strip.lef $(STRIP_DIR)/clu_strip_slow.lib $(STRIP_DIR)/clu_strip_fast.lib
+SRAM_LIBS := $(foreach name,$(SRAMS),$(PLATFORM_DIR)/$(name)_TT_1p8V_25C.lib)
+
+.PHONY: top-synth top-floorplan top-global_place top-place top-cts top-route top-finish early-top clean-top
+
+# Synthesis, with the strips as black boxes
+$(TOP_DIR)/1_synth.v: $(TOP_RTL) flow/synth/synth.tcl flow/synth/cell_count.tcl $(SRAM_VIEWS)
+	@mkdir -p $(TOP_DIR)/logs
+	BLOCK=clu_top BUILD_DIR=$(TOP_DIR) SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACK_BOXES=clu_strip \
+	  SYNTH_MACRO_LIBS="$(SRAM_LIBS)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	  $(YOSYS) -q -l $(TOP_DIR)/logs/1_synth.log -c flow/synth/synth.tcl
+	tclsh flow/synth/cell_count.tcl $(TOP_DIR)/reports/synth_stat.txt | tee $(TOP_DIR)/reports/synth_cells.txt
+
+# Layout stages
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(STRIP_VIEWS) $(SRAM_VIEWS) $(TOP_STAGE_TCL) \
+    flow/clu_top/floorplan.tcl flow/clu_top/pins.tcl flow/clu_top/pdn.tcl
+	$(call openroad_stage,clu_top,floorplan)
+
+$(TOP_DIR)/3_1_gpl.odb: $(TOP_DIR)/2_floorplan.odb constraints/clu_top_func.sdc flow/clu_top/global_place.tcl
+	$(call openroad_stage,clu_top,global_place)
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_1_gpl.odb flow/clu_top/place.tcl flow/clu_top/grt_layers.tcl
+	$(call openroad_stage,clu_top,place)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/clu_top/cts.tcl
+	$(call openroad_stage,clu_top,cts)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/clu_top/route.tcl flow/clu_top/grt_layers.tcl
+	$(call openroad_stage,clu_top,route)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb flow/clu_top/finish.tcl
+	$(call openroad_stage,clu_top,finish)
+
+# GDS: the DEF merged with the cells', SRAMs' and strip's layouts
+# The technology file lists its LEFs relative to the DEF's folder, so it is
+# written next to the DEF.
+TOP_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach name,$(SRAMS),$(PLATFORM_DIR)/$(name).lef) $(STRIP_DIR)/clu_strip.lef
+TOP_GDS_IN := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
+  $(foreach name,$(SRAMS),$(SRAM_DIR)/gds/$(name).gds) $(STRIP_DIR)/6_final.gds
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(STRIP_DIR)/6_final.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  --output $(TOP_DIR)/clu_top.lyt --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(abspath $(TOP_DIR)) --use-relative-paths
+	klayout -zz -rd design_name=clu_top -rd in_def=$(TOP_DIR)/6_final.def -rd in_files="$(TOP_GDS_IN)" \
+	  -rd seal_file="" -rd tech_file=$(TOP_DIR)/clu_top.lyt -rd layer_map="" -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_DIR)/logs/6_gds.log
+
+top-synth: $(TOP_DIR)/1_synth.v
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-global_place: $(TOP_DIR)/3_1_gpl.odb
+top-place: $(TOP_DIR)/3_place.odb
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-finish: $(TOP_DIR)/6_final.gds
+
+# Constraints and taps of the top, before any layout
+early-top: $(TOP_DIR)/1_synth.v
+	@mkdir -p $(TOP_DIR)/logs
+	$(SIGNOFF) run signoff/clu_top.toml --early $(TOP_DIR)/1_synth.v 2>&1 | tee $(TOP_DIR)/logs/early.log
+	tail -1 $(TOP_DIR)/logs/early.log | grep -q 'SIGNOFF PARTIAL'
+
+clean-top:
+	rm -rf $(TOP_DIR)

@@ -1,0 +1,26 @@
+# clu_top electrical repair and detailed placement
+source [file join [file dirname [info script]] setup.tcl]
+
+open_top 3_1_gpl.odb
+estimate_parasitics -placement
+
+# Electrical repair
+repair_tie_fanout -separation 0 $::tie_cell/HI
+repair_tie_fanout -separation 0 $::tie_cell/LO
+repair_design -slew_margin 20 -cap_margin 20
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name [stage_report 3_place.check_placement.txt]
+require_legal_macros
+require_supplies_connected full
+
+estimate_parasitics -placement
+report_stage_area 3_place
+report_stage_timing 3_place
+write_stage 3_place.odb
+
+# Congestion estimate with the routing stage's layer adjustments
+source [file join [file dirname [info script]] grt_layers.tcl]
+global_route -allow_congestion -congestion_report_file [stage_report 3_place.congestion.rpt]

@@ -1,0 +1,30 @@
+include = "signoff/clu_strip.limits.toml"
+design = "designs/clu_strip.json"
+
+[files]
+synth = "build/clu_strip/1_synth.v"
+odb = "build/clu_strip/6_final.odb"
+gds = "build/clu_strip/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/clu_strip.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/clu_strip.sdc"]
+
+# Port budgets: the top takes half the period on strip inputs and 60% on outputs
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 60.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+against = "mean"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by the layout flow, and the RTL only declares the scan ports"
