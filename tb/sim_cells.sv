@@ -16,3 +16,23 @@ module sky130_fd_sc_hd__sdlclkp_4 (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+module sky130_fd_sc_hd__mux2_2 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
+
+module sky130_fd_sc_hd__clkbuf_4 (
+  input  logic A,
+  output logic X
+);
+
+  assign X = A;
+
+endmodule
