@@ -12,6 +12,13 @@ repair_design -slew_margin 20 -cap_margin 20
 
 # Legal placement
 detailed_placement
+
+# Setup repair
+# Placed timing is judged after this step, so that the slack of the
+# stage shows the depth of the logic rather than missing buffers.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -max_passes 6
+detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name [stage_report 3_place.check_placement.txt]
 require_legal_macros

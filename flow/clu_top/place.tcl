@@ -2,14 +2,21 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 open_top 3_1_gpl.odb
-estimate_parasitics -placement
 
 # Electrical repair
 repair_tie_fanout -separation 0 $::tie_cell/HI
 repair_tie_fanout -separation 0 $::tie_cell/LO
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # Legal placement
+detailed_placement
+
+# Setup repair
+# Placed timing is judged after this step, so that the slack of the
+# stage shows the depth of the logic rather than missing buffers.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -max_passes 6
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name [stage_report 3_place.check_placement.txt]
