@@ -173,7 +173,7 @@ package clu_model_pkg;
       max_open = 0;
     endfunction
 
-    // Union-find helpers
+    // Union-find operations
     function int find(int node);
       int root = node;
       while (parent[root] != root) root = parent[root];

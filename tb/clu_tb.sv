@@ -103,7 +103,7 @@ module clu_tb;
 
   function automatic void error(input string message);
     errors++;
-    if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors <= 60) $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
   function automatic string hex64(input logic [63:0] value);
@@ -165,8 +165,15 @@ module clu_tb;
   int epoch_records_read = 0;
   bit epoch_lossy = 0;
   longint records_read = 0;
-  int latency_max = 0;
-  bit latency_enable = 0;
+
+  // Latency, less the 3 cycles of the read-side crossing
+  typedef enum int {LATENCY_OFF, LATENCY_QUIET, LATENCY_CONTENDED} latency_mode_t;
+  latency_mode_t latency_mode = LATENCY_OFF;
+  int latency_direct_max = -1;
+  int latency_joined_max = -1;
+  int latency_contended_max = -1;
+  int latency_direct_count = 0;
+  int latency_joined_count = 0;
   real first_read_time = 0.0;
   real last_read_time = 0.0;
   longint reads_in_window = 0;
@@ -176,7 +183,7 @@ module clu_tb;
     return config_history[config_history.size() - 1];
   endfunction
 
-  // Start a configuration change. The old one stays possible limit the
+  // Start a configuration change. The old one stays possible until the
   // change is settled, because the core sees registers through a crossing.
   function automatic clu_config begin_config_change();
     clu_config next = current_config().copy();
@@ -272,9 +279,19 @@ module clu_tb;
     expected[found].matched = 1;
     expected[found].read_cycle = cycle;
     pending.delete(where);
-    if (latency_enable && stamp >= 0) begin
-      int latency = int'(stamp - expected[found].close_cycle);
-      if (latency > latency_max) latency_max = latency;
+    if (latency_mode != LATENCY_OFF) begin
+      int latency = int'(stamp - expected[found].close_cycle) - 3;
+      if (latency_mode == LATENCY_QUIET && latency > 16)
+        $display("latency %0d cycles: %s", latency, describe(expected[found].record));
+      if (latency_mode == LATENCY_CONTENDED) begin
+        if (latency > latency_contended_max) latency_contended_max = latency;
+      end else if (expected[found].record.joined) begin
+        latency_joined_count++;
+        if (latency > latency_joined_max) latency_joined_max = latency;
+      end else begin
+        latency_direct_count++;
+        if (latency > latency_direct_max) latency_direct_max = latency;
+      end
     end
     if (read_window) begin
       if (reads_in_window == 0) first_read_time = $realtime;
@@ -302,13 +319,30 @@ module clu_tb;
   longint blocked_cycles = 0;
   longint rows_sent_total = 0;
 
+  // Latency stamp: first core edge with the presented record on rd_data
+  longint presented_stamp = -1;
+  bit presented_seen = 0;
+  real last_transfer_time = -1.0;
+
+  // Cycles with row_stall high, and whether it must stay low
+  longint stall_high_cycles = 0;
+  bit stall_forbidden = 0;
+
   always @(posedge clk_core) begin
     bit allowed;
     clu_row item;
     cycle++;
 
+    // Stamped here so that it shares the cycle count with the row port
+    if (rst_rd_n && rd_valid === 1'b1 && !presented_seen && $realtime != last_transfer_time) begin
+      presented_seen = 1;
+      presented_stamp = cycle;
+    end
+
     if (row_stall !== 1'b0) stall_run++;
     else stall_run = 0;
+    if (rate_window && row_stall !== 1'b0) stall_high_cycles++;
+    if (stall_forbidden && row_stall !== 1'b0) error("row_stall high with nothing queued");
 
     row_valid <= #(DRIVE) 1'b0;
     if (rows_enabled && row_queue.size() > 0) begin
@@ -337,18 +371,6 @@ module clu_tb;
     end
   end
 
-  // Latency stamp: first core edge with the presented record on rd_data
-  longint presented_stamp = -1;
-  bit presented_seen = 0;
-  real last_transfer_time = -1.0;
-
-  always @(posedge clk_core) begin
-    if (rst_rd_n && rd_valid === 1'b1 && !presented_seen && $realtime != last_transfer_time) begin
-      presented_seen = 1;
-      presented_stamp = cycle;
-    end
-  end
-
   // Readout model
   typedef enum int {READY_HIGH, READY_RANDOM, READY_BURST, READY_LOW} ready_mode_t;
   ready_mode_t ready_mode = READY_HIGH;
@@ -356,6 +378,12 @@ module clu_tb;
   int burst_count = 0;
   bit burst_level = 1;
   bit reading = 0;
+
+  // Transfers counted while a full buffer empties
+  bit drain_watch = 0;
+  longint drain_first = -1;
+  longint drain_last = -1;
+  int drain_count = 0;
 
   // A presented record holds until it is taken
   bit held_valid = 0;
@@ -372,8 +400,17 @@ module clu_tb;
 
   always @(posedge clk_rd) begin
     rd_cycle++;
+    if (port_checks && reading && !in_rd_reset && rd_valid === 1'b1 && !record_due())
+      error($sformatf("rd_valid high with no record due (%s)", hex64(rd_data)));
     if (reading && rd_valid === 1'b1 && rd_ready === 1'b1) begin
-      take_record(rd_data, presented_seen ? presented_stamp : -1);
+      if (drain_watch) begin
+        if (drain_count == 0) drain_first = rd_cycle;
+        drain_last = rd_cycle;
+        drain_count++;
+      end
+      // A record taken within one readout cycle can fall between two core
+      // edges. It then counts to the core edge that follows its transfer.
+      take_record(rd_data, presented_seen ? presented_stamp : cycle + 1);
       presented_seen = 0;
       last_transfer_time = $realtime;
     end
@@ -405,16 +442,48 @@ module clu_tb;
     if (port_checks && !in_rd_reset && $isunknown(rd_valid)) error("rd_valid is X");
     if (port_checks && in_core_reset && cycle > core_reset_cycle + 4 && row_stall !== 1'b1)
       error("row_stall is not high during core reset");
-    if (port_checks && !in_core_reset && core_release_cycle >= 0 && cycle == core_release_cycle + 6) begin
-      if (row_stall !== 1'b0 && model.rows == 0)
-        error("row_stall still high 5 cycles after core reset release");
-    end
+    if (port_checks && !in_core_reset && core_release_cycle >= 0 && cycle == core_release_cycle + 6 && row_stall !== 1'b0)
+      error("row_stall still high 5 cycles after core reset release");
   end
+
+  // A record can reach rd_data no sooner than this after its closing row
+  localparam int FASTEST_RECORD = 8;
+
+  // Pending records stay in closing order, so the first one is the oldest
+  function automatic bit record_due();
+    return pending.size() > 0 && expected[pending[0]].close_cycle <= cycle - FASTEST_RECORD;
+  endfunction
 
   longint rd_reset_rd_cycle = -1;
   always @(posedge clk_rd) begin
     if (port_checks && in_rd_reset && rd_cycle > rd_reset_rd_cycle + 4 && rd_valid !== 1'b0)
       error("rd_valid is not low during readout reset");
+  end
+
+  // The forwarded control clock is clk_core divided by two. Only the clear
+  // that follows a control reset assertion may stretch one low phase.
+  real ctrl_rise_time = -1.0;
+  real ctrl_fall_time = -1.0;
+  longint ctrl_reset_core_cycle = -100;
+
+  function automatic bit near(input real value, input real target);
+    return (value > target - 0.5) && (value < target + 0.5);
+  endfunction
+
+  always @(posedge ctrl_clk_o) begin
+    real low;
+    if (port_checks && ctrl_fall_time >= 0.0) begin
+      low = $realtime - ctrl_fall_time;
+      if (!near(low, core_period) && !(near(low, 2.0 * core_period) && cycle - ctrl_reset_core_cycle <= 10))
+        error($sformatf("ctrl_clk_o low for %0.3f ns", low));
+    end
+    ctrl_rise_time = $realtime;
+  end
+
+  always @(negedge ctrl_clk_o) begin
+    if (port_checks && ctrl_rise_time >= 0.0 && !near($realtime - ctrl_rise_time, core_period))
+      error($sformatf("ctrl_clk_o high for %0.3f ns", $realtime - ctrl_rise_time));
+    ctrl_fall_time = $realtime;
   end
 
   // AXI4-Lite master on the forwarded control clock
@@ -532,6 +601,88 @@ module clu_tb;
     s_axi_rready = 1'b0;
   endtask
 
+  // AXI monitor, sampled where the master samples. One transaction at a
+  // time, ready only for a request, a write ahead of a read, and a response
+  // that holds until it is taken.
+  typedef enum int {AXI_IDLE, AXI_WRITE, AXI_READ} axi_state_t;
+  axi_state_t axi_state = AXI_IDLE;
+  longint axi_accept_cycle = 0;
+  bit b_waiting = 0;
+  logic [1:0] b_held;
+  bit r_waiting = 0;
+  logic [1:0] r_held;
+  logic [31:0] r_held_data;
+  bit in_ctrl_reset = 1;
+  longint ctrl_reset_ctrl_cycle = 0;
+  int monitor_writes = 0;
+  int monitor_reads = 0;
+
+  always @(posedge ctrl_clk_o) begin
+    #(2.0 * DRIVE);
+    if (in_ctrl_reset || !port_checks) begin
+      axi_state = AXI_IDLE;
+      b_waiting = 0;
+      r_waiting = 0;
+      if (port_checks && ctrl_cycle > ctrl_reset_ctrl_cycle + 4 &&
+          (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
+           s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+        error("AXI ready or valid not low in control reset");
+    end else begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+        error("AXI ready or valid is X");
+      if (s_axi_awready !== s_axi_wready) error("awready and wready differ");
+
+      // Address phases
+      if (s_axi_awready === 1'b1) begin
+        if (!(s_axi_awvalid && s_axi_wvalid)) error("awready without a write request");
+        if (axi_state != AXI_IDLE) error("write accepted during another transaction");
+        axi_state = AXI_WRITE;
+        axi_accept_cycle = ctrl_cycle;
+      end
+      if (s_axi_arready === 1'b1) begin
+        if (!s_axi_arvalid) error("arready without a read request");
+        if (s_axi_awvalid && s_axi_wvalid) error("read accepted while a write was pending");
+        if (axi_state != AXI_IDLE) error("read accepted during another transaction");
+        axi_state = AXI_READ;
+        axi_accept_cycle = ctrl_cycle;
+      end
+
+      // Write response
+      if (b_waiting && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_held))
+        error("write response changed before it was taken");
+      b_waiting = 0;
+      if (s_axi_bvalid === 1'b1) begin
+        if (axi_state != AXI_WRITE || axi_accept_cycle >= ctrl_cycle) error("write response without an accepted write");
+        if ($isunknown(s_axi_bresp) || s_axi_bresp == 2'b01) error($sformatf("bresp %b", s_axi_bresp));
+        if (s_axi_bready) begin
+          axi_state = AXI_IDLE;
+          monitor_writes++;
+        end else begin
+          b_waiting = 1;
+          b_held = s_axi_bresp;
+        end
+      end
+
+      // Read data
+      if (r_waiting && (s_axi_rvalid !== 1'b1 || s_axi_rresp !== r_held || s_axi_rdata !== r_held_data))
+        error("read data changed before it was taken");
+      r_waiting = 0;
+      if (s_axi_rvalid === 1'b1) begin
+        if (axi_state != AXI_READ || axi_accept_cycle >= ctrl_cycle) error("read data without an accepted read");
+        if ($isunknown(s_axi_rresp) || s_axi_rresp == 2'b01) error($sformatf("rresp %b", s_axi_rresp));
+        if (s_axi_rresp == OKAY && $isunknown(s_axi_rdata)) error("read data is X");
+        if (s_axi_rready) begin
+          axi_state = AXI_IDLE;
+          monitor_reads++;
+        end else begin
+          r_waiting = 1;
+          r_held = s_axi_rresp;
+          r_held_data = s_axi_rdata;
+        end
+      end
+    end
+  end
+
   // Requests go through one server process, which keeps the simulator's
   // task inlining from copying the handshake into every call site.
   typedef struct {
@@ -585,10 +736,14 @@ module clu_tb;
     axi_read_data.delete(ticket);
   endtask
 
+  // BUF_THRESHOLD as last written, since row_stall depends on it
+  int threshold_value = int'(BUF_THRESHOLD_RESET);
+
   task automatic write_register(input logic [15:0] address, input logic [31:0] data);
     logic [1:0] response;
     axi_write(address, data, 4'hf, response);
     if (response !== OKAY) error($sformatf("write %04h answered %b", address, response));
+    if (address == REG_BUF_THRESHOLD) threshold_value = int'(data[9:0]);
   endtask
 
   task automatic read_register(input logic [15:0] address, output logic [31:0] data);
@@ -667,6 +822,9 @@ module clu_tb;
   task automatic ctrl_reset_begin();
     clu_config next;
     rst_ctrl_n = 1'b0;
+    in_ctrl_reset = 1;
+    ctrl_reset_ctrl_cycle = ctrl_cycle;
+    ctrl_reset_core_cycle = cycle;
     axi_abort = 1;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
@@ -675,10 +833,12 @@ module clu_tb;
     s_axi_rready = 1'b0;
     next = begin_config_change();
     next.reset_registers();
+    threshold_value = int'(BUF_THRESHOLD_RESET);
   endtask
 
   task automatic ctrl_reset_end();
     rst_ctrl_n = 1'b1;
+    in_ctrl_reset = 0;
     axi_abort = 0;
     settle_config_change();
   endtask
@@ -795,6 +955,12 @@ module clu_tb;
         quiet++;
       end
     end
+
+    // Nothing is left anywhere, so only a threshold of 0 may hold the rows
+    repeat (8) begin
+      @(posedge clk_core);
+      if (!in_core_reset && threshold_value > 0 && row_stall !== 1'b0) error("row_stall high with the design idle");
+    end
   endtask
 
   // Overflow records counted by the model when STATUS.overflow was last cleared
@@ -810,6 +976,11 @@ module clu_tb;
     logic [31:0] splits;
     logic [31:0] level;
     logic [31:0] status;
+    logic [31:0] control;
+    logic [31:0] ratio_lo;
+    logic [31:0] ratio_hi;
+    logic [31:0] threshold;
+    clu_config now = current_config();
     longint model_kept = 0;
     longint model_rejected = 0;
     bit determinate = exact_kept;
@@ -833,7 +1004,15 @@ module clu_tb;
     read_register(REG_SPLITS, splits);
     read_register(REG_BUF_LEVEL, level);
     read_register(REG_STATUS, status);
+    read_register(REG_CONTROL, control);
+    read_register(REG_RATIO_LO, ratio_lo);
+    read_register(REG_RATIO_HI, ratio_hi);
+    read_register(REG_BUF_THRESHOLD, threshold);
 
+    if (control !== 32'(now.shape_enable)) error($sformatf("CONTROL %08h, expected %0d", control, now.shape_enable));
+    if (ratio_lo !== 32'(now.ratio_lo)) error($sformatf("RATIO_LO %0d, expected %0d", ratio_lo, now.ratio_lo));
+    if (ratio_hi !== 32'(now.ratio_hi)) error($sformatf("RATIO_HI %0d, expected %0d", ratio_hi, now.ratio_hi));
+    if (threshold !== 32'(threshold_value)) error($sformatf("BUF_THRESHOLD %0d, expected %0d", threshold, threshold_value));
     if (rows != 32'(model.rows)) error($sformatf("ROWS %0d, model %0d", rows, model.rows));
     if (closed != 32'(model.closed)) error($sformatf("CLOSED %0d, model %0d", closed, model.closed));
     if (overflows != 32'(model.overflows)) error($sformatf("OVERFLOWS %0d, model %0d", overflows, model.overflows));
@@ -851,6 +1030,8 @@ module clu_tb;
     if (status[2] !== (model.overflows > overflow_mark))
       error($sformatf("STATUS.overflow %b, model overflows %0d", status[2], model.overflows - overflow_mark));
     if (status[0] !== 1'b0) error("STATUS.core_reset set while running");
+    if (status[3] !== (threshold_value == 0)) error($sformatf("STATUS.stall %b with the design idle", status[3]));
+    if (status[31:4] !== '0) error($sformatf("STATUS unused bits %08h", status));
   endtask
 
   task automatic check_records();
@@ -864,6 +1045,9 @@ module clu_tb;
       end
     end
     if (missing > 10) error($sformatf("%0d records not read in all", missing));
+
+    // After a drain nothing more can arrive, so a later stray record is an error
+    pending.delete();
   endtask
 
   string phase_name;
@@ -896,20 +1080,139 @@ module clu_tb;
   endtask
 
   // Tests
+
+  // Non-optional records still expected
+  function automatic int live_pending();
+    int n = 0;
+    foreach (pending[i]) if (!expected[pending[i]].optional) n++;
+    return n;
+  endfunction
+
+  // One cluster alone: its rows, the closing row, then idle until it is read.
+  // A jump in row number closes it when close_by_jump is set.
+  task automatic send_alone(input clu_row rows[$], input bit close_by_jump);
+    int waited = 0;
+    foreach (rows[r]) begin
+      rows[r].number = next_number();
+      queue_row(rows[r]);
+    end
+    if (close_by_jump) queue_row(blank_row((last_number + 5) & 1023));
+    else queue_close();
+    wait_rows_sent();
+    while ((live_pending() > 0 || rd_valid === 1'b1) && waited < 300) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= 300) error("a cluster sent alone was not read within 300 cycles");
+    wait_core(8);
+  endtask
+
+  // Rows from text, '#' for a hit, first string column at column_offset
+  function automatic void add_rows(ref clu_row rows[$], input string lines[$], input int column_offset);
+    foreach (lines[r]) begin
+      clu_row item = blank_row(0);
+      for (int c = 0; c < lines[r].len(); c++)
+        if (lines[r][c] == "#") item.set_pixel(column_offset + c);
+      rows.push_back(item);
+    end
+  endfunction
+
+  task automatic send_pattern_alone(input string lines[$], input int column_offset, input bit close_by_jump);
+    clu_row rows[$];
+    add_rows(rows, lines, column_offset);
+    send_alone(rows, close_by_jump);
+  endtask
+
+  // Clusters one at a time, so no queue holds a record
+  task automatic latency_without_contention();
+    string single[$] = '{"#"};
+    string square[$] = '{"##", "##"};
+    string diagonal[$] = '{"#..", ".#.", "..#"};
+    string hook[$] = '{"#####", "#...."};
+    string same_row[$] = '{"##"};
+    string falling[$] = '{"#.", ".#"};
+    string rising[$] = '{".#", "#."};
+    string bridge[$] = '{"####", ".#.."};
+    clu_row rows[$];
+
+    stall_forbidden = 1;
+    latency_mode = LATENCY_QUIET;
+
+    // Direct clusters in every strip, away from and at its edges
+    for (int s = 0; s < STRIPS; s++) begin
+      int base = 32 * s;
+      send_pattern_alone(single, base + 9, 0);
+      send_pattern_alone(single, base + 20, 1);
+      send_pattern_alone(square, base + 12, 0);
+      send_pattern_alone(diagonal, base + 4, 1);
+      send_pattern_alone(hook, base + 14, 0);
+      send_pattern_alone(single, base, s % 2);
+      send_pattern_alone(single, base + 31, 1 - s % 2);
+    end
+
+    // Joined clusters across each boundary
+    for (int k = 1; k < STRIPS; k++) begin
+      int b = 32 * k;
+      send_pattern_alone(same_row, b - 1, 0);
+      send_pattern_alone(falling, b - 1, 1);
+      send_pattern_alone(rising, b - 1, 0);
+      send_pattern_alone(bridge, b - 2, 1);
+    end
+
+    // Joined clusters over all four strips
+    rows.delete();
+    rows.push_back(blank_row(0));
+    rows[0].set_span(0, COLS - 1);
+    send_alone(rows, 0);
+    rows.delete();
+    for (int r = 0; r < 2; r++) begin
+      rows.push_back(blank_row(0));
+      rows[r].set_span(20, 110);
+    end
+    send_alone(rows, 1);
+    rows.delete();
+    for (int r = 0; r < 4; r++) begin
+      rows.push_back(blank_row(0));
+      for (int k = 1; k < STRIPS; k++) rows[r].set_pixel(32 * k - 1 + (r % 2));
+      if (r == 3) rows[r].set_span(30, 97);
+    end
+    send_alone(rows, 0);
+
+    latency_mode = LATENCY_OFF;
+    stall_forbidden = 0;
+  endtask
+
   task automatic test_workload();
     real record_rate;
+    longint closed_before;
+    int latency_max;
+
     random_clusters(20, 1, 4, 4, 0);
+    queue_close();
     drain();
-    latency_enable = 1;
+
+    latency_without_contention();
+    if (latency_direct_count == 0 || latency_joined_count == 0)
+      error($sformatf("latency records: %0d direct, %0d joined", latency_direct_count, latency_joined_count));
+
+    // Sustained part: a new cluster in every row, so one closes per row
+    latency_mode = LATENCY_CONTENDED;
     read_window = 1;
     reads_in_window = 0;
     rate_window = 1;
+    closed_before = model.closed;
     random_clusters(2200, 1, 4, 4, 0);
     wait_rows_sent();
     rate_window = 0;
     drain();
     read_window = 0;
-    latency_enable = 0;
+    latency_mode = LATENCY_OFF;
+
+    // The record rate is only meaningful when the workload closes a cluster per row
+    if (model.closed - closed_before < sent_rows * 98 / 100 || model.closed - closed_before > sent_rows * 102 / 100)
+      error($sformatf("workload closed %0d clusters in %0d rows", model.closed - closed_before, sent_rows));
+
+    latency_max = (latency_direct_max > latency_joined_max) ? latency_direct_max : latency_joined_max;
     if (reads_in_window > 1) begin
       record_rate = 100.0 * (reads_in_window - 1) / ((last_read_time - first_read_time) / core_period);
       $display("FIGURE row_rate_pct %0d", $rtoi(100.0 * sent_rows / wanted_cycles + 0.5));
@@ -918,7 +1221,13 @@ module clu_tb;
     end else begin
       error("workload read no records");
     end
-    $display("workload: row_stall held the periphery for %0d of %0d cycles", blocked_cycles, wanted_cycles);
+    $display("latency without contention: direct %0d cycles over %0d records, joined %0d cycles over %0d records",
+             latency_direct_max, latency_direct_count, latency_joined_max, latency_joined_count);
+    $display("latency in the sustained workload: %0d cycles (for information)", latency_contended_max);
+    $display("workload: %0d rows, %0d clusters closed, %0d records read", sent_rows,
+             model.closed - closed_before, reads_in_window);
+    $display("workload: row_stall high in %0d cycles, held the periphery in %0d of %0d cycles",
+             stall_high_cycles, blocked_cycles, wanted_cycles);
     finish_phase("workload");
   endtask
 
@@ -1234,12 +1543,69 @@ module clu_tb;
     $display("overflow records: %0d", model.overflows);
   endtask
 
+  // Clusters sent one by one with the readout stopped fill the buffer to a
+  // known level. Below the threshold row_stall must stay low, at it high.
+  task automatic hold_level(input int records, input bit stalled);
+    logic [31:0] level;
+    logic [31:0] status;
+    wait_core(60);
+    fork
+      begin
+        repeat (40) begin
+          @(posedge clk_core);
+          if (row_stall !== stalled)
+            error($sformatf("row_stall %b with %0d records buffered and a threshold of %0d", row_stall, records, threshold_value));
+        end
+      end
+      begin
+        read_register(REG_BUF_LEVEL, level);
+        read_register(REG_STATUS, status);
+      end
+    join
+    // The read side may hold two records past the memory, which the write side no longer counts
+    if (level > records || level + 2 < records) error($sformatf("BUF_LEVEL %0d with %0d records buffered", level, records));
+    if ((level >= threshold_value) !== stalled)
+      error($sformatf("row_stall %b with BUF_LEVEL %0d and a threshold of %0d", stalled, level, threshold_value));
+    if (status[3] !== stalled) error($sformatf("STATUS.stall %b with %0d records buffered", status[3], records));
+  endtask
+
+  task automatic buffer_threshold_exact(input int threshold);
+    clu_row item;
+    write_register(REG_BUF_THRESHOLD, threshold);
+    ready_mode = READY_LOW;
+    wait_core(4);
+    for (int i = 0; i < threshold + 2; i++) begin
+      item = blank_row(next_number());
+      item.set_pixel(8 * (i % 16) + 3);
+      queue_row(item);
+      queue_close();
+      if (i == threshold - 2) begin
+        wait_rows_sent();
+        hold_level(threshold - 1, 1'b0);
+      end
+    end
+    wait_rows_sent();
+    hold_level(threshold + 2, 1'b1);
+
+    // The first-word-fall-through register gives one record per readout cycle
+    drain_count = 0;
+    drain_watch = 1;
+    ready_mode = READY_HIGH;
+    drain();
+    drain_watch = 0;
+    if (drain_count != threshold + 2 || drain_last - drain_first != threshold + 1)
+      error($sformatf("%0d buffered records read in %0d readout cycles", drain_count, drain_last - drain_first + 1));
+    write_register(REG_BUF_THRESHOLD, 448);
+  endtask
+
   // Every stall source with the readout toggling
   task automatic test_stall();
     clu_row item;
 
-    // One strip producing one record per row must run at full rate
+    // One strip producing one record per row must run at full rate, and
+    // row_stall must stay low throughout, since no queue can fill
     rate_window = 1;
+    stall_forbidden = 1;
     wanted_cycles = 0;
     sent_rows = 0;
     blocked_cycles = 0;
@@ -1255,6 +1621,10 @@ module clu_tb;
                       blocked_cycles, wanted_cycles));
     queue_close();
     drain();
+    stall_forbidden = 0;
+
+    // Buffer level against the threshold with the readout stopped
+    buffer_threshold_exact(12);
 
     // Buffer threshold with the readout stopped and toggling
     write_register(REG_BUF_THRESHOLD, 24);
@@ -1276,7 +1646,13 @@ module clu_tb;
     random_clusters(900, 2, 2, 3, 0);
     fork
       begin
-        wait_core(1400);
+        logic [31:0] data;
+        wait_core(1200);
+        read_register(REG_BUF_LEVEL, data);
+        if (data !== BUF_DEPTH) error($sformatf("BUF_LEVEL %0d with the buffer full", data));
+        read_register(REG_STATUS, data);
+        if (data[3] !== 1'b1) error("STATUS.stall low with the buffer full and rows waiting");
+        wait_core(200);
         ready_mode = READY_BURST;
       end
     join_none
@@ -1318,6 +1694,7 @@ module clu_tb;
     wait_rows_sent();
     drain();
     rate_window = 1;
+    stall_forbidden = 1;
     wanted_cycles = 0;
     sent_rows = 0;
     blocked_cycles = 0;
@@ -1328,6 +1705,7 @@ module clu_tb;
     end
     wait_rows_sent();
     rate_window = 0;
+    stall_forbidden = 0;
     if (blocked_cycles != 0)
       error($sformatf("alternating pixels: row rate %0d of %0d", sent_rows, wanted_cycles));
     finish_phase("stall");
@@ -1402,6 +1780,7 @@ module clu_tb;
     logic [15:0] counters[7] = '{REG_ROWS, REG_CLOSED, REG_KEPT, REG_REJECTED, REG_OVERFLOWS, REG_DROPPED, REG_SPLITS};
     logic [15:0] read_only[4] = '{REG_BUF_LEVEL, REG_ROWS, REG_KEPT, REG_SPLITS};
     logic [15:0] unmapped[8] = '{16'h0018, 16'h001c, 16'h003c, 16'h0040, 16'h0ffc, 16'h3000, 16'h4000, 16'hfffc};
+    longint rows_before;
 
     expect_register(REG_CONTROL, 0, "CONTROL");
     expect_register(REG_STATUS, 0, "STATUS");
@@ -1541,6 +1920,7 @@ module clu_tb;
     write_register(REG_BUF_THRESHOLD, 1);
     ready_mode = READY_LOW;
     // Every row starts a new frame, so a dropped row only removes its own records
+    rows_before = model.rows;
     periphery_obeys = 0;
     for (int r = 0; r < 200; r++) begin
       clu_row item = blank_row(2 * r);
@@ -1565,15 +1945,39 @@ module clu_tb;
     if (data == 0) error("DROPPED cleared by the STATUS write");
     write_register(REG_BUF_THRESHOLD, 448);
 
-    // The core reset clears counters and resynchronises the model
+    // Every row sent was either applied or dropped
+    drain();
+    begin
+      logic [31:0] rows;
+      logic [31:0] dropped;
+      logic [31:0] closed;
+      logic [31:0] kept;
+      logic [31:0] rejected;
+      read_register(REG_ROWS, rows);
+      read_register(REG_DROPPED, dropped);
+      read_register(REG_CLOSED, closed);
+      read_register(REG_KEPT, kept);
+      read_register(REG_REJECTED, rejected);
+      if (rows - 32'(rows_before) + dropped != 200)
+        error($sformatf("ROWS grew by %0d and DROPPED is %0d for 200 rows sent", rows - 32'(rows_before), dropped));
+      if (kept != 32'(epoch_records_read)) error($sformatf("KEPT %0d but %0d records read", kept, epoch_records_read));
+      if (kept + rejected != closed) error($sformatf("KEPT %0d + REJECTED %0d differ from CLOSED %0d", kept, rejected, closed));
+    end
+
+    // The core reset clears counters and the model, but no configuration
+    write_register(REG_BUF_THRESHOLD, 300);
+    set_ratio(5, 1000);
     core_reset_begin();
     wait_core(20);
     read_register(REG_STATUS, data);
     if (data[0] !== 1'b1) error("STATUS.core_reset not set in core reset");
+    if (data[3] !== 1'b1) error("STATUS.stall low in core reset");
     core_reset_end();
     wait_core(10);
     expect_register(REG_DROPPED, 0, "DROPPED after core reset");
-    expect_register(REG_BUF_THRESHOLD, 448, "BUF_THRESHOLD after core reset");
+    expect_register(REG_BUF_THRESHOLD, 300, "BUF_THRESHOLD after core reset");
+    expect_register(REG_RATIO_LO, 5, "RATIO_LO after core reset");
+    expect_register(REG_RATIO_HI, 1000, "RATIO_HI after core reset");
     random_clusters(200, 1, 4, 4, 0);
     finish_phase("axi");
   endtask
@@ -1665,7 +2069,9 @@ module clu_tb;
     expect_register(REG_RATIO_HI, 1023, "RATIO_HI after control reset");
     finish_phase("control reset", 0);
 
-    // Ready low throughout a control reset with requests waiting
+    // Ready low throughout a control reset with requests waiting. CONTROL is
+    // set first, while no cluster is in flight, to see it cleared.
+    set_control(1);
     fork
       begin
         wait_ctrl(4);
@@ -1692,6 +2098,7 @@ module clu_tb;
       end
     join
     wait_ctrl(6);
+    expect_register(REG_CONTROL, 0, "CONTROL after control reset");
 
     // Table accesses overlapping the core reset at several offsets
     for (int d = 0; d < 6; d++) begin
@@ -1863,13 +2270,18 @@ module clu_tb;
     config_from.push_back(0);
     config_to.push_back(FOREVER);
 
-    // Power-on: every reset low, nothing judged limit they have acted
+    // Power-on: every reset low, nothing judged until they have acted. The
+    // design's own assertions are off as well, since from a random start
+    // they see state that no reset has cleared yet.
+    $assertoff;
     rst_core_n = 1'b0;
     rst_ctrl_n = 1'b0;
     rst_rd_n = 1'b0;
     axi_abort = 1;
     #(20.0 * core_period + 1.1);
+    $asserton;
     rst_ctrl_n = 1'b1;
+    in_ctrl_reset = 0;
     rst_rd_n = 1'b1;
     in_rd_reset = 0;
     #(1.7);
@@ -1900,8 +2312,8 @@ module clu_tb;
       default: error($sformatf("unknown test %s", test_name));
     endcase
 
-    $display("run %s seed %0d: %0d rows sent, %0d records read, %0d errors", test_name, seed,
-             rows_sent_total, records_read, errors);
+    $display("run %s seed %0d: %0d rows sent, %0d records read, %0d AXI writes and %0d reads seen, %0d errors",
+             test_name, seed, rows_sent_total, records_read, monitor_writes, monitor_reads, errors);
     if (errors != 0) $display("BENCH FAIL");
     else $display("BENCH PASS");
     $finish;

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb/obj
+build=${BENCH_BUILD:-build/tb/obj}
 runs=tests/cases/runs.txt
 period=13.333
 
@@ -57,6 +57,7 @@ while IFS= read -r line; do
     verdict=FAIL
   fi
   printf '%-16s %s %6.1f s  %s\n' "$name" "$verdict" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  grep '^latency \(without\|in the\)' "$log" | sed 's/^/    /'
   [ $verdict = FAIL ] && grep -m 8 '^ERROR' "$log" | sed 's/^/    /'
 done < "$runs"
 
