@@ -7,8 +7,10 @@
     "rtl/clu_strip_accumulate.sv",
     "rtl/clu_strip_close_queue.sv",
     "rtl/clu_strip_merge.sv",
+    "rtl/clu_strip_prefix_count.sv",
     "rtl/clu_strip_run_finder.sv",
-    "rtl/clu_strip_skid.sv"
+    "rtl/clu_strip_skid.sv",
+    "rtl/clu_strip_sum_tree.sv"
   ],
   "inc": [],
   "clocks": [

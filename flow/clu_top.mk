@@ -5,7 +5,7 @@ TOP_STAGE_TCL := flow/clu_top/setup.tcl $(wildcard flow/common/*.tcl)
 STRIP_VIEWS := $(STRIP_DIR)/clu_strip.lef $(STRIP_DIR)/clu_strip_slow.lib $(STRIP_DIR)/clu_strip_fast.lib
 SRAM_LIBS := $(foreach name,$(SRAMS),$(PLATFORM_DIR)/$(name)_TT_1p8V_25C.lib)
 
-.PHONY: top-synth top-floorplan top-global_place top-place top-cts top-route top-finish early-top clean-top
+.PHONY: picture top-synth top-floorplan top-global_place top-place top-cts top-route top-finish early-top clean-top
 
 # Synthesis, with the strips as black boxes
 $(TOP_DIR)/1_synth.v: $(TOP_RTL) flow/synth/synth.tcl flow/synth/cell_count.tcl $(SRAM_VIEWS)
@@ -66,3 +66,11 @@ early-top: $(TOP_DIR)/1_synth.v
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# Layout picture of the placed top, committed as doc/layout_top_placed.png
+PYTHON_EXE ?= python3
+picture: $(TOP_DIR)/3_place.odb $(STRIP_DIR)/clu_strip.lef scripts/layout_picture.tcl scripts/layout_picture.py
+	PICTURE_ODB=$(TOP_DIR)/3_place.odb PICTURE_DEF=$(TOP_DIR)/3_place.def \
+	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+	PICTURE_DEF=$(TOP_DIR)/3_place.def PICTURE_PNG=doc/layout_top_placed.png PICTURE_LEFS="$(abspath $(TOP_LEFS))" \
+	  $(PYTHON_EXE) scripts/layout_picture.py >> $(TOP_DIR)/logs/picture.log 2>&1

@@ -74,8 +74,7 @@ module clu_strip
   logic [ROW_W-1:0] find_row;
   logic find_adjacent;
   logic [STRIP_COLS-1:0] find_hit;
-  logic [STRIP_COLS-1:0] find_window;
-  logic [STRIP_COLS-1:0][SLOT_W-1:0] find_slot;
+  logic [MAX_RUNS-1:0][STRIP_COLS-1:0] find_member;
   logic [MAX_RUNS-1:0] find_active;
   logic [MAX_RUNS-1:0][GSUM_W-1:0] find_sum;
   logic [MAX_RUNS-1:0][LCOL_W-1:0] find_first_col;
@@ -99,8 +98,7 @@ module clu_strip
     .out_row      (find_row),
     .out_adjacent (find_adjacent),
     .out_hit      (find_hit),
-    .out_window   (find_window),
-    .out_slot     (find_slot),
+    .out_member   (find_member),
     .out_active   (find_active),
     .out_sum      (find_sum),
     .out_first_col(find_first_col),
@@ -123,14 +121,12 @@ module clu_strip
   logic [OPEN_DEPTH-1:0] acc_close;
   logic [OPEN_DEPTH-1:0] acc_alloc;
   logic [OPEN_DEPTH-1:0][OPEN_DEPTH-1:0] acc_class;
-  logic [MAX_RUNS-1:0] acc_owned;
-  logic [MAX_RUNS-1:0][ENTRY_W-1:0] acc_owner;
+  logic [OPEN_DEPTH-1:0][MAX_RUNS-1:0] acc_own;
+  logic [OPEN_DEPTH-1:0][STRIP_COLS-1:0] acc_mask;
   logic [MAX_RUNS-1:0] acc_overflow;
   logic [4:0] acc_records;
 
-  clu_strip_merge #(
-    .SLOT_W(SLOT_W)
-  ) u_merge (
+  clu_strip_merge u_merge (
     .clk                 (clk_core),
     .rst_n               (rst_core_n),
     .scan_en             (scan_en),
@@ -138,8 +134,7 @@ module clu_strip
     .find_row            (find_row),
     .find_adjacent       (find_adjacent),
     .find_hit            (find_hit),
-    .find_window         (find_window),
-    .find_slot           (find_slot),
+    .find_member         (find_member),
     .find_active         (find_active),
     .find_ready          (find_ready),
     .apply               (apply),
@@ -154,8 +149,8 @@ module clu_strip
     .acc_close           (acc_close),
     .acc_alloc           (acc_alloc),
     .acc_class           (acc_class),
-    .acc_owned           (acc_owned),
-    .acc_owner           (acc_owner),
+    .acc_own             (acc_own),
+    .acc_mask            (acc_mask),
     .acc_overflow        (acc_overflow),
     .acc_records         (acc_records),
     .link_valid          (link_valid),
@@ -178,14 +173,15 @@ module clu_strip
 
   // Accumulate
   strip_record_t [OPEN_DEPTH-1:0] live_record;
+  logic [OPEN_DEPTH-1:0][STRIP_COLS-1:0] live_occupancy;
   strip_record_t [OPEN_DEPTH-1:0] shadow_record;
+  logic [OPEN_DEPTH-1:0][STRIP_COLS-1:0] shadow_occupancy;
   strip_record_t [MAX_RUNS-1:0] overflow_record;
   logic [OPEN_DEPTH-1:0] shadow_pending;
   logic [OPEN_DEPTH-1:0] send_entry;
   logic [MAX_RUNS-1:0] send_overflow;
 
   clu_strip_accumulate #(
-    .SLOT_W(SLOT_W),
     .GSUM_W(GSUM_W)
   ) u_accumulate (
     .clk            (clk_core),
@@ -203,15 +199,17 @@ module clu_strip
     .acc_close      (acc_close),
     .acc_alloc      (acc_alloc),
     .acc_class      (acc_class),
-    .acc_owned      (acc_owned),
-    .acc_owner      (acc_owner),
+    .acc_own        (acc_own),
+    .acc_mask       (acc_mask),
     .acc_overflow   (acc_overflow),
     .send_entry     (send_entry),
     .send_overflow  (send_overflow),
-    .live_record    (live_record),
-    .shadow_record  (shadow_record),
-    .shadow_pending (shadow_pending),
-    .overflow_record(overflow_record),
+    .live_record     (live_record),
+    .live_occupancy  (live_occupancy),
+    .shadow_record   (shadow_record),
+    .shadow_occupancy(shadow_occupancy),
+    .shadow_pending  (shadow_pending),
+    .overflow_record (overflow_record),
     .shadow_busy    (shadow_busy),
     .live_busy      (live_busy),
     .overflow_busy  (overflow_busy)
@@ -228,10 +226,12 @@ module clu_strip
     .push_overflow  (acc_overflow),
     .push_row       (acc_row),
     .push_last_row  (acc_last_row),
-    .live_record    (live_record),
-    .shadow_record  (shadow_record),
-    .shadow_pending (shadow_pending),
-    .overflow_record(overflow_record),
+    .live_record     (live_record),
+    .live_occupancy  (live_occupancy),
+    .shadow_record   (shadow_record),
+    .shadow_occupancy(shadow_occupancy),
+    .shadow_pending  (shadow_pending),
+    .overflow_record (overflow_record),
     .send_entry     (send_entry),
     .send_overflow  (send_overflow),
     .pending        (queue_pending),

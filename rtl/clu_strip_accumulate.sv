@@ -1,5 +1,5 @@
 // Accumulate: applies the merge map of a row one cycle after the merge stage.
-// A survivor takes the sums, bounding columns and oldest first pixel of its
+// A survivor takes the sums, column occupancy and oldest first pixel of its
 // class plus the groups it owns, and a new entry starts from its group. A
 // closing entry keeps its record in place until it is sent. If the entry is
 // taken again first, the record moves to the entry's shadow register, and the
@@ -7,7 +7,6 @@
 module clu_strip_accumulate
   import clu_pkg::*;
 #(
-  parameter int SLOT_W = $clog2(MAX_RUNS),
   parameter int GSUM_W = $clog2(STRIP_COLS * ((1 << TOT_W) - 1) + 1)
 ) (
   input  logic clk,
@@ -27,15 +26,17 @@ module clu_strip_accumulate
   input  logic [OPEN_DEPTH-1:0] acc_close,
   input  logic [OPEN_DEPTH-1:0] acc_alloc,
   input  logic [OPEN_DEPTH-1:0][OPEN_DEPTH-1:0] acc_class,
-  input  logic [MAX_RUNS-1:0] acc_owned,
-  input  logic [MAX_RUNS-1:0][ENTRY_W-1:0] acc_owner,
+  input  logic [OPEN_DEPTH-1:0][MAX_RUNS-1:0] acc_own,
+  input  logic [OPEN_DEPTH-1:0][STRIP_COLS-1:0] acc_mask,
   input  logic [MAX_RUNS-1:0] acc_overflow,
 
   input  logic [OPEN_DEPTH-1:0] send_entry,
   input  logic [MAX_RUNS-1:0] send_overflow,
 
   output strip_record_t [OPEN_DEPTH-1:0] live_record,
+  output logic [OPEN_DEPTH-1:0][STRIP_COLS-1:0] live_occupancy,
   output strip_record_t [OPEN_DEPTH-1:0] shadow_record,
+  output logic [OPEN_DEPTH-1:0][STRIP_COLS-1:0] shadow_occupancy,
   output logic [OPEN_DEPTH-1:0] shadow_pending,
   output strip_record_t [MAX_RUNS-1:0] overflow_record,
   output logic [OPEN_DEPTH-1:0] shadow_busy,
@@ -45,7 +46,8 @@ module clu_strip_accumulate
 
   localparam int D = OPEN_DEPTH;
   localparam int G = MAX_RUNS;
-  localparam int WIDE_W = SUM_W + 5;
+  localparam int C = STRIP_COLS;
+  localparam int KEY_W = ROW_W + LCOL_W;
   localparam bit SPARE = D < 16;
 
   // Group data of the row, one stage behind the run finder
@@ -76,47 +78,37 @@ module clu_strip_accumulate
   logic [D-1:0][ROW_W-1:0] first_row;
   logic [D-1:0][LCOL_W-1:0] first_col;
   logic [D-1:0][TOT_W-1:0] first_tot;
-  logic [D-1:0][LCOL_W-1:0] min_col;
-  logic [D-1:0][LCOL_W-1:0] max_col;
+  logic [D-1:0][C-1:0] occupancy;
 
-  // Groups owned by each entry
-  logic [D-1:0][GSUM_W-1:0] own_sum;
+  // End pixels of the groups owned by each entry. A new entry owns exactly
+  // one group, so its first pixel needs no priority select.
   logic [D-1:0][LCOL_W-1:0] own_first_col;
   logic [D-1:0][TOT_W-1:0] own_first_tot;
   logic [D-1:0][LCOL_W-1:0] own_last_col;
   logic [D-1:0][TOT_W-1:0] own_last_tot;
 
-  always_comb begin
-    logic [G-1:0] own;
-    logic [G-1:0][GSUM_W-1:0] term;
+  for (genvar e = 0; e < D; e++) begin : g_own
+    logic [G-1:0] eastmost;
+    logic [G-1:0][LCOL_W+TOT_W-1:0] first_term;
+    logic [G-1:0][LCOL_W+TOT_W-1:0] last_term;
 
-    for (int e = 0; e < D; e++) begin
-      for (int k = 0; k < G; k++) begin
-        own[k] = acc_owned[k] && acc_owner[k] == ENTRY_W'(e);
-        term[k] = own[k] ? group_sum[k] : '0;
+    for (genvar k = 0; k < G; k++) begin : g_group
+      if (k == G - 1) begin : g_east
+        assign eastmost[k] = acc_own[e][k];
+      end else begin : g_before_east
+        assign eastmost[k] = acc_own[e][k] && !(|acc_own[e][G-1:k+1]);
       end
-      for (int step = 1; step < G; step *= 2) begin
-        for (int k = 0; k + step < G; k += 2 * step) begin
-          term[k] = term[k] + term[k+step];
-        end
-      end
-      own_sum[e] = term[0];
 
-      own_first_col[e] = '0;
-      own_first_tot[e] = '0;
-      for (int k = G - 1; k >= 0; k--) begin
-        if (own[k]) begin
-          own_first_col[e] = group_first_col[k];
-          own_first_tot[e] = group_first_tot[k];
-        end
-      end
-      own_last_col[e] = '0;
-      own_last_tot[e] = '0;
+      assign first_term[k] = acc_own[e][k] ? {group_first_col[k], group_first_tot[k]} : '0;
+      assign last_term[k] = eastmost[k] ? {group_last_col[k], group_last_tot[k]} : '0;
+    end
+
+    always_comb begin
+      {own_first_col[e], own_first_tot[e]} = '0;
+      {own_last_col[e], own_last_tot[e]} = '0;
       for (int k = 0; k < G; k++) begin
-        if (own[k]) begin
-          own_last_col[e] = group_last_col[k];
-          own_last_tot[e] = group_last_tot[k];
-        end
+        {own_first_col[e], own_first_tot[e]} |= first_term[k];
+        {own_last_col[e], own_last_tot[e]} |= last_term[k];
       end
     end
   end
@@ -125,112 +117,116 @@ module clu_strip_accumulate
   logic [D-1:0][D-1:0] older;
   logic [D-1:0] oldest;
 
-  always_comb begin
-    for (int g = 0; g < D; g++) begin
-      older[g][g] = 1'b0;
-      for (int f = g + 1; f < D; f++) begin
-        older[g][f] = {first_row[g], first_col[g]} < {first_row[f], first_col[f]};
-        older[f][g] = !older[g][f];
-      end
-    end
-    for (int f = 0; f < D; f++) begin
-      oldest[f] = 1'b1;
-      for (int g = 0; g < D; g++) begin
-        if (acc_class[f][g] && older[g][f]) begin
-          oldest[f] = 1'b0;
-        end
+  for (genvar g = 0; g < D; g++) begin : g_older
+    for (genvar f = 0; f < D; f++) begin : g_pair
+      if (g == f) begin : g_self
+        assign older[g][f] = 1'b0;
+      end else if (g < f) begin : g_upper
+        assign older[g][f] = {first_row[g], first_col[g]} < {first_row[f], first_col[f]};
+      end else begin : g_lower
+        assign older[g][f] = !older[f][g];
       end
     end
   end
 
-  // Next entry state
+  for (genvar f = 0; f < D; f++) begin : g_oldest
+    logic [D-1:0] beaten;
+
+    for (genvar g = 0; g < D; g++) begin : g_pair
+      assign beaten[g] = older[g][f];
+    end
+
+    assign oldest[f] = !(|(acc_class[f] & beaten));
+  end
+
+  // Next entry state. Sums of the class and of the owned groups go through
+  // one saturating carry-save tree, with class terms only for a survivor.
   logic [D-1:0][SUM_W-1:0] sum_next;
   logic [D-1:0][ROW_W-1:0] first_row_next;
   logic [D-1:0][LCOL_W-1:0] first_col_next;
   logic [D-1:0][TOT_W-1:0] first_tot_next;
-  logic [D-1:0][LCOL_W-1:0] min_next;
-  logic [D-1:0][LCOL_W-1:0] max_next;
+  logic [D-1:0][C-1:0] occupancy_next;
 
-  always_comb begin
-    logic [D-1:0][WIDE_W-1:0] term;
-    logic [D-1:0][LCOL_W-1:0] low;
-    logic [D-1:0][LCOL_W-1:0] high;
-    logic [WIDE_W-1:0] total;
+  for (genvar e = 0; e < D; e++) begin : g_next
+    localparam int TERMS = D - e + G;
 
-    for (int e = 0; e < D; e++) begin
+    logic [TERMS-1:0][SUM_W-1:0] term;
+    logic [D-1:0] first_pick;
+    logic [D-1:0][KEY_W+TOT_W-1:0] first_term;
+    logic [D-1:0][C-1:0] occupancy_term;
+    logic [KEY_W+TOT_W-1:0] class_first;
+    logic [C-1:0] class_occupancy;
+
+    for (genvar f = e; f < D; f++) begin : g_member
+      assign term[f-e] = acc_survivor[e] && acc_class[e][f] ? sum[f] : '0;
+    end
+
+    for (genvar k = 0; k < G; k++) begin : g_group
+      assign term[D-e+k] = acc_own[e][k] ? SUM_W'(group_sum[k]) : '0;
+    end
+
+    clu_strip_sum_tree #(
+      .N(TERMS),
+      .W(SUM_W)
+    ) u_sum (
+      .terms(term),
+      .sum  (sum_next[e])
+    );
+
+    for (genvar f = 0; f < D; f++) begin : g_first
+      if (f >= e) begin : g_member
+        assign first_pick[f] = acc_class[e][f] && oldest[f];
+        assign occupancy_term[f] = acc_class[e][f] ? occupancy[f] : '0;
+      end else begin : g_below
+        assign first_pick[f] = 1'b0;
+        assign occupancy_term[f] = '0;
+      end
+      assign first_term[f] = first_pick[f] ? {first_row[f], first_col[f], first_tot[f]} : '0;
+    end
+
+    always_comb begin
+      class_first = '0;
+      class_occupancy = '0;
       for (int f = 0; f < D; f++) begin
-        term[f] = f >= e && acc_class[e][f] ? WIDE_W'(sum[f]) : '0;
-        low[f] = f >= e && acc_class[e][f] ? min_col[f] : '1;
-        high[f] = f >= e && acc_class[e][f] ? max_col[f] : '0;
-      end
-      for (int step = 1; step < D; step *= 2) begin
-        for (int f = 0; f + step < D; f += 2 * step) begin
-          term[f] = term[f] + term[f+step];
-          low[f] = low[f+step] < low[f] ? low[f+step] : low[f];
-          high[f] = high[f+step] > high[f] ? high[f+step] : high[f];
-        end
-      end
-
-      total = term[0] + WIDE_W'(own_sum[e]);
-      first_row_next[e] = '0;
-      first_col_next[e] = '0;
-      first_tot_next[e] = '0;
-      for (int f = e; f < D; f++) begin
-        if (acc_class[e][f] && oldest[f]) begin
-          first_row_next[e] |= first_row[f];
-          first_col_next[e] |= first_col[f];
-          first_tot_next[e] |= first_tot[f];
-        end
-      end
-
-      if (acc_alloc[e]) begin
-        sum_next[e] = SUM_W'(own_sum[e]);
-        first_row_next[e] = acc_row;
-        first_col_next[e] = own_first_col[e];
-        first_tot_next[e] = own_first_tot[e];
-        min_next[e] = own_first_col[e];
-        max_next[e] = own_last_col[e];
-      end else begin
-        sum_next[e] = total > WIDE_W'({SUM_W{1'b1}}) ? '1 : SUM_W'(total);
-        min_next[e] = own_first_col[e] < low[0] ? own_first_col[e] : low[0];
-        max_next[e] = own_last_col[e] > high[0] ? own_last_col[e] : high[0];
+        class_first |= first_term[f];
+        class_occupancy |= occupancy_term[f];
       end
     end
+
+    assign {first_row_next[e], first_col_next[e], first_tot_next[e]} =
+      acc_alloc[e] ? {acc_row, own_first_col[e], own_first_tot[e]} : class_first;
+    assign occupancy_next[e] = acc_mask[e] | (acc_alloc[e] ? '0 : class_occupancy);
   end
 
   // Pending records
   logic [D-1:0] live_pending;
   logic [D-1:0] shadow_load;
   logic [D-1:0] live_load;
-  logic [D-1:0] shadow_pending_next;
-  logic [D-1:0] live_pending_next;
+  logic [D-1:0] shadow_kept;
+  logic [D-1:0] live_kept;
 
-  always_comb begin
-    for (int e = 0; e < D; e++) begin
-      logic shadow_kept;
-      logic live_kept;
-
-      shadow_kept = shadow_pending[e] && !send_entry[e];
-      live_kept = (live_pending[e] && !(send_entry[e] && !shadow_pending[e]))
-                  || (acc_valid && acc_close[e]);
-      shadow_load[e] = acc_valid && acc_alloc[e] && live_kept;
-      live_load[e] = acc_valid && (acc_survivor[e] || acc_alloc[e]);
-      shadow_pending_next[e] = shadow_kept || shadow_load[e];
-      live_pending_next[e] = live_kept && !(acc_valid && acc_alloc[e]);
-
-      shadow_busy[e] = shadow_pending[e]
-                       || (acc_valid && acc_alloc[e] && (live_pending[e] || acc_close[e]));
-      live_busy[e] = (live_pending[e] || (acc_valid && acc_close[e])) && !(acc_valid && acc_alloc[e]);
-    end
-  end
+  assign shadow_kept = shadow_pending & ~send_entry;
+  assign live_kept = (live_pending & ~(send_entry & ~shadow_pending)) | (acc_valid ? acc_close : '0);
+  assign shadow_load = acc_valid ? acc_alloc & live_kept : '0;
+  assign live_load = acc_valid ? acc_survivor | acc_alloc : '0;
+  assign shadow_busy = shadow_pending | (acc_valid ? acc_alloc & (live_pending | acc_close) : '0);
+  assign live_busy = (live_pending | (acc_valid ? acc_close : '0)) & ~(acc_valid ? acc_alloc : '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_pending <= '0;
       shadow_pending <= '0;
     end else begin
-      live_pending <= live_pending_next;
-      shadow_pending <= shadow_pending_next;
+      live_pending <= live_kept & ~(acc_valid ? acc_alloc : '0);
+      shadow_pending <= shadow_kept | shadow_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < D; e++) begin
+      if (rst_n && shadow_load[e]) begin
+        copy_free: assert (!shadow_kept[e]);
+      end
     end
   end
 
@@ -253,58 +249,56 @@ module clu_strip_accumulate
       .gated_clk(shadow_clk)
     );
 
-    strip_record_t live;
-    strip_record_t shadow;
+    logic [LCOL_W-1:0] last_col;
+    logic [TOT_W-1:0] last_tot;
 
     always_ff @(posedge live_clk) begin
-      live.sum <= sum_next[e];
-      live.first_row <= first_row_next[e];
-      live.first_row_col <= first_col_next[e];
-      live.q_first <= first_tot_next[e];
-      live.last_row_col <= own_last_col[e];
-      live.q_last <= own_last_tot[e];
-      live.min_col <= min_next[e];
-      live.max_col <= max_next[e];
-      live.last_row <= '0;
-      live.overflow <= 1'b0;
+      sum[e] <= sum_next[e];
+      first_row[e] <= first_row_next[e];
+      first_col[e] <= first_col_next[e];
+      first_tot[e] <= first_tot_next[e];
+      occupancy[e] <= occupancy_next[e];
+      last_col <= own_last_col[e];
+      last_tot <= own_last_tot[e];
     end
-
-    assign sum[e] = live.sum;
-    assign first_row[e] = live.first_row;
-    assign first_col[e] = live.first_row_col;
-    assign first_tot[e] = live.q_first;
-    assign min_col[e] = live.min_col;
-    assign max_col[e] = live.max_col;
 
     always_comb begin
-      live_record[e] = live;
-      live_record[e].last_row = '0;
-      live_record[e].overflow = 1'b0;
+      live_record[e] = '0;
+      live_record[e].sum = sum[e];
+      live_record[e].first_row = first_row[e];
+      live_record[e].first_row_col = first_col[e];
+      live_record[e].q_first = first_tot[e];
+      live_record[e].last_row_col = last_col;
+      live_record[e].q_last = last_tot;
     end
+
+    assign live_occupancy[e] = occupancy[e];
+
+    strip_record_t shadow;
+    logic [C-1:0] shadow_columns;
 
     always_ff @(posedge shadow_clk) begin
       shadow <= live_record[e];
+      shadow_columns <= occupancy[e];
     end
 
     assign shadow_record[e] = shadow;
-
-    copy_free: assert property (@(posedge clk) disable iff (!rst_n)
-      !shadow_load[e] || !(shadow_pending[e] && !send_entry[e]));
+    assign shadow_occupancy[e] = shadow_columns;
   end
 
   // One-row overflow records
   if (SPARE) begin : g_overflow
     logic [G-1:0] overflow_pending;
+    logic [G-1:0] slot_load;
+
+    assign slot_load = acc_valid ? acc_overflow : '0;
 
     for (genvar k = 0; k < G; k++) begin : g_slot
-      logic slot_load;
       logic slot_clk;
-
-      assign slot_load = acc_valid && acc_overflow[k];
 
       clu_clock_gate u_gate (
         .clk      (clk),
-        .enable   (slot_load),
+        .enable   (slot_load[k]),
         .scan_en  (scan_en),
         .gated_clk(slot_clk)
       );
@@ -334,20 +328,25 @@ module clu_strip_accumulate
         overflow_record[k].min_col = slot_first_col;
         overflow_record[k].max_col = slot_last_col;
       end
+    end
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          overflow_pending[k] <= 1'b0;
-        end else begin
-          overflow_pending[k] <= (overflow_pending[k] && !send_overflow[k]) || slot_load;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        overflow_pending <= '0;
+      end else begin
+        overflow_pending <= (overflow_pending & ~send_overflow) | slot_load;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < G; k++) begin
+        if (rst_n && slot_load[k]) begin
+          slot_free: assert (!(overflow_pending[k] && !send_overflow[k]));
         end
       end
-
-      assign overflow_busy[k] = overflow_pending[k] || slot_load;
-
-      slot_free: assert property (@(posedge clk) disable iff (!rst_n)
-        !slot_load || !(overflow_pending[k] && !send_overflow[k]));
     end
+
+    assign overflow_busy = overflow_pending | slot_load;
   end else begin : g_no_overflow
     assign overflow_record = '0;
     assign overflow_busy = '0;

@@ -1,7 +1,9 @@
 // Close queue: records stay in the entry, shadow and overflow registers, and
 // this queue keeps one line per row that produced records. The head line is
 // sent record by record, closing entries by entry number and then overflow
-// records west to east, one record in every cycle with clo_ready set.
+// records west to east, one record in every cycle with clo_ready set. Entry
+// records carry a column occupancy mask, which becomes the bounding columns
+// only here, after the record is selected.
 module clu_strip_close_queue
   import clu_pkg::*;
 (
@@ -17,7 +19,9 @@ module clu_strip_close_queue
   input  logic [ROW_W-1:0] push_last_row,
 
   input  strip_record_t [OPEN_DEPTH-1:0] live_record,
+  input  logic [OPEN_DEPTH-1:0][STRIP_COLS-1:0] live_occupancy,
   input  strip_record_t [OPEN_DEPTH-1:0] shadow_record,
+  input  logic [OPEN_DEPTH-1:0][STRIP_COLS-1:0] shadow_occupancy,
   input  logic [OPEN_DEPTH-1:0] shadow_pending,
   input  strip_record_t [MAX_RUNS-1:0] overflow_record,
   output logic [OPEN_DEPTH-1:0] send_entry,
@@ -31,6 +35,7 @@ module clu_strip_close_queue
 
   localparam int D = OPEN_DEPTH;
   localparam int G = MAX_RUNS;
+  localparam int C = STRIP_COLS;
   localparam int LINES = CLOSE_DEPTH;
   localparam int PTR_W = $clog2(LINES);
   localparam int CNT_W = $clog2(CLOSE_DEPTH) + 1;
@@ -82,58 +87,99 @@ module clu_strip_close_queue
     end
   end
 
+  // Head line
+  logic [D-1:0] head_close;
+  logic [G-1:0] head_overflow;
+  logic [ROW_W-1:0] head_row;
+  logic [ROW_W-1:0] head_last_row;
+
+  assign head_close = line_close[read_ptr];
+  assign head_overflow = line_overflow[read_ptr];
+  assign head_row = line_row[read_ptr];
+  assign head_last_row = line_last_row[read_ptr];
+
   // Next record of the head line
   logic clo_ready_q;
   logic [D-1:0] done_close;
   logic [G-1:0] done_overflow;
   logic [D-1:0] left_close;
   logic [G-1:0] left_overflow;
+  logic [D-1:0] next_entry;
+  logic [G-1:0] next_overflow;
+  logic entry_turn;
   logic send;
   logic line_done;
+
+  assign left_close = head_close & ~done_close;
+  assign left_overflow = head_overflow & ~done_overflow;
+  assign next_entry = left_close & (~left_close + 1'b1);
+  assign next_overflow = left_overflow & (~left_overflow + 1'b1);
+  assign entry_turn = left_close != '0;
+  assign send = clo_ready_q && lines != '0;
+  assign line_done = entry_turn ? (left_close & ~next_entry) == '0 && left_overflow == '0
+                                : (left_overflow & ~next_overflow) == '0;
+  assign send_entry = send ? next_entry : '0;
+  assign send_overflow = send && !entry_turn ? next_overflow : '0;
+
+  // Record select
+  strip_record_t entry_record;
+  logic [C-1:0] entry_columns;
+  strip_record_t spill_record;
   strip_record_t record;
 
   always_comb begin
-    left_close = line_close[read_ptr] & ~done_close;
-    left_overflow = line_overflow[read_ptr] & ~done_overflow;
-    send = clo_ready_q && lines != '0;
-
-    send_entry = '0;
-    send_overflow = '0;
-    for (int e = D - 1; e >= 0; e--) begin
-      if (left_close[e]) begin
-        send_entry = D'(1) << e;
-      end
-    end
-    if (left_close == '0) begin
-      for (int k = G - 1; k >= 0; k--) begin
-        if (left_overflow[k]) begin
-          send_overflow = G'(1) << k;
-        end
-      end
-    end
-    line_done = (left_close & ~send_entry) == '0 && (left_overflow & ~send_overflow) == '0;
-
-    record = '0;
+    entry_record = '0;
+    entry_columns = '0;
     for (int e = 0; e < D; e++) begin
-      if (send_entry[e]) begin
-        record = shadow_pending[e] ? shadow_record[e] : live_record[e];
+      if (next_entry[e]) begin
+        entry_record |= shadow_pending[e] ? shadow_record[e] : live_record[e];
+        entry_columns |= shadow_pending[e] ? shadow_occupancy[e] : live_occupancy[e];
       end
     end
-    for (int k = 0; k < G; k++) begin
-      if (send_overflow[k]) begin
-        record = overflow_record[k];
-        record.first_row = line_row[read_ptr];
-      end
-    end
-    if (send_entry != '0) begin
-      record.last_row = line_last_row[read_ptr];
-    end else begin
-      record.last_row = line_row[read_ptr];
-    end
+  end
 
-    if (!send) begin
-      send_entry = '0;
-      send_overflow = '0;
+  always_comb begin
+    spill_record = '0;
+    for (int k = 0; k < G; k++) begin
+      if (next_overflow[k]) begin
+        spill_record |= overflow_record[k];
+      end
+    end
+  end
+
+  // Bounding columns from the occupancy mask
+  logic [LCOL_W-1:0] low_col;
+  logic [LCOL_W-1:0] high_col;
+  logic [C-1:0] low_bit;
+  logic [C-1:0] high_bit;
+  logic [C-1:0] columns_reversed;
+
+  for (genvar c = 0; c < C; c++) begin : g_reverse
+    assign columns_reversed[c] = entry_columns[C-1-c];
+  end
+
+  assign low_bit = entry_columns & (~entry_columns + 1'b1);
+  assign high_bit = columns_reversed & (~columns_reversed + 1'b1);
+
+  always_comb begin
+    low_col = '0;
+    high_col = '0;
+    for (int c = 0; c < C; c++) begin
+      low_col |= low_bit[c] ? LCOL_W'(c) : '0;
+      high_col |= high_bit[c] ? LCOL_W'(C - 1 - c) : '0;
+    end
+  end
+
+  always_comb begin
+    if (entry_turn) begin
+      record = entry_record;
+      record.min_col = low_col;
+      record.max_col = high_col;
+      record.last_row = head_last_row;
+    end else begin
+      record = spill_record;
+      record.first_row = head_row;
+      record.last_row = head_row;
     end
   end
 
@@ -172,7 +218,10 @@ module clu_strip_close_queue
     end
   end
 
-  no_overrun: assert property (@(posedge clk) disable iff (!rst_n)
-    !push_valid || int'(pending) + int'(push_records) - int'(send) <= CLOSE_DEPTH);
+  always_ff @(posedge clk) begin
+    if (rst_n && push_valid) begin
+      no_overrun: assert (int'(pending) + int'(push_records) - int'(send) <= CLOSE_DEPTH);
+    end
+  end
 
 endmodule

@@ -1,8 +1,8 @@
 // Run finder: decides adjacency, ORs the previous row into the window and cuts
 // the window into groups. A group is named by its slot, half the column where
 // its run starts, so slots are ordered west to east without a compaction
-// step. For each group we also prepare the current-row sum and end pixels,
-// which keeps all hit-only work out of the merge loop.
+// step. For each group we prepare its column membership and the current-row
+// sum and end pixels, which keeps all hit-only work out of the merge loop.
 module clu_strip_run_finder
   import clu_pkg::*;
 #(
@@ -23,8 +23,7 @@ module clu_strip_run_finder
   output logic [ROW_W-1:0] out_row,
   output logic out_adjacent,
   output logic [STRIP_COLS-1:0] out_hit,
-  output logic [STRIP_COLS-1:0] out_window,
-  output logic [STRIP_COLS-1:0][SLOT_W-1:0] out_slot,
+  output logic [MAX_RUNS-1:0][STRIP_COLS-1:0] out_member,
   output logic [MAX_RUNS-1:0] out_active,
   output logic [MAX_RUNS-1:0][GSUM_W-1:0] out_sum,
   output logic [MAX_RUNS-1:0][LCOL_W-1:0] out_first_col,
@@ -36,6 +35,11 @@ module clu_strip_run_finder
 
   localparam int C = STRIP_COLS;
   localparam int G = MAX_RUNS;
+  localparam int STEPS = $clog2(C);
+
+  // The group sums finish their scan after the output register, in the
+  // cycle of the merge stage, which needs them only in the next cycle
+  localparam int SPLIT = 2;
 
   logic load;
   logic have_prev;
@@ -45,13 +49,7 @@ module clu_strip_run_finder
   logic adjacent;
   logic [C-1:0] window;
   logic [C-1:0] run_start;
-  logic [C-1:0][SLOT_W-1:0] slot;
-  logic [G-1:0] active;
-  logic [G-1:0][GSUM_W-1:0] group_sum;
-  logic [G-1:0][LCOL_W-1:0] first_col;
-  logic [G-1:0][TOT_W-1:0] first_tot;
-  logic [G-1:0][LCOL_W-1:0] last_col;
-  logic [G-1:0][TOT_W-1:0] last_tot;
+  logic [C-1:0] run_end;
 
   assign in_ready = !out_valid || out_ready;
   assign load = in_valid && in_ready;
@@ -60,20 +58,37 @@ module clu_strip_run_finder
   assign adjacent = have_prev && ({1'b0, in_row} == {1'b0, prev_row} + 1'b1);
   assign window = in_hit | (adjacent ? prev_hit : '0);
 
-  always_comb begin
-    for (int c = 0; c < C; c++) begin
-      run_start[c] = window[c] && (c == 0 || !window[(c+C-1)%C]);
+  for (genvar c = 0; c < C; c++) begin : g_edge
+    if (c == 0) begin : g_first
+      assign run_start[c] = window[c];
+    end else begin : g_inner
+      assign run_start[c] = window[c] && !window[c-1];
+    end
+
+    if (c == C - 1) begin : g_last
+      assign run_end[c] = 1'b1;
+    end else begin : g_open
+      assign run_end[c] = !window[c+1];
     end
   end
 
-  // Slot of each window column
-  always_comb begin
-    for (int c = 0; c < C; c++) begin
-      slot[c] = '0;
-      for (int s = 0; s <= c; s++) begin
-        if (run_start[s]) begin
-          slot[c] = SLOT_W'(s / 2);
-        end
+  // Slot of each column, carried east from the run start
+  logic [C-1:0] slot_found [STEPS+1];
+  logic [C-1:0][SLOT_W-1:0] slot_value [STEPS+1];
+
+  for (genvar c = 0; c < C; c++) begin : g_slot_leaf
+    assign slot_found[0][c] = run_start[c];
+    assign slot_value[0][c] = SLOT_W'(c / 2);
+  end
+
+  for (genvar s = 0; s < STEPS; s++) begin : g_slot_step
+    for (genvar c = 0; c < C; c++) begin : g_col
+      if (c >= (1 << s)) begin : g_take
+        assign slot_found[s+1][c] = slot_found[s][c] || slot_found[s][c-(1<<s)];
+        assign slot_value[s+1][c] = slot_found[s][c] ? slot_value[s][c] : slot_value[s][c-(1<<s)];
+      end else begin : g_keep
+        assign slot_found[s+1][c] = slot_found[s][c];
+        assign slot_value[s+1][c] = slot_value[s][c];
       end
     end
   end
@@ -81,63 +96,108 @@ module clu_strip_run_finder
   // Current-row hit data of each run, gathered from its start column by a
   // segmented scan toward the east. A span stops growing once it holds the
   // last column of its run.
-  logic [C-1:0][GSUM_W-1:0] span_sum;
-  logic [C-1:0] span_first_valid;
-  logic [C-1:0][LCOL_W-1:0] span_first_col;
-  logic [C-1:0][TOT_W-1:0] span_first_tot;
-  logic [C-1:0] span_last_valid;
-  logic [C-1:0][LCOL_W-1:0] span_last_col;
-  logic [C-1:0][TOT_W-1:0] span_last_tot;
-  logic [C-1:0] span_closed;
+  logic [C-1:0][GSUM_W-1:0] span_sum [STEPS+1];
+  logic [C-1:0] span_first_valid [STEPS+1];
+  logic [C-1:0][LCOL_W-1:0] span_first_col [STEPS+1];
+  logic [C-1:0][TOT_W-1:0] span_first_tot [STEPS+1];
+  logic [C-1:0] span_last_valid [STEPS+1];
+  logic [C-1:0][LCOL_W-1:0] span_last_col [STEPS+1];
+  logic [C-1:0][TOT_W-1:0] span_last_tot [STEPS+1];
+  logic [C-1:0] span_closed [STEPS+1];
 
-  always_comb begin
-    for (int c = 0; c < C; c++) begin
-      span_sum[c] = in_hit[c] ? GSUM_W'(in_tot[TOT_W*c +: TOT_W]) : '0;
-      span_first_valid[c] = in_hit[c];
-      span_first_col[c] = LCOL_W'(c);
-      span_first_tot[c] = in_tot[TOT_W*c +: TOT_W];
-      span_last_valid[c] = in_hit[c];
-      span_last_col[c] = LCOL_W'(c);
-      span_last_tot[c] = in_tot[TOT_W*c +: TOT_W];
-      span_closed[c] = c == C - 1 || !window[(c+1)%C];
-    end
+  for (genvar c = 0; c < C; c++) begin : g_span_leaf
+    logic [TOT_W-1:0] tot;
 
-    for (int step = 1; step < C; step *= 2) begin
-      for (int c = 0; c + step < C; c++) begin
-        if (!span_closed[c]) begin
-          span_sum[c] = span_sum[c] + span_sum[c+step];
-          if (!span_first_valid[c]) begin
-            span_first_valid[c] = span_first_valid[c+step];
-            span_first_col[c] = span_first_col[c+step];
-            span_first_tot[c] = span_first_tot[c+step];
-          end
-          if (span_last_valid[c+step]) begin
-            span_last_valid[c] = 1'b1;
-            span_last_col[c] = span_last_col[c+step];
-            span_last_tot[c] = span_last_tot[c+step];
-          end
-          span_closed[c] = span_closed[c+step];
+    assign tot = in_tot[TOT_W*c +: TOT_W];
+    assign span_sum[0][c] = in_hit[c] ? GSUM_W'(tot) : '0;
+    assign span_first_valid[0][c] = in_hit[c];
+    assign span_first_col[0][c] = LCOL_W'(c);
+    assign span_first_tot[0][c] = tot;
+    assign span_last_valid[0][c] = in_hit[c];
+    assign span_last_col[0][c] = LCOL_W'(c);
+    assign span_last_tot[0][c] = tot;
+    assign span_closed[0][c] = run_end[c];
+  end
+
+  for (genvar s = 0; s < STEPS; s++) begin : g_span_step
+    for (genvar c = 0; c < C; c++) begin : g_col
+      if (c + (1 << s) < C) begin : g_grow
+        localparam int N = c + (1 << s);
+
+        // A span at this step covers at most 2^s columns, so its sum fits in
+        // TOT_W + s bits and the adder can be that narrow
+        localparam int W = TOT_W + s;
+
+        logic grow;
+        logic take_first;
+        logic take_last;
+
+        assign grow = !span_closed[s][c];
+        assign take_first = grow && !span_first_valid[s][c];
+        assign take_last = grow && span_last_valid[s][N];
+
+        if (s < SPLIT) begin : g_sum
+          assign span_sum[s+1][c] = grow ? GSUM_W'({1'b0, span_sum[s][c][W-1:0]} + {1'b0, span_sum[s][N][W-1:0]})
+                                         : span_sum[s][c];
+        end else begin : g_no_sum
+          assign span_sum[s+1][c] = '0;
         end
+        assign span_first_valid[s+1][c] = take_first ? span_first_valid[s][N] : span_first_valid[s][c];
+        assign span_first_col[s+1][c] = take_first ? span_first_col[s][N] : span_first_col[s][c];
+        assign span_first_tot[s+1][c] = take_first ? span_first_tot[s][N] : span_first_tot[s][c];
+        assign span_last_valid[s+1][c] = take_last || span_last_valid[s][c];
+        assign span_last_col[s+1][c] = take_last ? span_last_col[s][N] : span_last_col[s][c];
+        assign span_last_tot[s+1][c] = take_last ? span_last_tot[s][N] : span_last_tot[s][c];
+        assign span_closed[s+1][c] = grow ? span_closed[s][N] : span_closed[s][c];
+      end else begin : g_keep
+        assign span_sum[s+1][c] = span_sum[s][c];
+        assign span_first_valid[s+1][c] = span_first_valid[s][c];
+        assign span_first_col[s+1][c] = span_first_col[s][c];
+        assign span_first_tot[s+1][c] = span_first_tot[s][c];
+        assign span_last_valid[s+1][c] = span_last_valid[s][c];
+        assign span_last_col[s+1][c] = span_last_col[s][c];
+        assign span_last_tot[s+1][c] = span_last_tot[s][c];
+        assign span_closed[s+1][c] = span_closed[s][c];
       end
     end
   end
 
   // Group slots read the scan at their start column
-  always_comb begin
-    for (int k = 0; k < G; k++) begin
-      int c;
-      c = run_start[2*k] ? 2 * k : 2 * k + 1;
-      active[k] = run_start[c] && span_first_valid[c];
-      group_sum[k] = span_sum[c];
-      first_col[k] = span_first_col[c];
-      first_tot[k] = span_first_tot[c];
-      last_col[k] = span_last_col[c];
-      last_tot[k] = span_last_tot[c];
+  logic [G-1:0] active;
+  logic [G-1:0][C-1:0] member;
+  logic [G-1:0] group_odd;
+  logic [G-1:0][LCOL_W-1:0] first_col;
+  logic [G-1:0][TOT_W-1:0] first_tot;
+  logic [G-1:0][LCOL_W-1:0] last_col;
+  logic [G-1:0][TOT_W-1:0] last_tot;
+
+  for (genvar k = 0; k < G; k++) begin : g_group
+    logic odd;
+
+    assign odd = !run_start[2*k];
+    assign active[k] = odd ? run_start[2*k+1] && span_first_valid[STEPS][2*k+1]
+                           : span_first_valid[STEPS][2*k];
+    assign group_odd[k] = odd;
+    assign first_col[k] = odd ? span_first_col[STEPS][2*k+1] : span_first_col[STEPS][2*k];
+    assign first_tot[k] = odd ? span_first_tot[STEPS][2*k+1] : span_first_tot[STEPS][2*k];
+    assign last_col[k] = odd ? span_last_col[STEPS][2*k+1] : span_last_col[STEPS][2*k];
+    assign last_tot[k] = odd ? span_last_tot[STEPS][2*k+1] : span_last_tot[STEPS][2*k];
+
+    // Membership of active groups only, so that idle groups touch nothing
+    for (genvar c = 0; c < C; c++) begin : g_col
+      if (c >= 2 * k) begin : g_reach
+        assign member[k][c] = active[k] && window[c] && slot_value[STEPS][c] == SLOT_W'(k);
+      end else begin : g_west
+        assign member[k][c] = 1'b0;
+      end
     end
   end
 
   // Output register
   logic out_clk;
+  logic [C-1:0][GSUM_W-1:0] sum_partial;
+  logic [C-1:0] closed_partial;
+  logic [G-1:0] odd_partial;
 
   clu_clock_gate u_gate (
     .clk      (clk),
@@ -150,16 +210,49 @@ module clu_strip_run_finder
     out_row <= in_row;
     out_adjacent <= adjacent;
     out_hit <= in_hit;
-    out_window <= window;
-    out_slot <= slot;
+    out_member <= member;
     out_active <= active;
-    out_sum <= group_sum;
+    sum_partial <= span_sum[SPLIT];
+    closed_partial <= span_closed[SPLIT];
+    odd_partial <= group_odd;
     out_first_col <= first_col;
     out_first_tot <= first_tot;
     out_last_col <= last_col;
     out_last_tot <= last_tot;
     prev_row <= in_row;
     prev_hit <= in_hit;
+  end
+
+  // Rest of the sum scan
+  logic [C-1:0][GSUM_W-1:0] late_sum [STEPS-SPLIT+1];
+  logic [C-1:0] late_closed [STEPS-SPLIT+1];
+
+  assign late_sum[0] = sum_partial;
+  assign late_closed[0] = closed_partial;
+
+  for (genvar t = 0; t < STEPS - SPLIT; t++) begin : g_late_step
+    localparam int S = SPLIT + t;
+
+    for (genvar c = 0; c < C; c++) begin : g_col
+      if (c + (1 << S) < C) begin : g_grow
+        localparam int N = c + (1 << S);
+        localparam int W = TOT_W + S;
+
+        logic grow;
+
+        assign grow = !late_closed[t][c];
+        assign late_sum[t+1][c] = grow ? GSUM_W'({1'b0, late_sum[t][c][W-1:0]} + {1'b0, late_sum[t][N][W-1:0]})
+                                       : late_sum[t][c];
+        assign late_closed[t+1][c] = grow ? late_closed[t][N] : late_closed[t][c];
+      end else begin : g_keep
+        assign late_sum[t+1][c] = late_sum[t][c];
+        assign late_closed[t+1][c] = late_closed[t][c];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < G; k++) begin : g_group_sum
+    assign out_sum[k] = odd_partial[k] ? late_sum[STEPS-SPLIT][2*k+1] : late_sum[STEPS-SPLIT][2*k];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,8 +1,10 @@
-// Slice skid of a strip: the slice register and two spare rows.
+// Slice skid of a strip: three row slots used as a ring.
 // slice_hold is registered and the top answers it one cycle late, so when we
 // raise it two more rows can still arrive. We raise it once the rows held plus
 // the row that may arrive next cycle would fill all three slots, which keeps a
 // full-rate stream flowing and loses nothing when the merge stage holds.
+// Rows never move between slots, so a late hold from the merge stage only
+// steers the read pointer and the count, not the row data.
 module clu_strip_skid
   import clu_pkg::*;
 (
@@ -26,10 +28,10 @@ module clu_strip_skid
   localparam int SLOTS = 3;
   localparam int ROW_BITS = ROW_W + STRIP_COLS + STRIP_COLS * TOT_W;
 
-  logic [ROW_BITS-1:0] slot_data [SLOTS];
-  logic [ROW_BITS-1:0] slot_next [SLOTS];
+  logic [SLOTS-1:0][ROW_BITS-1:0] slot_data;
   logic [SLOTS-1:0] slot_load;
-  logic [SLOTS-1:0] slot_clk;
+  logic [SLOTS-1:0] read_slot;
+  logic [SLOTS-1:0] write_slot;
   logic [1:0] count;
   logic [1:0] count_kept;
   logic [1:0] count_next;
@@ -39,48 +41,54 @@ module clu_strip_skid
   assign pop = out_valid && out_ready;
   assign count_kept = count - 2'(pop);
   assign count_next = count_kept + 2'(in_valid);
-  assign {out_row, out_hit, out_tot} = slot_data[0];
+  assign slot_load = in_valid ? write_slot : '0;
 
-  // Rows shift toward slot 0 on a pop
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (pop && i + 1 < int'(count)) begin
-        slot_next[i] = slot_data[i+1];
-        slot_load[i] = 1'b1;
-      end else begin
-        slot_next[i] = {in_row, in_hit, in_tot};
-        slot_load[i] = in_valid && i == int'(count_kept);
-      end
-    end
-  end
-
+  // Slots
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic slot_clk;
+
     clu_clock_gate u_gate (
       .clk      (clk),
       .enable   (slot_load[i]),
       .scan_en  (scan_en),
-      .gated_clk(slot_clk[i])
+      .gated_clk(slot_clk)
     );
 
-    logic [ROW_BITS-1:0] data;
-
-    always_ff @(posedge slot_clk[i]) begin
-      data <= slot_next[i];
+    always_ff @(posedge slot_clk) begin
+      slot_data[i] <= {in_row, in_hit, in_tot};
     end
+  end
 
-    assign slot_data[i] = data;
+  // Head row
+  always_comb begin
+    {out_row, out_hit, out_tot} = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      {out_row, out_hit, out_tot} |= read_slot[i] ? slot_data[i] : '0;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 2'd0;
       hold <= 1'b1;
+      read_slot <= SLOTS'(1);
+      write_slot <= SLOTS'(1);
     end else begin
       count <= count_next;
       hold <= 3'(count_next) + 3'(!hold) >= 3'(SLOTS);
+      if (pop) begin
+        read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
+      end
+      if (in_valid) begin
+        write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
+      end
     end
   end
 
-  no_overrun: assert property (@(posedge clk) disable iff (!rst_n) !in_valid || count_kept < 2'(SLOTS));
+  always_ff @(posedge clk) begin
+    if (rst_n && in_valid) begin
+      no_overrun: assert (count_kept < 2'(SLOTS));
+    end
+  end
 
 endmodule
