@@ -5,76 +5,126 @@ The plan was reviewed before design work by readers who had no part in it
 and who worked concrete cases through it. A second set of cases came from a
 later reading of the plan. Each row gives the failing case, its severity,
 what the design does about it, and the test or run that covers it. Run names
-are the testbench runs (``+test=NAME``) listed in Meltwater-CLU
-verification, and the flow runs recorded under ``runs/``.
+are the testbench runs (``+test=NAME``) of Meltwater-CLU verification, and
+the flow runs are recorded under ``runs/``.
 
 First review
 ------------
 
-====  ==============================================  ========  ================================================  ==========================================
-id    failing case                                    severity  fix                                               covered by
-====  ==============================================  ========  ================================================  ==========================================
-R1    A registered ``clo_ready`` cannot run a         serious   The capture queue under each strip holds 8        ``stalls`` (``rd_ready`` toggling), and
-      plain valid/ready handshake. A record offered             records. ``clo_ready`` is registered and stays    ``one_strip`` (one record per row from one
-      as ready falls is lost, taken twice, or the               high while the queue has room for every record   strip at full rate)
-      stream runs at half rate.                                 that the last three ready cycles can still
-                                                                bring, plus one.
-R2    One strip's hold puts the strips out of step,   serious   ``link_*`` carries the row number and edge        ``joins`` (join while one strip holds)
-      and a fixed-latency merge pairs row n of one              owners. Each strip's link words wait in a queue,
-      strip with row n+1 of its neighbour.                      and a row is taken only when all four queues
-                                                                have it.
-R3    A close queue shorter than the open table       serious   The close queue holds 16 records at every         ``gaps`` (a full table closing in one row,
-      deadlocks when a full table closes in one row.            depth, and the hold uses the row's exact record   then traffic resuming)
-                                                                count.
-R4    Allocating only from entries free at the        serious   Allocation also uses entries that close in the    ``workload`` and ``gaps`` (gaps and wraps
-      start of the row takes a second cycle within              row and, below depth 16, those merged away. A     at full table), ``overflow``
-      the depth envelope.                                       row that does not fit closes its extra new
-                                                                fragments as one-row overflow records.
-R5    Eight group accumulators split legal traffic.   serious   64 group accumulators (4 x ``OPEN_DEPTH``), and   ``live_groups`` (16, 17 and 18 live groups,
-                                                                the boundary merge waits instead of splitting.    none split)
-R6    A core reset alone can hang the AXI bus.        serious   Table requests are held on the control side and   ``resets`` (table access as the core reset
-                                                                answered with SLVERR in and into core reset.      arrives and right after it ends)
-R7    An AXI table write meets a lane read of the     serious   A table access holds both lanes of that table     ``tables`` (write to the word a lane reads)
-      same word on the other port.                              for the cycle.
-R8    ``rst_ctrl_n`` alone clears registers that the  serious   Registers are cleared through the control reset   ``resets`` (control reset alone in
-      core reads through an untimed clear.                      synchronizer on a ``clk_ctrl`` edge, with reset   mid-traffic), sign-off crossings
-                                                                values on which the datapath runs.
-R9    The one-cycle merge loop needs about 13 ns of   serious   Hit-only work is in the run finder, a cycle       placed slow-corner timing of the strip
-      slow-corner delay against 11.0 ns.                        ahead of the loop.                                (``runs/``), ``merges`` (chain through all
-                                                                                                                  entries)
-R10   The accumulate stage is a second one-cycle      serious   Group sums are pre-added in the run finder and    placed slow-corner timing of the strip
-      loop of up to 32 operands.                                the loop adds them in carry-save form.            (``runs/``)
-R11   A 50 um north band holds 84 to 87% of its       serious   Band heights are derived from their contents at   floorplan check in CI, placed band
-      area in cells.                                            no more than 60%.                                 utilization
-R12   The table row sits on the buffer row, and the   serious   An 80 um channel between the SRAM rows, at least  floorplan check in CI, global route
-      tables' port 0 pins face the buffers' write               60 um between macros both ways.                   overflow (``runs/``)
-      pins.
-R13   ``addr1[8:7]`` of the buffer macro are on its   minor     A corridor for them in the SRAM channel.          placed timing of the ``rd_ready`` to
-      bottom edge.                                                                                                ``addr1`` path (``runs/``)
-====  ==============================================  ========  ================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A registered ``clo_ready`` cannot run a plain valid/ready handshake. A record offered as ready falls is lost, taken twice, or the stream runs at half rate.
+     - serious
+     - The capture queue under each strip holds 8 records. ``clo_ready`` is registered and stays high while the queue has room for every record that the last three ready cycles can still bring, plus one.
+     - ``stall`` (``rd_ready`` toggling, and one strip closing one cluster per row at full rate)
+   * - R2
+     - One strip's hold puts the strips out of step, and a fixed-latency merge pairs row n of one strip with row n+1 of its neighbour.
+     - serious
+     - ``link_*`` carries the row number and the edge owners. Each strip's link words wait in a queue, and a row is taken only when all four queues have it.
+     - ``join`` (a join while one strip holds)
+   * - R3
+     - A close queue shorter than the open table deadlocks when a full table closes in one row.
+     - serious
+     - Up to 16 records wait at every depth, and the hold counts the row's records without the closure, never below the exact count.
+     - ``frames`` (a full table closing in one row, then traffic resuming)
+   * - R4
+     - Allocating only from entries free at the start of the row takes a second cycle within the depth envelope.
+     - serious
+     - Allocation also uses entries that close in the row and, below depth 16, those merged away. A row that does not fit closes its extra new fragments as one-row overflow records. Still open: below depth 16 a row that needs merged-away entries takes two cycles, because ranking them after the closure did not fit the loop budget.
+     - ``workload`` and ``frames`` (gaps and wraps at full table)
+   * - R5
+     - Eight group accumulators split legal traffic.
+     - serious
+     - 4 x ``OPEN_DEPTH`` group accumulators (40), and the boundary merge waits instead of splitting.
+     - ``live`` (16, 17 and 18 live groups, none split)
+   * - R6
+     - A core reset alone can hang the AXI bus.
+     - serious
+     - Table requests are held on the control side and answered with SLVERR in and into a core reset.
+     - ``reset`` (a table access as the core reset arrives and right after it ends)
+   * - R7
+     - An AXI table write meets a lane read of the same word on the other port.
+     - serious
+     - A table access holds both lanes of that table for the cycle.
+     - ``shape`` (rewrites of words in use while clusters flow)
+   * - R8
+     - ``rst_ctrl_n`` alone clears registers that the core reads through an untimed clear.
+     - serious
+     - Registers are cleared through the control reset synchronizer on a ``clk_ctrl`` edge, with reset values on which the datapath runs.
+     - ``reset`` (control reset alone in mid-traffic). The sign-off crossings check has not run yet.
+   * - R9
+     - The one-cycle merge loop needs about 13 ns of slow-corner delay against 11.0 ns.
+     - serious
+     - Hit-only work is in the run finder, a cycle ahead of the loop, and allocation and the hold no longer wait for the closure.
+     - ``merge`` (a chain through all entries), placed strip timing in ``runs/``. Still open: the loop misses by about 2 ns before placement.
+   * - R10
+     - The accumulate stage is a second one-cycle loop of up to 32 operands.
+     - serious
+     - Column occupancy masks replace the min and max comparators, and the sums are added in carry-save form with one carry-propagate add.
+     - placed strip timing in ``runs/`` (the loop met with 0.23 ns before placement)
+   * - R11
+     - A 50 um north band holds 84 to 87% of its area in cells.
+     - serious
+     - Band heights are derived from their contents at no more than 60%.
+     - floorplan check in CI, placed band utilization
+   * - R12
+     - The table row sits on the buffer row, and the tables' port 0 pins face the buffers' write pins.
+     - serious
+     - An 80 um channel between the SRAM rows, at least 60 um between macros both ways.
+     - floorplan check in CI, global route overflow in ``runs/``
+   * - R13
+     - ``addr1[8:7]`` of the buffer macro are on its bottom edge.
+     - minor
+     - A corridor for them in the SRAM channel.
+     - placed timing of the ``rd_ready`` to ``addr1`` path in ``runs/``
 
 Second review
 -------------
 
-====  ==============================================  ========  ================================================  ==========================================
-id    failing case                                    severity  fix                                               covered by
-====  ==============================================  ========  ================================================  ==========================================
-S1    Sixteen group accumulators are too few. Three   serious   As R5. Every live group holds an open entry or a  ``live_groups`` (the 18-group pattern)
-      boundaries with six staggered joined clusters             pending record, so 4 x ``OPEN_DEPTH`` groups
-      each give 18 live groups, with at most 7 open             never run out while the strips stay within
-      fragments in any strip.                                   depth.
-S2    A reused entry overwrites the group tag that    serious   A closing grouped entry queues a ticket with its  ``joins`` (odd columns 1 to 31 and 32, an
-      its queued record still needs.                            group for the strip, in record order, and a       empty row, then the same row again)
-                                                                reallocated entry starts without a group.
-S3    Below depth 16 one row can produce more         serious   The close queue holds 16 records at every depth,  ``overflow``
-      records than a close queue of ``OPEN_DEPTH``              and the hold counts the overflow records too.
-      holds.
-S4    A room-for-two ``clo_ready`` gives one record   serious   As R1: an 8-record capture queue with a ready     ``one_strip``
-      every two cycles from one strip.                          that accounts for three cycles in flight.
-S5    An asynchronous core reset changes flops that   serious   Reset assertion passes the domain's synchronizer  ``resets``, sign-off crossings
-      the running control domain samples.                       as well as release, so every clear happens on a
-                                                                clock edge and is timed.
-S6    The ``clk_ctrl`` divider has no safe reset.     serious   The divider runs through every reset and gets     ``resets`` (control reset alone with AXI
-                                                                one ``clk_core`` cycle of synchronous clear when  traffic), four-state reset simulation
-                                                                the core side sees ``rst_ctrl_n`` assert.
-====  ==============================================  ========  ================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Sixteen group accumulators are too few. Three boundaries with six staggered joined clusters each give 18 live groups, with at most 7 open fragments in any strip.
+     - serious
+     - As R5. Every live group holds an open entry or a pending record, so 4 x ``OPEN_DEPTH`` groups never run out while the strips stay within depth.
+     - ``live`` (the 18-group pattern)
+   * - S2
+     - A reused entry overwrites the group tag that its queued record still needs.
+     - serious
+     - A closing grouped entry queues a ticket with its group for the strip, in record order, and a reallocated entry starts without a group.
+     - ``merge`` (odd columns 1 to 31 and 32, an empty row, then the same row again), the boundary merge's unit bench
+   * - S3
+     - Below depth 16 one row can produce more records than a close queue of ``OPEN_DEPTH`` holds.
+     - serious
+     - Up to 16 records wait at every depth, and the hold counts the overflow records too.
+     - ``frames`` (overflow beyond the depth)
+   * - S4
+     - A room-for-two ``clo_ready`` gives one record every two cycles from one strip.
+     - serious
+     - As R1: an 8-record capture queue with a ready that accounts for three cycles in flight.
+     - ``stall`` (one strip, one record per row, full rate)
+   * - S5
+     - An asynchronous core reset changes flops that the running control domain samples.
+     - serious
+     - Reset assertion passes the domain's synchronizer as well as release, so every clear happens on a clock edge and is timed.
+     - ``reset``, ``reset_transfer``. The sign-off crossings check has not run yet.
+   * - S6
+     - The ``clk_ctrl`` divider has no safe reset.
+     - serious
+     - The divider runs through every reset and gets one ``clk_core`` cycle of synchronous clear when the core side sees ``rst_ctrl_n`` assert.
+     - ``reset`` and ``axi`` (``ctrl_clk_o`` checked high one core period and low one, with one stretched low phase after a control reset). The four-state reset simulation is not written yet.

@@ -111,16 +111,27 @@ are in ``reports/2_floorplan.outline.txt``.
 
 The pins are placed as follows.
 
-=========================  =====  =================================================
-ports                      edge   placement
-=========================  =====  =================================================
-``slice_hit``, ``slice_tot`` north  one group per column, column 0 at the west end
-``slice_valid``, ``slice_row``,  north  by the pin placer
-``slice_hold``
-``clk_core``, ``rst_core_n`` south  at the centre, 3.68 um apart
-``clo_*``, ``link_*``      south  by the pin placer, after a first placement
-``scan_*``                 south  by the pin placer
-=========================  =====  =================================================
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - placement
+   * - ``slice_hit``, ``slice_tot``
+     - north
+     - one group per column, column 0 at the west end
+   * - ``slice_valid``, ``slice_row``, ``slice_hold``
+     - north
+     - by the pin placer
+   * - ``clk_core``, ``rst_core_n``
+     - south
+     - at the centre, 3.68 um apart
+   * - ``clo_*``, ``link_*``
+     - south
+     - by the pin placer, after a first placement
+   * - ``scan_*``
+     - south
+     - by the pin placer
 
 Column c is a group of five pins (``slice_hit[c]`` and
 ``slice_tot[4c+3:4c]``) centred on the column's share of the core width,

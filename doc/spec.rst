@@ -73,7 +73,9 @@ least one pixel of a 2 by 32 window in which no two of these pixels touch,
 so together with M they number at most 16, and the free and closing entries
 alone suffice.
 
-A row therefore never takes a second cycle. It can produce at most 16
+A row never overflows within the depth, but below a depth of 16 a row that
+needs merged-away entries takes two cycles (see Strip partition). A row can
+produce at most 16
 records. When it allocates all it can, its records are its closes C plus
 N minus the entries offered, which is at most N, and otherwise its records
 are its closes, at most ``OPEN_DEPTH``. Both are at most 16.
@@ -203,10 +205,12 @@ Strip partition
 
 A strip contains five stages.
 
-1. Slice skid. Two entries, so that ``slice_hold`` can be a registered
-   output. The top presents a row only in a cycle in which it sampled
-   ``slice_hold`` low in every strip in the cycle before, and the strip takes
-   every row presented.
+1. Slice skid. Three entries in a ring, so that ``slice_hold`` can be a
+   registered output. The top presents a row only in a cycle in which it
+   sampled ``slice_hold`` low in every strip in the cycle before, and the
+   strip takes every row presented. With the hold registered and the top
+   answering a cycle later, two rows can still arrive behind a held head,
+   which is why two entries would not do.
 2. Run finder. It does all work that depends on hit bits alone. It decides
    adjacency, forms the window (this row ORed with the previous row when
    adjacent, this row alone otherwise), and cuts it into window groups. The
@@ -217,20 +221,48 @@ A strip contains five stages.
 3. Merge and close. Each entry keeps the column mask of its fragment in the
    previous row. Every entry is matched against every group that holds a
    hit of the current row, entries that share such a group merge through a
-   full transitive closure, entries that no group continues close, and the
-   remaining groups become new fragments that take entries by the rule
-   above. The merged fragment keeps the lowest-numbered entry of its class,
-   and the others are merged away. Masks and the free list are updated in
-   this cycle, since the next row needs them.
+   full transitive closure (three squarings of the entry relation, which
+   covers the longest chain of 8 links that 32 columns allow), entries that
+   no group continues close, and the remaining groups become new fragments
+   that take entries by the rule above. The merged fragment keeps the
+   lowest-numbered entry of its class, and the others are merged away.
+   Masks and the free list are updated in this cycle, since the next row
+   needs them. Within each kind (free, closing, merged away) entries are
+   taken in ascending order.
 4. Accumulate. One cycle later, the merge map of the row is applied to the
-   sums, bounding columns, first row and end pixels, and the records of the
-   entries that closed in the row are formed, ordered by entry number,
-   followed by the row's overflow records from west to east.
-5. Close queue. ``CLOSE_DEPTH`` (16) records at every depth. Records leave on
-   ``clo_*`` in order, one per cycle. The strip holds a row in stage 3 when
-   the row's exact record count (its closes from the match matrix plus its
-   overflow records) exceeds the room that the queue is sure to have. An
-   empty queue always takes a whole row, so the strip cannot deadlock.
+   sums, the column occupancy mask, the first row and the end pixels. The
+   first and last columns of a record come from its occupancy mask when the
+   record is formed. The records of the entries that closed in the row are
+   formed in entry order, followed by the row's overflow records from west
+   to east.
+5. Close queue. Up to ``CLOSE_DEPTH`` (16) records wait at every depth,
+   held in each entry's own record register, one shadow copy per entry and
+   one slot per overflow position, and leave on ``clo_*`` in order, one per
+   cycle.
+
+The merge stage holds a row (and every stage before it) when any of the
+following holds. Let C be the entries that close in the row, N its new
+fragments, ``free`` the entries not in use at the start of the row, F the
+sum of ``free`` and C, and R the room, which is 16 less the records waiting
+and those of the row in the accumulate stage.
+
+- C is larger than R, or N is larger than ``free`` plus R. This is the row's
+  record count, counted without the closure and never below it, and an
+  empty queue always passes it.
+- An entry that is free or closing and takes a new fragment still has a
+  record in its shadow copy, and has another in its own register or is
+  closing.
+- Below a depth of 16, a new fragment of rank F or more finds its overflow
+  slot busy.
+- Below a depth of 16, a new fragment has rank F or more, which means it
+  needs a merged-away entry. The row then waits exactly one cycle while the
+  merged-away entries are registered, and is applied in the next cycle.
+
+The last rule is a deviation from the plan, which asks that no row take a
+second cycle within the depth. Ranking the merged-away entries after the
+closure did not fit in the loop budget. It affects only rows that merge
+fragments while the table is nearly full. The first three rules only hold a
+row while the close queue is nearly full.
 
 Loop budgets
 ~~~~~~~~~~~~
@@ -397,15 +429,25 @@ accepted when the core reset arrives completes with SLVERR.
 Clocks and resets
 -----------------
 
-=================  ==========================================  ==========
-clock              source                                      period
-=================  ==========================================  ==========
-``clk_core``       port                                        13.333 ns
-``clk_ctrl``       ``clk_core`` divided by two, at the clock   26.666 ns
-                   wrapper's output after the divider flop
-``clk_ctrl_out``   ``clk_ctrl`` forwarded on ``ctrl_clk_o``    26.666 ns
-``clk_rd``         port, asynchronous to the others           12.5 ns
-=================  ==========================================  ==========
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+   * - ``clk_core``
+     - port
+     - 13.333 ns
+   * - ``clk_ctrl``
+     - ``clk_core`` divided by two, at the clock wrapper's output after the
+       divider flop
+     - 26.666 ns
+   * - ``clk_ctrl_out``
+     - ``clk_ctrl`` forwarded on ``ctrl_clk_o``
+     - 26.666 ns
+   * - ``clk_rd``
+     - port, asynchronous to the others
+     - 12.5 ns
 
 In shift mode (``test_mode`` and ``scan_en`` high) the tester drives
 ``clk_core`` and ``clk_rd`` at 40 ns, and the clock wrapper passes
@@ -422,20 +464,24 @@ a single ``clk_core`` cycle of clear is applied when the core side sees a
 synchronized ``rst_ctrl_n`` assertion, which can only lengthen one low phase
 of ``clk_ctrl``.
 
-==============  ===============================================================
-reset alone     effect
-==============  ===============================================================
-``rst_core_n``  Clears the north band, strips, boundary merge, lanes, arbiter,
-                counters and the buffer's write side, and empties the buffer on
-                both sides. ``row_stall`` is high. Register accesses still work,
-                and table accesses answer SLVERR.
-``rst_ctrl_n``  Clears the AXI slave and every register to its reset value.
-                ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are
-                low. The core keeps running with the reset values.
-``rst_rd_n``    Clears the read side and empties the buffer on both sides.
-                ``rd_valid`` is low. While the write side is held empty the
-                arbiter waits, so no record is lost silently.
-==============  ===============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``rst_core_n``
+     - Clears the north band, strips, boundary merge, lanes, arbiter,
+       counters and the buffer's write side, and empties the buffer on both
+       sides. ``row_stall`` is high. Register accesses still work, and table
+       accesses answer SLVERR.
+   * - ``rst_ctrl_n``
+     - Clears the AXI slave and every register to its reset value.
+       ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low. The
+       core keeps running with the reset values.
+   * - ``rst_rd_n``
+     - Clears the read side and empties the buffer on both sides.
+       ``rd_valid`` is low. While the write side is held empty the arbiter
+       waits, so no record is lost silently.
 
 Every reset must be held low for at least 16 ``clk_core`` cycles
 (213.3 ns), which is at least 8 ``clk_ctrl`` cycles and 17 ``clk_rd`` cycles.
@@ -463,9 +509,28 @@ for every row. It is the number of records read on ``rd_data`` minus one,
 divided by the ``clk_core`` cycles between the first and the last of them,
 in percent and rounded to the nearest integer, with ``rd_ready`` held high.
 
-``latency_max_cycles`` is the largest number of ``clk_core`` cycles, over
-the records of a run without back-pressure, from the cycle in which the row
-that closes a cluster is on the row port to the first ``clk_core`` edge at
-which the record is on ``rd_data`` with ``rd_valid`` high. It includes the
-buffer's read-side crossing, so it is stricter than the requirement, which
-counts to the write.
+``latency_max_cycles`` is measured without contention, on clusters sent one
+at a time (direct ones and joins across each boundary) with ``rd_ready``
+held high. For each record the bench counts the ``clk_core`` cycles from the
+cycle in which the row that closes the cluster is on the row port to the
+first ``clk_core`` edge at which the record is on ``rd_data`` with
+``rd_valid`` high, and subtracts 3. The requirement counts to the write into
+the buffer, and the bench can only see the record after the read side has
+taken it. That takes at least 3 ``clk_core`` cycles (two ``clk_rd``
+synchronizer stages, the memory read and the output register, 4 ``clk_rd``
+cycles or 50 ns), so subtracting 3 never makes the figure look better than
+the write. The figure is the largest such count.
+
+Size and depth
+--------------
+
+The open-table depth is the sizing parameter of the strip. The first
+synthesis of the first strip gave 67,480 cells at a depth of 16 and 42,256
+at a depth of 10, with the project's synthesis script. Every term of the
+merge and accumulate stages grows with the square of the depth, so the
+depth that brings the strip nearest its planned size is the smallest legal
+one, 10. The boundary merge's group accumulators follow the depth (40 at a
+depth of 10). The strip is still well above the 16,000 cells of the
+original estimate, because the full closure, the per-entry sums over class
+members and group terms, and the one-hot owner matrices are all needed for
+a one-cycle loop. The run records give the counts of each later version.
