@@ -160,7 +160,7 @@ signoff-design: design-lists
 	@mkdir -p build/ci
 	$(SIGNOFF) validate signoff/clu_strip.toml
 	$(SIGNOFF) validate signoff/clu_top.toml
-	$(SIGNOFF) run signoff/clu_top.toml --only lock,design,bench 2>&1 | tee build/ci/top_function.log
+	$(SIGNOFF) run signoff/clu_top.toml --only lock,design,bench,mutants -j 8 2>&1 | tee build/ci/top_function.log
 	tail -1 build/ci/top_function.log | grep -q 'SIGNOFF PARTIAL'
 	$(SIGNOFF) run signoff/clu_strip.toml --only lock,design 2>&1 | tee build/ci/strip_function.log
 	tail -1 build/ci/strip_function.log | grep -q 'SIGNOFF PARTIAL'
