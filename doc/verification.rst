@@ -358,6 +358,45 @@ With an even number of earlier strip 3 records, ``row_stall`` rises about
 here, so this points at strip 3 or the capture queue under it. The row
 rate still rounds to 100.
 
+Mutant survivors
+----------------
+
+The first sign-off draw of mutants (run R05, tree of ``1249d44``) left six
+survivors, 4 of 30 over all modules and 2 of 20 in control logic, which is
+within both bars. Each still needs a better test, not a design change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - mutant
+     - test that would catch it
+   * - ``clu_strip_merge.sv:213``
+     - ``spill[83]`` stuck at 0
+     - a row whose merged-away spill reaches the upper entries
+   * - ``clu_carry_save.sv:12``
+     - bit 13 of a lane product's partial sum stuck at 0
+     - ratio registers and sums that drive the top product bits
+   * - ``clu_join.sv:174``
+     - ``!overflow[s]`` stuck at 1 in the join candidate
+     - an overflow fragment on a boundary column with an open neighbour
+   * - ``clu_clock_reset.sv:42``
+     - the control-reset edge detect stuck at 0
+     - a control reset with the phase of ``ctrl_clk_o`` checked from a
+       random start
+   * - ``clu_join_engine.sv:466``
+     - ``record_hit`` inverted in the close tag
+     - a grouped close on a reused entry of strip 3
+   * - ``clu_join_capture.sv:106``
+     - ``clo_ready`` never reset
+     - records sent in the first cycles after a core reset from a random
+       start
+
+The short ``row_stall`` seen in some seeds of the sustained workload (see
+Measured figures) is consistent with the strip's second hold rule, which
+holds a row while an entry's shadow record is still waiting. This has not
+been traced inside the strip.
+
 Not covered
 -----------
 

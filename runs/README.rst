@@ -6,6 +6,77 @@ every run in order, with the stage it reached and its main figures. Slack is
 setup at ss_100C_1v60 with 5% derate and 0.4 ns uncertainty unless the record
 says otherwise. Cells are synthesized cells, buffers and ties included.
 
-=====  ==========================  =========  ===========  ======  ========  =========  ========  =====  ==========  ===========================
-run    what                        level      stage        WNS ns  TNS ns    hold ns    overflow  DRC    cells       record
-=====  ==========================  =========  ===========  ======  ========  =========  ========  =====  ==========  ===========================
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS ns
+     - hold ns
+     - overflow
+     - DRC
+     - cells
+     - area um2
+   * - R01 (depth 16)
+     - a6baaa8 with depth 16
+     - strip
+     - global placement
+     - -24.46
+     - -0.32
+     - not run
+     - not run
+     - 67,480
+     - 712,724 placed
+   * - R01, R02 (depth 10)
+     - a6baaa8
+     - strip
+     - detailed placement, global route estimate
+     - -21.05
+     - -0.32
+     - 64,810 (96.7%)
+     - not run
+     - 42,256
+     - 456,233 placed
+   * - R03
+     - a94f33f
+     - top
+     - detailed placement
+     - -0.361
+     - -0.026
+     - stopped
+     - not run
+     - 48,490
+     - 5,111,529 with macros
+   * - R04
+     - 1249d44
+     - strip
+     - detailed placement, global route estimate
+     - -6.894
+     - -0.391
+     - 144,803 (113.4%)
+     - not run
+     - 48,407
+     - 532,160 placed
+   * - R05
+     - 1249d44
+     - top
+     - bench and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
+placement (``r02_strip_first_place.rst``), R03 first top placement
+(``r03_top_first_place.rst``), R04 restructured strip
+(``r04_strip_restructured.rst``), R05 bench and mutants
+(``r05_bench_mutants.rst``).
+
+WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
+uncertainty. The R01 depth-16 run was placed by a timing-driven global
+placement only. Hold is before the clock tree. Overflow is the total of the
+global route estimate after placement, with its usage in parentheses.
