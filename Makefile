@@ -18,6 +18,20 @@ STRIP_DIR := build/clu_strip
 STRIP_RTL ?= rtl/clu_pkg.sv rtl/clu_clock_gate.sv $(sort $(wildcard rtl/clu_strip*.sv))
 TOP_RTL ?= rtl/clu_pkg.sv $(sort $(filter-out rtl/clu_pkg.sv,$(wildcard rtl/*.sv)))
 
+# Content stamps
+# A stage depends on a stamp of its inputs, which is rewritten only when
+# their content changes. A file that is touched, or rebuilt with the same
+# content, therefore redoes nothing after it.
+STAMP_DIR := build/stamps
+.PHONY: FORCE
+FORCE:
+define stamp_rule
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 # Each stage runs from the repository root in its own session
 define openroad_stage
 	@mkdir -p build/$(1)/logs
@@ -47,7 +61,8 @@ $(PLATFORM_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	! grep -q 'max_transition *: *0\.04' $@
 
 # Strip synthesis
-$(STRIP_DIR)/1_synth.v: $(STRIP_RTL) flow/synth/synth.tcl flow/synth/cell_count.tcl
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_synth.sha,$(STRIP_RTL) flow/synth/synth.tcl flow/synth/cell_count.tcl))
+$(STRIP_DIR)/1_synth.v: $(STAMP_DIR)/strip_synth.sha
 	@mkdir -p $(STRIP_DIR)/logs
 	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) SYNTH_FILES="$(STRIP_RTL)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
 	  $(YOSYS) -q -l $(STRIP_DIR)/logs/1_synth.log -c flow/synth/synth.tcl
@@ -56,25 +71,31 @@ $(STRIP_DIR)/1_synth.v: $(STRIP_RTL) flow/synth/synth.tcl flow/synth/cell_count.
 synth: $(STRIP_DIR)/1_synth.v
 
 # Strip layout stages
-$(STRIP_DIR)/2_floorplan.odb: $(STRIP_DIR)/1_synth.v constraints/clu_strip.sdc $(wildcard flow/common/*.tcl) flow/clu_strip/setup.tcl flow/clu_strip/floorplan.tcl flow/clu_strip/pdn.tcl
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_floorplan.sha,$(STRIP_DIR)/1_synth.v constraints/clu_strip.sdc $(wildcard flow/common/*.tcl) flow/clu_strip/setup.tcl flow/clu_strip/floorplan.tcl flow/clu_strip/pdn.tcl))
+$(STRIP_DIR)/2_floorplan.odb: $(STAMP_DIR)/strip_floorplan.sha
 	$(call openroad_stage,clu_strip,floorplan)
 
 # CI places without timing (see global_place.tcl)
 GPL_TIMING_DRIVEN ?= 1
 export GPL_TIMING_DRIVEN
-$(STRIP_DIR)/3_1_gpl.odb: $(STRIP_DIR)/2_floorplan.odb flow/clu_strip/global_place.tcl
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_global_place.sha,$(STRIP_DIR)/2_floorplan.odb flow/clu_strip/global_place.tcl))
+$(STRIP_DIR)/3_1_gpl.odb: $(STAMP_DIR)/strip_global_place.sha
 	$(call openroad_stage,clu_strip,global_place)
 
-$(STRIP_DIR)/3_place.odb: $(STRIP_DIR)/3_1_gpl.odb flow/clu_strip/place.tcl
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_place.sha,$(STRIP_DIR)/3_1_gpl.odb flow/clu_strip/place.tcl))
+$(STRIP_DIR)/3_place.odb: $(STAMP_DIR)/strip_place.sha
 	$(call openroad_stage,clu_strip,place)
 
-$(STRIP_DIR)/4_cts.odb: $(STRIP_DIR)/3_place.odb flow/clu_strip/cts.tcl
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_cts.sha,$(STRIP_DIR)/3_place.odb flow/clu_strip/cts.tcl))
+$(STRIP_DIR)/4_cts.odb: $(STAMP_DIR)/strip_cts.sha
 	$(call openroad_stage,clu_strip,cts)
 
-$(STRIP_DIR)/5_route.odb: $(STRIP_DIR)/4_cts.odb flow/clu_strip/route.tcl
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_route.sha,$(STRIP_DIR)/4_cts.odb flow/clu_strip/route.tcl))
+$(STRIP_DIR)/5_route.odb: $(STAMP_DIR)/strip_route.sha
 	$(call openroad_stage,clu_strip,route)
 
-$(STRIP_DIR)/6_final.odb: $(STRIP_DIR)/5_route.odb flow/clu_strip/finish.tcl
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_finish.sha,$(STRIP_DIR)/5_route.odb flow/clu_strip/finish.tcl))
+$(STRIP_DIR)/6_final.odb: $(STAMP_DIR)/strip_finish.sha
 	$(call openroad_stage,clu_strip,finish)
 
 # GDS: the DEF merged with the cells' layout
@@ -82,7 +103,8 @@ $(STRIP_DIR)/6_final.odb: $(STRIP_DIR)/5_route.odb flow/clu_strip/finish.tcl
 # written next to the DEF.
 STRIP_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
-$(STRIP_DIR)/6_final.gds: $(STRIP_DIR)/6_final.odb
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_gds.sha,$(STRIP_DIR)/6_final.odb))
+$(STRIP_DIR)/6_final.gds: $(STAMP_DIR)/strip_gds.sha
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  --output $(STRIP_DIR)/clu_strip.lyt --lef-files $(STRIP_LEFS) --reference-dir $(abspath $(STRIP_DIR)) --use-relative-paths
 	klayout -zz -rd design_name=clu_strip -rd in_def=$(STRIP_DIR)/6_final.def \
@@ -94,10 +116,12 @@ $(STRIP_DIR)/6_final.gds: $(STRIP_DIR)/6_final.odb
 # ABSTRACT_SOURCE=4_cts (or 3_place) gives the top views before routing.
 ABSTRACT_SOURCE ?= 6_final
 export ABSTRACT_SOURCE
-$(STRIP_DIR)/clu_strip.lef: $(STRIP_DIR)/$(ABSTRACT_SOURCE).odb flow/clu_strip/abstract.tcl
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_abstract.sha,$(STRIP_DIR)/$(ABSTRACT_SOURCE).odb flow/clu_strip/abstract.tcl))
+$(STRIP_DIR)/clu_strip.lef: $(STAMP_DIR)/strip_abstract.sha
 	$(call openroad_stage,clu_strip,abstract)
 
-$(STRIP_DIR)/clu_strip_%.lib: $(STRIP_DIR)/$(ABSTRACT_SOURCE).odb flow/clu_strip/timing_view.tcl constraints/clu_strip.sdc
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_views.sha,$(STRIP_DIR)/$(ABSTRACT_SOURCE).odb flow/clu_strip/timing_view.tcl constraints/clu_strip.sdc))
+$(STRIP_DIR)/clu_strip_%.lib: $(STAMP_DIR)/strip_views.sha
 	@mkdir -p $(STRIP_DIR)/logs
 	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) THREADS=$(THREADS) VIEW_CORNER=$* \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_strip/timing_view.tcl 2>&1 | tee $(STRIP_DIR)/logs/view_$*.log

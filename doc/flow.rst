@@ -17,12 +17,18 @@ that are out of date. For example, ``make place`` synthesizes the strip,
 builds its floorplan and places it. ``THREADS`` (default 8) sets the
 OpenROAD thread count.
 
+A stage is redone when the content of its inputs changes, not their dates.
+Each stage depends on a stamp under ``build/stamps`` that holds the
+checksums of its inputs and is rewritten only when one of them differs, so
+touching a script, or a stage that rebuilds its database unchanged, redoes
+nothing after it.
+
 =====================  ==================================  =====================
 target                 what it does                        writes
 =====================  ==================================  =====================
 ``platform``           run-time SRAM views                 ``build/platform``
 ``synth``              strip synthesis                     ``1_synth.v``
-``synth-top``          top synthesis, strip as black box   ``build/clu_top``
+``top-synth``          top synthesis, strip as black box   ``build/clu_top``
 ``floorplan``          outline, pins, taps, power grid     ``2_floorplan.odb``
 ``global_place``       timing-driven global placement      ``3_1_gpl.odb``
 ``place``              repair and detailed placement       ``3_place.odb``

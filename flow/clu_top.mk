@@ -8,7 +8,8 @@ SRAM_LIBS := $(foreach name,$(SRAMS),$(PLATFORM_DIR)/$(name)_TT_1p8V_25C.lib)
 .PHONY: picture top-synth top-floorplan top-global_place top-place top-cts top-route top-finish early-top clean-top
 
 # Synthesis, with the strips as black boxes
-$(TOP_DIR)/1_synth.v: $(TOP_RTL) flow/synth/synth.tcl flow/synth/cell_count.tcl $(SRAM_VIEWS)
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_synth.sha,$(TOP_RTL) flow/synth/synth.tcl flow/synth/cell_count.tcl $(SRAM_VIEWS)))
+$(TOP_DIR)/1_synth.v: $(STAMP_DIR)/top_synth.sha
 	@mkdir -p $(TOP_DIR)/logs
 	BLOCK=clu_top BUILD_DIR=$(TOP_DIR) SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACK_BOXES=clu_strip \
 	  SYNTH_MACRO_LIBS="$(SRAM_LIBS)" CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
@@ -16,23 +17,28 @@ $(TOP_DIR)/1_synth.v: $(TOP_RTL) flow/synth/synth.tcl flow/synth/cell_count.tcl 
 	tclsh flow/synth/cell_count.tcl $(TOP_DIR)/reports/synth_stat.txt | tee $(TOP_DIR)/reports/synth_cells.txt
 
 # Layout stages
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(STRIP_VIEWS) $(SRAM_VIEWS) $(TOP_STAGE_TCL) \
-    flow/clu_top/floorplan.tcl flow/clu_top/pins.tcl flow/clu_top/pdn.tcl
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_floorplan.sha,$(TOP_DIR)/1_synth.v $(STRIP_VIEWS) $(SRAM_VIEWS) $(TOP_STAGE_TCL) flow/clu_top/floorplan.tcl flow/clu_top/pins.tcl flow/clu_top/pdn.tcl))
+$(TOP_DIR)/2_floorplan.odb: $(STAMP_DIR)/top_floorplan.sha
 	$(call openroad_stage,clu_top,floorplan)
 
-$(TOP_DIR)/3_1_gpl.odb: $(TOP_DIR)/2_floorplan.odb constraints/clu_top_func.sdc flow/clu_top/global_place.tcl
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_global_place.sha,$(TOP_DIR)/2_floorplan.odb constraints/clu_top_func.sdc flow/clu_top/global_place.tcl))
+$(TOP_DIR)/3_1_gpl.odb: $(STAMP_DIR)/top_global_place.sha
 	$(call openroad_stage,clu_top,global_place)
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_1_gpl.odb flow/clu_top/place.tcl flow/clu_top/grt_layers.tcl
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_place.sha,$(TOP_DIR)/3_1_gpl.odb flow/clu_top/place.tcl flow/clu_top/grt_layers.tcl))
+$(TOP_DIR)/3_place.odb: $(STAMP_DIR)/top_place.sha
 	$(call openroad_stage,clu_top,place)
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/clu_top/cts.tcl
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_cts.sha,$(TOP_DIR)/3_place.odb flow/clu_top/cts.tcl))
+$(TOP_DIR)/4_cts.odb: $(STAMP_DIR)/top_cts.sha
 	$(call openroad_stage,clu_top,cts)
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb flow/clu_top/route.tcl flow/clu_top/grt_layers.tcl
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_route.sha,$(TOP_DIR)/4_cts.odb flow/clu_top/route.tcl flow/clu_top/grt_layers.tcl))
+$(TOP_DIR)/5_route.odb: $(STAMP_DIR)/top_route.sha
 	$(call openroad_stage,clu_top,route)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb flow/clu_top/finish.tcl
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_finish.sha,$(TOP_DIR)/5_route.odb flow/clu_top/finish.tcl))
+$(TOP_DIR)/6_final.odb: $(STAMP_DIR)/top_finish.sha
 	$(call openroad_stage,clu_top,finish)
 
 # GDS: the DEF merged with the cells', SRAMs' and strip's layouts
@@ -43,7 +49,8 @@ TOP_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME
 TOP_GDS_IN := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
   $(foreach name,$(SRAMS),$(SRAM_DIR)/gds/$(name).gds) $(STRIP_DIR)/6_final.gds
 
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(STRIP_DIR)/6_final.gds
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_gds.sha,$(TOP_DIR)/6_final.odb $(STRIP_DIR)/6_final.gds))
+$(TOP_DIR)/6_final.gds: $(STAMP_DIR)/top_gds.sha
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  --output $(TOP_DIR)/clu_top.lyt --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(abspath $(TOP_DIR)) --use-relative-paths
 	klayout -zz -rd design_name=clu_top -rd in_def=$(TOP_DIR)/6_final.def -rd in_files="$(TOP_GDS_IN)" \
