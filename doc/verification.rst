@@ -292,9 +292,10 @@ record of these clusters above 16 cycles is listed in the log.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-Measured on the uncommitted working tree (based on commit ``3934702``,
-with the restructured strip), with the bench built with ``-fno-dfg``. Every
-run passes.
+Measured on the tree of commit ``1249d44`` (the restructured strip). The
+plain Verilator build, as the sign-off tool makes it, takes about two
+minutes and under 1 GB. Every run passes, also under ``signoff run --only
+bench`` (run R05).
 
 ==============  ======  ========  =====================================
 run             result  time (s)  figures
