@@ -76,6 +76,7 @@ module clu_strip
   logic [STRIP_COLS-1:0] find_hit;
   logic [MAX_RUNS-1:0][STRIP_COLS-1:0] find_member;
   logic [MAX_RUNS-1:0] find_active;
+  logic [STRIP_COLS-1:0] find_covered;
   logic [MAX_RUNS-1:0][GSUM_W-1:0] find_sum;
   logic [MAX_RUNS-1:0][LCOL_W-1:0] find_first_col;
   logic [MAX_RUNS-1:0][TOT_W-1:0] find_first_tot;
@@ -100,6 +101,7 @@ module clu_strip
     .out_hit      (find_hit),
     .out_member   (find_member),
     .out_active   (find_active),
+    .out_covered  (find_covered),
     .out_sum      (find_sum),
     .out_first_col(find_first_col),
     .out_first_tot(find_first_tot),
@@ -136,6 +138,7 @@ module clu_strip
     .find_hit            (find_hit),
     .find_member         (find_member),
     .find_active         (find_active),
+    .find_covered        (find_covered),
     .find_ready          (find_ready),
     .apply               (apply),
     .queue_pending       (queue_pending),

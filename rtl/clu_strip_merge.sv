@@ -2,9 +2,9 @@
 // groups of the row. Entries that share a group are joined through the
 // transitive closure of the entry relation, the lowest entry of a class
 // survives, entries that nothing continues close, and groups that touch no
-// entry take entries in the order free, closing, then merged away. Ranks, free
-// and closing allocation and the hold decision use the touch matrix alone, so
-// they are ready early in the cycle, and only the survivor masks wait for the
+// entry take entries in the order free, closing, then merged away. Ranks,
+// allocation, counts and the hold decision use the touch matrix alone, so they
+// are ready early in the cycle, and only the survivor masks wait for the
 // closure. Ranking the merged-away entries after the closure does not fit in
 // the cycle, so a row that needs them is held once while the merged-away
 // entries are registered, and is applied in the next cycle from that copy.
@@ -21,6 +21,7 @@ module clu_strip_merge
   input  logic [STRIP_COLS-1:0] find_hit,
   input  logic [MAX_RUNS-1:0][STRIP_COLS-1:0] find_member,
   input  logic [MAX_RUNS-1:0] find_active,
+  input  logic [STRIP_COLS-1:0] find_covered,
   output logic find_ready,
   output logic apply,
 
@@ -64,6 +65,7 @@ module clu_strip_merge
   localparam int C = STRIP_COLS;
   localparam int CNT_W = $clog2(CLOSE_DEPTH) + 1;
   localparam int RANK_W = G + 1;
+  localparam int LIMIT_W = RANK_W + D;
 
   // Below a depth of 16 a row can run out of entries, so merged-away entries
   // are offered as well and overflow records exist. At 16 neither can happen.
@@ -86,6 +88,23 @@ module clu_strip_merge
       value |= a[x] ? 5'(x) : 5'd0;
     end
     return value;
+  endfunction
+
+  function automatic logic [ENTRY_W-1:0] first_entry(logic [D-1:0] a);
+    logic [ENTRY_W-1:0] value;
+    value = '0;
+    for (int e = D - 1; e >= 0; e--) begin
+      if (a[e]) begin
+        value = ENTRY_W'(e);
+      end
+    end
+    return value;
+  endfunction
+
+  // Entries from e up. A survivor has no lower class member, so its class
+  // terms never need the entries below it.
+  function automatic logic [D-1:0] upper_half(int e);
+    return ~D'((1 << e) - 1);
   endfunction
 
   function automatic logic [ENTRY_W-1:0] entry_number(logic [D-1:0] a);
@@ -120,7 +139,9 @@ module clu_strip_merge
       assign touch[e][k] = find_adjacent && |(mask[e] & find_member[k]);
       assign touch_by[k][e] = touch[e][k];
     end
-    assign cont[e] = |touch[e];
+
+    // Straight from the mask, which saves the OR over the touch row
+    assign cont[e] = find_adjacent && |(mask[e] & find_covered);
   end
 
   for (genvar k = 0; k < G; k++) begin : g_touched
@@ -166,20 +187,78 @@ module clu_strip_merge
   assign offer_count = add_onehot(free_count, close_count);
   assign new_count = RANK_W'(rank[G]);
 
-  // Free and closing entries take new groups by rank
+  // Every allocating entry gets a one-hot position: free entries first, then
+  // closing entries, then the merged-away entries of the registered copy.
+  // The copy is only trusted when the row spills past the free and closing
+  // entries, and such a row is held until the copy is ready.
+  logic [D-1:0] merged_copy;
+  logic copy_ready;
+  logic [D:0][D:0] merged_below;
+  logic [RANK_W-1:0] new_below;
   logic [D-1:0][RANK_W-1:0] position;
   logic [D-1:0][G-1:0] take;
   logic [D-1:0] early_alloc;
+  logic [D-1:0] late_alloc;
+
+  clu_strip_prefix_count #(.N(D)) u_merged_rank (
+    .bits (merged_copy),
+    .below(merged_below)
+  );
+
+  for (genvar x = 0; x < RANK_W; x++) begin : g_new_below
+    assign new_below[x] = |(new_count >> (x + 1));
+  end
 
   for (genvar e = 0; e < D; e++) begin : g_position
+    logic spare_entry;
+
+    assign spare_entry = SPARE && merged_copy[e];
     assign position[e] = free[e] ? RANK_W'(free_below[e])
                        : closing[e] ? add_onehot(free_count, RANK_W'(close_below[e]))
+                       : spare_entry ? add_onehot(offer_count, RANK_W'(merged_below[e]))
                        : '0;
     for (genvar k = 0; k < G; k++) begin : g_group
       assign take[e][k] = new_group[k] && |(position[e] & rank[k]);
     end
-    assign early_alloc[e] = |take[e];
+
+    // A position below the number of new groups always finds its group
+    assign early_alloc[e] = (free[e] || closing[e]) && |(position[e] & new_below);
+    assign late_alloc[e] = !free[e] && !closing[e] && spare_entry && |(position[e] & new_below);
   end
+
+  // Number of entries on offer, merged-away ones included, one-hot and wide
+  // enough that the sum never wraps
+  logic [LIMIT_W-1:0] limit;
+  logic [RANK_W-1:0] limit_above;
+  logic [G-1:0] granted;
+  logic [G-1:0] beyond_offer;
+  logic [RANK_W-1:0] offer_above;
+  logic spill_row;
+
+  if (SPARE) begin : g_spare_limit
+    always_comb begin
+      limit = '0;
+      for (int a = 0; a < RANK_W; a++) begin
+        for (int b = 0; b <= D; b++) begin
+          limit[a+b] |= offer_count[a] && merged_below[D][b];
+        end
+      end
+    end
+  end else begin : g_limit
+    assign limit = LIMIT_W'(offer_count);
+  end
+
+  for (genvar j = 0; j < RANK_W; j++) begin : g_above
+    assign limit_above[j] = |(limit >> (j + 1));
+    assign offer_above[j] = |(offer_count >> (j + 1));
+  end
+
+  for (genvar k = 0; k < G; k++) begin : g_granted
+    assign granted[k] = new_group[k] && |(rank[k] & limit_above);
+    assign beyond_offer[k] = new_group[k] && !(|(rank[k] & offer_above));
+  end
+
+  assign spill_row = SPARE && |beyond_offer;
 
   // Current-row hits of the groups touched by each entry
   logic [D-1:0][C-1:0] touch_hit;
@@ -195,37 +274,6 @@ module clu_strip_merge
       assign touch_hit[e][c] = |(touch[e] & column);
     end
   end
-
-  // New groups beyond the free and closing entries, by their index among the
-  // merged-away entries that they will need
-  logic [G-1:0][D-1:0] spill;
-  logic [D-1:0] spill_any;
-  logic [RANK_W-1:0] offer_above;
-  logic [G-1:0] beyond_offer;
-  logic spill_row;
-
-  for (genvar j = 0; j < RANK_W; j++) begin : g_offer_above
-    assign offer_above[j] = |(offer_count >> (j + 1));
-  end
-
-  for (genvar k = 0; k < G; k++) begin : g_spill
-    for (genvar j = 0; j < D; j++) begin : g_index
-      assign spill[k][j] = new_group[k] && |(offer_count & (rank[k] >> j));
-    end
-    assign beyond_offer[k] = new_group[k] && !(|(rank[k] & offer_above));
-  end
-
-  for (genvar j = 0; j < D; j++) begin : g_spill_any
-    logic [G-1:0] wants;
-
-    for (genvar k = 0; k < G; k++) begin : g_group
-      assign wants[k] = spill[k][j];
-    end
-
-    assign spill_any[j] = |wants;
-  end
-
-  assign spill_row = SPARE && |beyond_offer;
 
   // Closure by squaring. A shortest chain between two entries passes distinct
   // groups of at least three columns each, one gap apart, so it has at most 8
@@ -276,16 +324,7 @@ module clu_strip_merge
     end
   end
 
-  // Merged-away entries take the remaining new groups in entry order. They
-  // are ranked from the copy registered in the cycle before, which holds for
-  // this row whenever that cycle presented the same row and applied nothing.
-  logic [D-1:0] merged_copy;
-  logic copy_ready;
-  logic [D:0][D:0] merged_below;
-  logic [D-1:0][D-1:0] pick;
-  logic [D-1:0][G-1:0] spill_take;
-  logic [D-1:0] late_alloc;
-
+  // Copy of the merged-away entries for a held row
   always_ff @(posedge clk) begin
     merged_copy <= merged;
   end
@@ -298,38 +337,14 @@ module clu_strip_merge
     end
   end
 
-  clu_strip_prefix_count #(.N(D)) u_merged_rank (
-    .bits (merged_copy),
-    .below(merged_below)
-  );
-
-  for (genvar e = 0; e < D; e++) begin : g_pick
-    if (SPARE) begin : g_spare
-      assign pick[e] = merged_copy[e] ? merged_below[e][D-1:0] : '0;
-    end else begin : g_full
-      assign pick[e] = '0;
-    end
-
-    for (genvar k = 0; k < G; k++) begin : g_group
-      assign spill_take[e][k] = |(pick[e] & spill[k]);
-    end
-
-    assign late_alloc[e] = |(pick[e] & spill_any);
-  end
-
   // Allocated groups and their hits
   logic [D-1:0][G-1:0] alloc_group;
-  logic [G-1:0][D-1:0] alloc_by;
   logic [D-1:0][C-1:0] alloc_hit;
   logic [D-1:0] alloc;
 
   for (genvar e = 0; e < D; e++) begin : g_alloc
-    assign alloc_group[e] = take[e] | spill_take[e];
+    assign alloc_group[e] = take[e];
     assign alloc[e] = early_alloc[e] || late_alloc[e];
-
-    for (genvar k = 0; k < G; k++) begin : g_group
-      assign alloc_by[k][e] = alloc_group[e][k];
-    end
 
     for (genvar c = 0; c < C; c++) begin : g_col
       logic [G-1:0] column;
@@ -354,7 +369,7 @@ module clu_strip_merge
         assign column[f] = touch_hit[f][c];
       end
 
-      assign class_hit[e][c] = |(class_of[e] & column);
+      assign class_hit[e][c] = |(class_of[e] & column & upper_half(e));
     end
 
     assign mask_next[e] = (survivor[e] ? class_hit[e] : '0) | alloc_hit[e];
@@ -369,42 +384,43 @@ module clu_strip_merge
     for (genvar k = 0; k < G; k++) begin : g_group
       logic class_touch;
 
-      assign class_touch = |(class_of[e] & touch_by[k]);
+      assign class_touch = |(class_of[e] & touch_by[k] & upper_half(e));
       assign own[e][k] = (survivor[e] && class_touch) || alloc_group[e][k];
     end
   end
 
   for (genvar k = 0; k < G; k++) begin : g_owned
-    assign owned[k] = touched[k] || |alloc_by[k];
-    assign overflow[k] = SPARE && new_group[k] && !owned[k];
+    assign owned[k] = touched[k] || granted[k];
+    assign overflow[k] = SPARE && new_group[k] && !granted[k];
   end
 
-  // Record counts. The overflow count is prepared for every possible number
-  // of merged-away entries and picked by the real one.
-  logic [4:0] new_total;
+  // Record counts. Overflow records are the new groups beyond the limit.
   logic [4:0] free_total;
   logic [4:0] close_total;
-  logic [4:0] spill_total;
-  logic [D:0][4:0] overflow_if;
+  logic [G:1] excess;
   logic [4:0] overflow_count;
 
-  assign new_total = onehot_value(new_count);
   assign free_total = onehot_value(free_count);
   assign close_total = onehot_value(close_count);
-  assign spill_total = new_total > free_total + close_total ? new_total - free_total - close_total : 5'd0;
 
-  for (genvar m = 0; m <= D; m++) begin : g_count_if
-    if (SPARE) begin : g_spare
-      assign overflow_if[m] = spill_total > 5'(m) ? spill_total - 5'(m) : 5'd0;
-    end else begin : g_full
-      assign overflow_if[m] = 5'd0;
+  for (genvar j = 1; j <= G; j++) begin : g_excess
+    logic [G:0] pair;
+
+    for (genvar x = 0; x <= G; x++) begin : g_count
+      if (x >= j && SPARE) begin : g_term
+        assign pair[x] = new_count[x] && limit[x-j];
+      end else begin : g_none
+        assign pair[x] = 1'b0;
+      end
     end
+
+    assign excess[j] = |pair;
   end
 
   always_comb begin
     overflow_count = '0;
-    for (int m = 0; m <= D; m++) begin
-      overflow_count |= merged_below[D][m] ? overflow_if[m] : 5'd0;
+    for (int j = 1; j <= G; j++) begin
+      overflow_count |= excess[j] ? 5'(j) : 5'd0;
     end
   end
 
@@ -418,8 +434,16 @@ module clu_strip_merge
   logic hold;
 
   assign room = (CNT_W+1)'(CLOSE_DEPTH) - (CNT_W+1)'(queue_pending) - (CNT_W+1)'(acc_records);
-  assign too_many = (CNT_W+1)'(close_total) > room
-                    || (CNT_W+1)'(new_total) > (CNT_W+1)'(free_total) + room;
+  logic [RANK_W-1:0] close_over;
+  logic [RANK_W-1:0] new_over;
+
+  // Thresholds from registers, compared with the one-hot counts
+  for (genvar x = 0; x < RANK_W; x++) begin : g_over
+    assign close_over[x] = (CNT_W+1)'(x) > room;
+    assign new_over[x] = (CNT_W+1)'(x) > (CNT_W+1)'(free_total) + room;
+  end
+
+  assign too_many = |(close_count & close_over) || |(new_count & new_over);
   assign conflict = |(early_alloc & shadow_busy & (live_busy | closing))
                     || (SPARE && |(beyond_offer & overflow_busy));
   assign hold = find_valid && (too_many || conflict || (spill_row && !copy_ready));
@@ -432,8 +456,10 @@ module clu_strip_merge
   logic [G-1:0] east_groups;
   logic [D-1:0] west_touch;
   logic [D-1:0] east_touch;
-  logic [D-1:0] west_owner;
-  logic [D-1:0] east_owner;
+  logic [D-1:0] west_reach [4];
+  logic [D-1:0] east_reach [4];
+  logic [D-1:0] west_alloc;
+  logic [D-1:0] east_alloc;
   logic [D-1:0] west_before;
   logic [D-1:0] east_before;
   logic [D-1:0] west_prev_owner;
@@ -454,8 +480,8 @@ module clu_strip_merge
 
     assign west_touch[e] = |(touch[e] & west_groups);
     assign east_touch[e] = |(touch[e] & east_groups);
-    assign west_owner[e] = (survivor[e] && |(class_of[e] & west_touch)) || |(alloc_group[e] & west_groups);
-    assign east_owner[e] = (survivor[e] && |(class_of[e] & east_touch)) || |(alloc_group[e] & east_groups);
+    assign west_alloc[e] = |(alloc_group[e] & west_groups);
+    assign east_alloc[e] = |(alloc_group[e] & east_groups);
     assign west_before[e] = mask[e][0];
     assign east_before[e] = mask[e][C-1];
 
@@ -466,6 +492,21 @@ module clu_strip_merge
 
     assign west_prev_owner[e] = |west_column;
     assign east_prev_owner[e] = |east_column;
+  end
+
+  // Class of each edge group, grown from the entries that touch it. Seven
+  // links are enough, and the last squaring is not waited for: a member eight
+  // links from every such entry would need the edge group and eight chain
+  // groups of three columns, more than 32 columns. The lowest member of the
+  // class is its survivor.
+  assign west_reach[0] = west_touch;
+  assign east_reach[0] = east_touch;
+
+  for (genvar s = 0; s < 3; s++) begin : g_reach
+    for (genvar i = 0; i < D; i++) begin : g_entry
+      assign west_reach[s+1][i] = |(relation[s][i] & west_reach[s]);
+      assign east_reach[s+1][i] = |(relation[s][i] & east_reach[s]);
+    end
   end
 
   assign west_hit = |(west_groups & owned);
@@ -531,11 +572,11 @@ module clu_strip_merge
     link_row <= find_row;
     link_adjacent <= find_adjacent;
     link_west_hit <= west_hit;
-    link_west_entry <= entry_number(west_owner);
+    link_west_entry <= first_entry(west_reach[3]) | entry_number(west_alloc);
     link_west_prev <= west_prev;
     link_west_prev_entry <= west_prev ? entry_number(west_prev_owner) : '0;
     link_east_hit <= east_hit;
-    link_east_entry <= entry_number(east_owner);
+    link_east_entry <= first_entry(east_reach[3]) | entry_number(east_alloc);
     link_east_prev <= east_prev;
     link_east_prev_entry <= east_prev ? entry_number(east_prev_owner) : '0;
     link_merged <= merged;

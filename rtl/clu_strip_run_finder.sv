@@ -25,6 +25,7 @@ module clu_strip_run_finder
   output logic [STRIP_COLS-1:0] out_hit,
   output logic [MAX_RUNS-1:0][STRIP_COLS-1:0] out_member,
   output logic [MAX_RUNS-1:0] out_active,
+  output logic [STRIP_COLS-1:0] out_covered,
   output logic [MAX_RUNS-1:0][GSUM_W-1:0] out_sum,
   output logic [MAX_RUNS-1:0][LCOL_W-1:0] out_first_col,
   output logic [MAX_RUNS-1:0][TOT_W-1:0] out_first_tot,
@@ -95,8 +96,10 @@ module clu_strip_run_finder
 
   // Current-row hit data of each run, gathered from its start column by a
   // segmented scan toward the east. A span stops growing once it holds the
-  // last column of its run.
-  logic [C-1:0][GSUM_W-1:0] span_sum [STEPS+1];
+  // last column of its run. The scan has the Sklansky form, in which a column
+  // in the west half of its block at step s takes the first column of the east
+  // half, so a step has C/2 nodes instead of nearly C.
+  logic [C-1:0][GSUM_W-1:0] span_sum [SPLIT+1];
   logic [C-1:0] span_first_valid [STEPS+1];
   logic [C-1:0][LCOL_W-1:0] span_first_col [STEPS+1];
   logic [C-1:0][TOT_W-1:0] span_first_tot [STEPS+1];
@@ -121,8 +124,8 @@ module clu_strip_run_finder
 
   for (genvar s = 0; s < STEPS; s++) begin : g_span_step
     for (genvar c = 0; c < C; c++) begin : g_col
-      if (c + (1 << s) < C) begin : g_grow
-        localparam int N = c + (1 << s);
+      if ((c >> s) % 2 == 0) begin : g_grow
+        localparam int N = (c | ((1 << s) - 1)) + 1;
 
         // A span at this step covers at most 2^s columns, so its sum fits in
         // TOT_W + s bits and the adder can be that narrow
@@ -139,8 +142,6 @@ module clu_strip_run_finder
         if (s < SPLIT) begin : g_sum
           assign span_sum[s+1][c] = grow ? GSUM_W'({1'b0, span_sum[s][c][W-1:0]} + {1'b0, span_sum[s][N][W-1:0]})
                                          : span_sum[s][c];
-        end else begin : g_no_sum
-          assign span_sum[s+1][c] = '0;
         end
         assign span_first_valid[s+1][c] = take_first ? span_first_valid[s][N] : span_first_valid[s][c];
         assign span_first_col[s+1][c] = take_first ? span_first_col[s][N] : span_first_col[s][c];
@@ -150,7 +151,9 @@ module clu_strip_run_finder
         assign span_last_tot[s+1][c] = take_last ? span_last_tot[s][N] : span_last_tot[s][c];
         assign span_closed[s+1][c] = grow ? span_closed[s][N] : span_closed[s][c];
       end else begin : g_keep
-        assign span_sum[s+1][c] = span_sum[s][c];
+        if (s < SPLIT) begin : g_sum
+          assign span_sum[s+1][c] = span_sum[s][c];
+        end
         assign span_first_valid[s+1][c] = span_first_valid[s][c];
         assign span_first_col[s+1][c] = span_first_col[s][c];
         assign span_first_tot[s+1][c] = span_first_tot[s][c];
@@ -165,6 +168,7 @@ module clu_strip_run_finder
   // Group slots read the scan at their start column
   logic [G-1:0] active;
   logic [G-1:0][C-1:0] member;
+  logic [C-1:0] covered;
   logic [G-1:0] group_odd;
   logic [G-1:0][LCOL_W-1:0] first_col;
   logic [G-1:0][TOT_W-1:0] first_tot;
@@ -193,6 +197,17 @@ module clu_strip_run_finder
     end
   end
 
+  // Columns of active groups
+  for (genvar c = 0; c < C; c++) begin : g_covered
+    logic [G-1:0] column;
+
+    for (genvar k = 0; k < G; k++) begin : g_group
+      assign column[k] = member[k][c];
+    end
+
+    assign covered[c] = |column;
+  end
+
   // Output register
   logic out_clk;
   logic [C-1:0][GSUM_W-1:0] sum_partial;
@@ -212,6 +227,7 @@ module clu_strip_run_finder
     out_hit <= in_hit;
     out_member <= member;
     out_active <= active;
+    out_covered <= covered;
     sum_partial <= span_sum[SPLIT];
     closed_partial <= span_closed[SPLIT];
     odd_partial <= group_odd;
@@ -234,8 +250,8 @@ module clu_strip_run_finder
     localparam int S = SPLIT + t;
 
     for (genvar c = 0; c < C; c++) begin : g_col
-      if (c + (1 << S) < C) begin : g_grow
-        localparam int N = c + (1 << S);
+      if ((c >> S) % 2 == 0) begin : g_grow
+        localparam int N = (c | ((1 << S) - 1)) + 1;
         localparam int W = TOT_W + S;
 
         logic grow;

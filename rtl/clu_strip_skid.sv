@@ -35,13 +35,26 @@ module clu_strip_skid
   logic [1:0] count;
   logic [1:0] count_kept;
   logic [1:0] count_next;
+  logic [1:0] count_popped;
+  logic [1:0] count_stayed;
+  logic hold_popped;
+  logic hold_stayed;
+  logic hold_next;
   logic pop;
 
   assign out_valid = count != 2'd0;
   assign pop = out_valid && out_ready;
   assign count_kept = count - 2'(pop);
-  assign count_next = count_kept + 2'(in_valid);
   assign slot_load = in_valid ? write_slot : '0;
+
+  // Both outcomes of a pop are prepared, because out_ready arrives late from
+  // the merge stage hold
+  assign count_popped = count - 2'd1 + 2'(in_valid);
+  assign count_stayed = count + 2'(in_valid);
+  assign hold_popped = 3'(count_popped) + 3'(!hold) >= 3'(SLOTS);
+  assign hold_stayed = 3'(count_stayed) + 3'(!hold) >= 3'(SLOTS);
+  assign count_next = pop ? count_popped : count_stayed;
+  assign hold_next = pop ? hold_popped : hold_stayed;
 
   // Slots
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
@@ -75,7 +88,7 @@ module clu_strip_skid
       write_slot <= SLOTS'(1);
     end else begin
       count <= count_next;
-      hold <= 3'(count_next) + 3'(!hold) >= 3'(SLOTS);
+      hold <= hold_next;
       if (pop) begin
         read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
       end

@@ -454,6 +454,21 @@ module strip_tb;
     add_row(hit);
     add_row('0);
 
+    // Nine fragments chained through eight groups, the longest chain that
+    // fits, with the survivor at the west end
+    hit = '0;
+    hit[0] = 1'b1;
+    for (int j = 0; j < 7; j++) hit[4*j+3] = 1'b1;
+    add_row(hit);
+    add_row(even);
+    hit = '0;
+    for (int j = 0; j < 8; j++) hit[4*j+1] = 1'b1;
+    hit[0] = 1'b1;
+    hit[31] = 1'b1;
+    add_row(hit);
+    add_row(hit);
+    add_row('0);
+
     // Frame wrap with a full table
     next_row_number = 1021;
     add_row(even);
