@@ -149,7 +149,7 @@ VPWR and VGND pins, and the SRAMs through vccd1 and vssd1.
 layer        use
 ===========  =====================================================
 met1         rails of the top's rows, 0.48 um
-met4         straps in the top's own area, 1.6 um at a 27.14 um pitch
+met4         straps in the top's own area, 1.6 um at about 27.1 um
 met5         straps across the whole die, 3.2 um, one every 27.2 um
              alternating VPWR and VGND; the top's block pins
 ===========  =====================================================
@@ -159,6 +159,15 @@ sides of the SRAM rings, and are joined to both by via arrays. The met4
 straps stop at the macro halos. The script picks the met5 offset, on met5
 tracks, that keeps the straps farthest from the macros' top and bottom
 edges (2.48 um here), since a strap across such an edge gets no vias.
+
+The strips block met4, so the north band and the join band reach the rest
+of the grid only through the met4 straps in the 20 um channels between the
+strips. The met4 pitch is therefore the strip pitch divided into whole
+steps near 27 um, and its offset puts one VGND and one VPWR strap inside
+the first channel, so that every channel holds a pair. With the first
+strip's width this happened by chance. With the restructured strip the
+VPWR straps fell on the strips' edges and the north band was left
+unconnected (run R06).
 
 IR drop is budgeted as 1% in the strip and 2% for the whole top. The
 strip meets its 1% from its own met4 pins at its own level. At the top

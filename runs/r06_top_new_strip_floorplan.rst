@@ -11,9 +11,20 @@ on 1249d44. The power-grid check stopped the stage.
   [ERROR PSM-0069] Check connectivity failed on VPWR.
   Error: floorplan.tcl, 136 PSM-0069
 
-Every unconnected tap lies in one column at x = 589.95 um in the north
-band, so a run of north-band rows there has a met1 rail segment that no
-met4 strap crosses. With the first strip (756 um wide) the same script
-connected every tap (R03). The segment ends have not been traced yet, so
-the top has not been placed against the restructured strip, and R03
-remains the latest top placement.
+The tool lists only its first 1,000 taps, all in one column, but a check
+of the whole grid showed every VPWR rail of the north band unconnected,
+while VGND was whole. The strips block met4, so the north band reaches the
+rest of the grid only through met4 straps in the channels between the
+strips. With the regular 27.14 um pitch the VGND straps happened to fall
+inside the channels and the VPWR straps on the strips' edges, where they
+are cut. With the first strip (756 um wide) both fell inside by chance
+(R03).
+
+Fix: the met4 pitch is now the strip pitch divided into whole steps near
+27 um (27.13 um here), and the offset puts a VGND and a VPWR strap inside
+the first channel, so every channel holds a pair. The floorplan then
+passed its check::
+
+  [INFO PSM-0040] All shapes on net VPWR are connected.
+  [INFO PSM-0040] All shapes on net VGND are connected.
+  die 3289.92 x 2426.24 um, strips 802.24 x 1207.68 at y 1077.12

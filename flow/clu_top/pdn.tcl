@@ -39,7 +39,26 @@ for {set offset 0.0} {$offset < $strap_step} {set offset [expr {$offset + 3.4}]}
 # Top grid, with its block pins on met5
 define_pdn_grid -name top -voltage_domains CORE -pins met5
 add_pdn_stripe -grid top -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid top -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+# met4 straps
+# The strips block met4, so the north and join bands reach the rest of the
+# grid only through straps in the channels between the strips. The pitch is
+# the strip pitch divided into whole steps near 27 um (on a 10 nm grid), and the offset puts a
+# VGND strap and, half a pitch east, a VPWR strap inside the first channel,
+# so every channel holds one of each.
+set core_x [um [[$block_db getCoreArea] xMin]]
+set strip_edges {}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ne "clu_strip"} continue
+  lappend strip_edges [list [um [[$inst getBBox] xMin]] [um [[$inst getBBox] xMax]]]
+}
+set strip_edges [lsort -real -index 0 $strip_edges]
+set strip_pitch [expr {[lindex $strip_edges 1 0] - [lindex $strip_edges 0 0]}]
+set met4_pitch [expr {round(100 * $strip_pitch / round($strip_pitch / 27.14)) / 100.0}]
+set channel_start [lindex $strip_edges 0 1]
+set channel_width [expr {[lindex $strip_edges 1 0] - $channel_start}]
+set pair_margin [expr {($channel_width - $met4_pitch / 2 - 1.6) / 2}]
+set met4_offset [expr {round(100 * fmod($channel_start + $pair_margin + 0.8 - $core_x, $met4_pitch)) / 100.0}]
+add_pdn_stripe -grid top -layer met4 -width 1.6 -pitch $met4_pitch -offset $met4_offset
 add_pdn_stripe -grid top -layer met5 -width $strap_width -pitch [expr {2 * $strap_step}] -offset $best_offset
 add_pdn_connect -grid top -layers {met1 met4}
 add_pdn_connect -grid top -layers {met4 met5}
