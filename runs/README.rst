@@ -81,13 +81,25 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - 44,167
      - 498,303 placed
 
+   * - R08
+     - 13c1a9f
+     - top
+     - detailed placement
+     - -0.112
+     - -0.026
+     - estimate stopped (GRT-0229)
+     - not run
+     - 48,490
+     - 5,565,344 with macros
+
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement
 (``r03_top_first_place.rst``), R04 restructured strip
 (``r04_strip_restructured.rst``), R05 bench and mutants
 (``r05_bench_mutants.rst``), R06 top floorplan with the restructured strip
 (``r06_top_new_strip_floorplan.rst``), R07 trimmed strip
-(``r07_strip_trimmed.rst``).
+(``r07_strip_trimmed.rst``), R08 top placed against the trimmed strip
+(``r08_top_place.rst``).
 
 WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
 uncertainty. The R01 depth-16 run was placed by a timing-driven global
