@@ -71,14 +71,14 @@ $(STRIP_DIR)/1_synth.v: $(STAMP_DIR)/strip_synth.sha
 synth: $(STRIP_DIR)/1_synth.v
 
 # Strip layout stages
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_floorplan.sha,$(STRIP_DIR)/1_synth.v constraints/clu_strip.sdc $(wildcard flow/common/*.tcl) flow/clu_strip/setup.tcl flow/clu_strip/floorplan.tcl flow/clu_strip/pdn.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_floorplan.sha,$(STRIP_DIR)/1_synth.v constraints/clu_strip.sdc $(wildcard flow/common/*.tcl) flow/clu_strip/setup.tcl flow/clu_strip/config.tcl flow/clu_strip/floorplan.tcl flow/clu_strip/pdn.tcl))
 $(STRIP_DIR)/2_floorplan.odb: $(STAMP_DIR)/strip_floorplan.sha
 	$(call openroad_stage,clu_strip,floorplan)
 
 # CI places without timing (see global_place.tcl)
 GPL_TIMING_DRIVEN ?= 1
 export GPL_TIMING_DRIVEN
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_global_place.sha,$(STRIP_DIR)/2_floorplan.odb flow/clu_strip/global_place.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_global_place.sha,$(STRIP_DIR)/2_floorplan.odb flow/clu_strip/config.tcl flow/clu_strip/global_place.tcl))
 $(STRIP_DIR)/3_1_gpl.odb: $(STAMP_DIR)/strip_global_place.sha
 	$(call openroad_stage,clu_strip,global_place)
 

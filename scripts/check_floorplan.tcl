@@ -5,9 +5,9 @@ source $repo_root/flow/clu_strip/config.tcl
 
 # Targets
 array set target {
-  utilization 0.50
-  utilization_low 0.35
-  utilization_high 0.65
+  utilization 0.40
+  utilization_low 0.25
+  utilization_high 0.55
   aspect 1.5
   aspect_tolerance 0.05
   strip_top_layer met4

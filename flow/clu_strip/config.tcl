@@ -1,9 +1,14 @@
 # Strip settings, shared by the flow stages and the floorplan check
 
 # Outline
-set ::strip(utilization) 0.50
+# Sized for 40% after the tree, not the plan's 50%. At 57% after the tree
+# the global route overflowed on every setting tried (R19, R23, R24), with
+# met2 demand above its tracks over the whole middle of the strip. The
+# allowance is what scan, repair and the tree added in R23 (419,700 to
+# 577,600 um2).
+set ::strip(utilization) 0.40
 set ::strip(aspect) 1.5
-set ::strip(tree_repair_allowance) 0.15
+set ::strip(tree_repair_allowance) 0.38
 set ::strip(tap_pitch_um) 28.0
 set ::strip(width_step_um) 9.20
 set ::strip(height_step_um) 10.88
@@ -33,7 +38,7 @@ set ::strip(strap_pitch_um) 27.14
 set ::strip(strap_offset_um) 13.57
 
 # Placement
-set ::strip(place_density) 0.60
+set ::strip(place_density) 0.45
 set ::strip(hold_margin_ns) 0.05
 set ::strip(setup_margin_ns) 0.0
 
