@@ -40,7 +40,7 @@ define openroad_stage
 endef
 
 .PHONY: all platform synth floorplan global_place place cts route finish abstract strip \
-        check-floorplan check-floorplan-bad early-strip design-lists signoff-design ci ci-checks ci-list clean-strip
+        check-floorplan check-floorplan-bad check-clock-gates-bad early-strip design-lists signoff-design ci ci-checks ci-list clean-strip
 
 all: place
 
@@ -86,7 +86,7 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/strip_place.sha,$(STRIP_DIR)/3_1_gpl.odb f
 $(STRIP_DIR)/3_place.odb: $(STAMP_DIR)/strip_place.sha
 	$(call openroad_stage,clu_strip,place)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_cts.sha,$(STRIP_DIR)/3_place.odb flow/clu_strip/cts.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_cts.sha,$(STRIP_DIR)/3_place.odb flow/clu_strip/cts.tcl flow/common/clock_gate_clone.tcl))
 $(STRIP_DIR)/4_cts.odb: $(STAMP_DIR)/strip_cts.sha
 	$(call openroad_stage,clu_strip,cts)
 
@@ -152,6 +152,15 @@ check-floorplan: $(CHECK_ODB)
 	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(STRIP_DIR)/logs/check_floorplan.log
 
 # The check must reject the fixture, a damaged copy of the floorplan
+# The clock gate split rejects a strip without gates and a gate without sinks
+check-clock-gates-bad: $(STRIP_DIR)/3_1_gpl.odb
+	@mkdir -p build/check_bad
+	for case in no_gate no_sinks; do \
+	  BLOCK=clu_strip BUILD_DIR=build/check_bad GOOD_ODB=$(STRIP_DIR)/3_1_gpl.odb CASE=$$case \
+	    $(OPENROAD) -exit -no_init tests/cases/clock_gate_bad/run_bad.tcl > build/check_bad/clock_gates_$$case.log 2>&1 || exit 1; \
+	  grep "^FAIL $$case: clone_clock_gates" build/check_bad/clock_gates_$$case.log || exit 1; \
+	done
+
 check-floorplan-bad: $(STRIP_DIR)/2_floorplan.odb
 	@mkdir -p build/check_bad
 	BLOCK=clu_strip BUILD_DIR=build/check_bad GOOD_ODB=$(STRIP_DIR)/2_floorplan.odb \
@@ -207,7 +216,7 @@ CI_EXTRA :=
 ci:
 	$(MAKE) -j4 GPL_TIMING_DRIVEN=0 ci-checks
 
-CI_CHECKS := signoff-design check-floorplan check-floorplan-bad early-strip early-top $(CI_EXTRA)
+CI_CHECKS := signoff-design check-floorplan check-floorplan-bad check-clock-gates-bad early-strip early-top $(CI_EXTRA)
 ci-checks: $(CI_CHECKS)
 
 ci-list:

@@ -1,8 +1,16 @@
 # Strip clock tree and timing repair
 source [file join [file dirname [info script]] setup.tcl]
 source $::repo_root/flow/common/checks.tcl
+source $::repo_root/flow/common/clock_gate_clone.tcl
 
 open_strip 3_place.odb
+estimate_parasitics -placement
+
+# Clock gates split by location
+# The tree clocks a gate with hundreds of spread flops about 2.4 ns before
+# the registers that launch its enable (R23). Copies with at most 40 flops
+# each sit lower in the tree.
+clone_clock_gates 40 [stage_report 4_cts.clock_gates.txt]
 estimate_parasitics -placement
 
 # Tree
