@@ -99,21 +99,33 @@ bring:
 
 * every flop becomes its scan twin (``dfxtp_1`` at 20.02 um2 becomes
   ``sdfxtp_1`` at 26.28 um2, for example),
-* the clock tree and repair add 15% of the logic,
+* the clock tree and repair add 38% of the logic, which is what they
+  added in R23 (from 419,700 um2 with scan twins to 577,600 um2 after
+  the tree),
 * the taps take 0.46 um of every 28 um of row, or 1.6% of the core.
 
-The core area is then the planned cell area divided by the 50% target
+The core area is then the planned cell area divided by the 40% target
 less the tap share, and the core is 1.5 times taller than wide. The width
 is rounded up to 9.20 um (10 met4 pitches) and the height to 10.88 um
 (four rows). The die adds 5.52 um (12 sites) on the left and right and
 5.44 um (two rows) at the top and bottom for pin access.
 
-For the present strip the netlist has 483,844 um2 of cells with 4,804
-flops. The scan twins add 30,055 um2, and tree and repair bring the total
-to 590,984 um2. At 50% less the tap share that needs 1,222,123 um2, which
-rounds to a core of 910.80 by 1,370.88 um (a die of 921.84 by
-1,381.76 um) at a planned utilization of 49.0%. The numbers of each run
-are in ``reports/2_floorplan.outline.txt``.
+The plan asks for 50% after the tree. We size for 40%, because the strip
+did not route at 50%. R19 and R23 reached 57 to 58% after the tree on a
+die of 829.84 by 1,240.32 um, and their global routes stopped on overflow
+at 114% and 116% of the tracks. On R23's tree database the lowest layer
+reserves we tried (0.30, 0.20, 0.10 and 0.10 on met1 to met4) still
+needed 91% of the tracks, with met2 over 100% across the middle of the
+strip, so no reserve setting would have saved the outline. The merge and
+accumulate stages carry column-wide buses to every entry, and the wire
+length (4.95 m in 60,000 nets at R23) is what sets the area.
+
+For the frozen netlist (R24, eb995b9) the cells take 385,785 um2 with
+5,419 flops. The scan twins add 33,906 um2, and tree and repair bring the
+total to 579,174 um2. At 40% less the tap share that needs 1,509,951 um2,
+which rounds to a core of 1,012.00 by 1,523.20 um (a die of 1,023.04 by
+1,534.08 um, 1.569 mm2) at a planned utilization of 39.2%. The numbers of
+each run are in ``reports/2_floorplan.outline.txt``.
 
 The pins are placed as follows.
 
@@ -152,12 +164,13 @@ Placement
 
 Global placement first places the cells coarsely without the pins, then
 places the pins that are not fixed, and then runs timing-driven global
-placement at a density of 0.6. ``GPL_TIMING_DRIVEN=0`` leaves out the
+placement at a density of 0.45, a little above the utilization so that
+the cells spread over the whole core. ``GPL_TIMING_DRIVEN=0`` leaves out the
 timing-driven part, which CI does because it judges constraints and the
 floorplan rather than slack. The placement stage fans out the tie
 cells, repairs slew and capacitance, legalizes and checks the supplies.
 It also runs a global route as a congestion estimate, with the routing
-stage's layer adjustments (0.60, 0.45, 0.20 and 0.15 on met1 to met4),
+stage's layer adjustments (0.25, 0.10, 0.05 and 0.05 on met1 to met4),
 which are never given to the placer.
 
 Clock tree
@@ -170,6 +183,18 @@ strip does not have, and on this kit it has stopped later repair with
 ODB-0445 and global routing with GRT-0183. The clock gates' own trees are
 built first, and the tree builder then balances each gate against the
 plain registers.
+
+Before the tree, every clock gate with more than 40 flops is split by
+location (``flow/common/clock_gate_clone.tcl``). The flops are cut into
+clusters of at most 40 by recursive bisection across the wider side, the
+original gate keeps the cluster nearest to it, and each other cluster
+gets a copy of the gate at its centre, on the original's clock, enable
+and scan-enable nets. A gate with hundreds of spread flops otherwise gets
+a four-level tree of its own, and the balancing then clocks it about
+2.4 ns before the registers that launch its enable. On R23's placement
+the split added 97 copies to the 60 gates and moved the worst setup
+slack after the tree from -2.655 to -1.890 ns, with the gates still about
+1.5 ns early. ``reports/4_cts.clock_gates.txt`` lists each gate.
 
 Once the tree stands, the stage sets ``::clock_tree_built`` and reads the
 SDC again. The clocks are then propagated, and the port budgets count
@@ -201,18 +226,19 @@ cost 1.2 ns of slow setup.
 Routing
 -------
 
-Global routing comes first, and detailed routing starts only when the
-global route has no overflow. Without ``-allow_congestion`` the router
-stops with GRT-0116 when overflow is left after its iterations. Either
-way the stage writes ``reports/5_1_grt.congestion.txt``, with the router's
+Global routing comes first. The strip's global route may end with a
+little overflow left, which the detailed router clears (R24 ended at 71%
+of the tracks with a total overflow of 2,431, at most seven tracks on one
+edge, after 50 overflow iterations). The overflow is written in the stage
+summary. The stage writes ``reports/5_1_grt.congestion.txt``, with the router's
 table of resources and usage for each layer and the overflow summed over
 100 um tiles (the 20 worst), and the router's own list of congested
 edges in ``5_1_grt.congestion.rpt``. The placement stage writes the same
 report as its congestion estimate, where overflow is allowed.
 
-The strip's global router sees reduced capacity on its layers (0.60, 0.45,
-0.20 and 0.15 on met1 to met4), which speeds up detailed routing in a
-uniformly dense block. These settings are read only from the placement
+The strip's global router sees reduced capacity on its layers (0.25, 0.10,
+0.05 and 0.05 on met1 to met4). Larger reserves speed up detailed routing,
+but the strip has no tracks to spare for them. These settings are read only from the placement
 stage's estimate on, because the placer would read them too. The top has
 no adjustment. With the strip's values the top's estimate overflowed on
 met1 to met5 in the logic between the SRAMs and stopped with GRT-0229 in

@@ -1,10 +1,10 @@
 # Global-route layer adjustments for the strip
 # Applied only after placement, because the placer reads them too and
 # would inflate cells to match.
-set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.10
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 
 # Global route with a congestion report
 # Writes the router's layer table and the overflow by 100 um tile to

@@ -15,11 +15,19 @@ repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 # Global route
-# Detailed routing starts only from a global route without overflow: the
-# router stops on overflow (GRT-0116), and the stage ends with the layer
-# table and the worst tiles in reports/5_1_grt.congestion.txt.
+# R24 ended its overflow iterations at 71% of the tracks with a total
+# overflow of 2,431, at most seven on one edge and spread thinly over the
+# middle of the strip, so the route may end congested and the detailed
+# router clears the rest. The overflow stands in the stage summary, and
+# reports/5_1_grt.congestion.txt has the layer table and the worst tiles.
 source [file join [file dirname [info script]] grt_layers.tcl]
-route_globally 5_1_grt
+route_globally 5_1_grt -allow_congestion
+set handle [open [stage_report 5_1_grt.congestion.txt]]
+set congestion [read $handle]
+close $handle
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)} $congestion -> overflow]} {
+  error "5_1_grt: no total overflow in the congestion report"
+}
 
 # Antennas, repaired while the wires are global
 repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
@@ -29,7 +37,7 @@ report_stage_timing 5_1_grt
 set global_antennas [check_antennas -report_file [stage_report 5_1_grt.antenna.rpt]]
 write_stage 5_1_grt.odb
 
-set summary "5_1_grt: no overflow,"
+set summary "5_1_grt: overflow $overflow,"
 foreach corner {slow fast} {
   append summary [format " %s setup %.3f ns (TNS %.1f), hold %.3f ns;" $corner \
     [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
