@@ -1,0 +1,63 @@
+R24 and R25: a strip outline that routes, and split clock gates
+===============================================================
+
+R24: the outline
+----------------
+
+R19 and R23 stopped in global routing at 114% and 116% of the tracks on
+the 50% outline (829.84 x 1,240.32 um, 57 to 58% after the tree). Before
+changing the outline we routed R23's tree database again with smaller
+layer reserves, to see whether the reserves alone were the problem:
+
+::
+
+  reserves met1-met4        usage    met2      total overflow
+  0.60 0.45 0.20 0.15       116.0%   140.1%    127,612   (R23 as run)
+  0.45 0.30 0.15 0.10       102.4%   115.7%     78,373
+  0.30 0.20 0.10 0.10        90.9%   101.9%     44,107
+
+Even at the lowest setting met2 was over its tracks across the whole
+middle of the strip (y 500 to 900 um, every column), so the outline
+itself was short of tracks. The strip's wire (4.95 m in 60,000 nets at
+R23) comes from the column-wide buses that the merge and accumulate
+stages take to every entry.
+
+R24 (eb995b9) sizes the outline for 40% after the tree, with the growth
+that R23 measured from the scan netlist to the tree (38%), and places at
+a density of 0.45 so that the cells spread over the core.
+
+::
+
+  die (um)                       1023.04 x 1534.08
+  planned utilization            0.392
+  3_1_gpl: 36% utilization, worst setup slack -4.162 ns
+  3_place: 38% utilization, worst setup slack -1.119 ns, hold -0.388 ns
+  3_place congestion estimate: 64.06% of the tracks, overflow 3,342
+
+After the tree (R24 as committed in eb995b9, without the gate split) setup
+was -2.915 ns (TNS -645.8) with hold met at both corners (0.268 ns slow,
+0.050 ns fast), 794 tree buffers, 40% utilization. The worst endpoints
+were again the enables of the large clock gates. Its global route with
+reserves of 0.30, 0.20, 0.10 and 0.10 ended its 50 overflow iterations at
+71.1% of the tracks with a total overflow of 2,431 (at most seven tracks
+on one edge), and the stage stopped on GRT-0116 as it was then written.
+
+R25: split clock gates, then routing
+------------------------------------
+
+R25 (f6d338b) starts from R24's placement. The tree stage splits every
+clock gate with more than 40 flops by location (97 copies for 60 gates),
+and the route stage uses reserves of 0.25, 0.10, 0.05 and 0.05 and lets
+the global route end with a thin overflow.
+
+::
+
+  4_cts: slow setup -2.408 ns (TNS -597.1), hold 0.146 ns;
+         fast setup 4.074 ns (TNS 0.0), hold 0.050 ns; 803 tree buffers
+  4_cts: Design area 619104 um^2 40% utilization.
+  5_1_grt: 64.22% of the tracks, total overflow 309 (met3 175, met4 131)
+
+The split gained 0.5 ns against R24. The gates are still the worst
+endpoints (``u_find.u_gate`` copies at -2.41 ns from
+``u_merge.own_state``), because the tree still hangs two buffer levels
+under each copy and the enable logic is a full cycle long.
