@@ -1,10 +1,13 @@
-# Global-route settings for the top
-# No layer adjustments. With the strip's (0.60 to 0.15 on met1 to met4,
-# 0.10 on met5) the router kept overflowing in the logic around the SRAMs
-# and stopped with GRT-0229 in its overflow iterations. Without them it
-# ends without overflow, but the detailed router then finds met1 crowded
-# (75,575 shorts after its first iteration), so a met1 reserve that still
-# routes is wanted.
+# Global-route layer adjustments for the top
+# met1 keeps 70% of its tracks. With no reserve the global router put 1.6 m
+# of the 3.8 m of wire on met1, up to 43 guides in a 6.9 um cell of about
+# 15 free tracks where the cells are densest, and the detailed router's
+# first pass left 124,589 violations (95,458 on met1). With 0.30 it left
+# 82,923 (45,313 on met1) on the same placement, which is still far from
+# converging. Larger reserves leave more overflow: the strip's set stopped
+# the router with GRT-0229, and 0.45 on met1 alone pushed nets across the
+# SRAMs. Applied only after placement, because the placer reads them too.
+set_global_routing_layer_adjustment met1 0.30
 
 # Global route with a congestion report
 # Writes the router's layer table and the overflow by 100 um tile to

@@ -15,11 +15,20 @@ repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 # Global route
-# Detailed routing starts only from a global route without overflow: the
-# router stops on overflow (GRT-0116), and the stage ends with the layer
-# table and the worst tiles in reports/5_1_grt.congestion.txt.
+# With the met1 reserve the router ends its overflow iterations with a thin
+# overflow (1,157 on the earlier strip's databases, at most five on one
+# edge), most of it nets taken across the SRAMs, so the route may end
+# congested and the detailed router takes those nets around. The overflow
+# stands in the stage summary, and reports/5_1_grt.congestion.txt has the
+# layer table and the worst tiles.
 source [file join [file dirname [info script]] grt_layers.tcl]
-route_globally 5_1_grt
+route_globally 5_1_grt -allow_congestion
+set handle [open [stage_report 5_1_grt.congestion.txt]]
+set congestion [read $handle]
+close $handle
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)} $congestion -> overflow]} {
+  error "5_1_grt: no total overflow in the congestion report"
+}
 
 # Antennas, repaired while the wires are global
 repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
@@ -29,7 +38,7 @@ report_stage_timing 5_1_grt
 set global_antennas [check_antennas -report_file [stage_report 5_1_grt.antenna.rpt]]
 write_stage 5_1_grt.odb
 
-set summary "5_1_grt: no overflow,"
+set summary "5_1_grt: overflow $overflow,"
 foreach corner {slow fast} {
   append summary [format " %s setup %.3f ns (TNS %.1f);" $corner \
     [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner]]
@@ -41,9 +50,12 @@ close $handle
 puts $summary
 
 # Detailed route
+# DROUTE_END_ITER bounds the router's iterations for a trial that must
+# end with a layout, violations and all.
+set ::droute_end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 # The layers come from set_routing_layers in the session settings.
 proc route_in_detail {} {
-  detailed_route -output_drc [stage_report 5_route.drc.rpt] -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc [stage_report 5_route.drc.rpt] -droute_end_iter $::droute_end_iter -verbose 1
 }
 route_in_detail
 
