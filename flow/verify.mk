@@ -3,7 +3,7 @@
 FOURSTATE_DIR := build/fourstate
 FOURSTATE_NETLISTS := $(TOP_DIR)/1_synth.v $(STRIP_DIR)/1_synth.v
 
-.PHONY: fourstate fourstate-bad
+.PHONY: fourstate fourstate-bad fourstate-first-rows
 
 # Icarus on the synthesized netlists, every control output known after reset
 fourstate: $(FOURSTATE_NETLISTS)
@@ -17,5 +17,13 @@ fourstate-bad: $(FOURSTATE_NETLISTS)
 	grep -q '^FAIL cycle .* awready x' $(FOURSTATE_DIR)/bad.log
 	grep -q '^FOURSTATE FAIL' $(FOURSTATE_DIR)/bad.log
 	@echo "the four-state check failed without a control reset, as expected"
+
+# Hits in the first two rows after reset, 14 clusters in all four strips.
+# This case fails on the frozen strip (row_stall unknown from cycle 44), so
+# it stays out of CI as a listed miss until the carried-group register gets
+# its reset.
+fourstate-first-rows: $(FOURSTATE_NETLISTS)
+	FOURSTATE_PLUSARGS="+first_rows=tests/cases/fourstate/first_rows_adjacent.hex +records=18" \
+	  tests/fourstate/run.sh $(FOURSTATE_DIR)/first_rows -DFIRST_ROWS
 
 CI_EXTRA += fourstate fourstate-bad

@@ -14,7 +14,11 @@ if {[info exists ::env(STRIP_DIR)]} {
 set ::top(min_layer) met1
 set ::top(max_layer) met5
 set ::top(clock_min_layer) met3
-set ::top(place_density) 0.55
+# The join logic between the shape tables placed at 0.55 in a dense block
+# with free rows all round it, and met1 crowded there in the detailed
+# route of the R08 trial. R26 placed at -0.171 ns with 0.55, -0.314 ns
+# with 0.47 and -0.736 ns with 0.40.
+set ::top(place_density) 0.47
 
 proc read_top_lef {} {
   read_platform_lef $::sram_names

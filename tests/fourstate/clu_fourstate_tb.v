@@ -91,6 +91,10 @@ module clu_fourstate_tb;
   integer checked = 0;
   integer unknown = 0;
   integer records = 0;
+  integer expected_records = 4;
+  integer lead_row;
+  reg [139:0] lead_rows [0:15];
+  reg [8*256-1:0] lead_file;
   integer axi_done = 0;
   reg checking = 1'b0;
 
@@ -204,6 +208,16 @@ module clu_fourstate_tb;
 
   initial begin
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 400;
+`ifdef FIRST_ROW_CLUSTERS
+    expected_records = 14;
+`endif
+    if ($value$plusargs("records=%d", records)) expected_records = records;
+    records = 0;
+
+    // Leading rows from a case file, one row a line: three hex digits of row
+    // number, then 32 of hits. Unused slots keep the end marker fff.
+    for (lead_row = 0; lead_row < 16; lead_row = lead_row + 1) lead_rows[lead_row] = {12'hfff, 128'h0};
+    if ($value$plusargs("first_rows=%s", lead_file)) $readmemh(lead_file, lead_rows);
 
     // Power-on reset, 20 core cycles. The resets start high for four
     // cycles because the divider of ctrl_clk_o is only cleared when the core
@@ -233,7 +247,14 @@ module clu_fourstate_tb;
     fork
       begin
         repeat (8) @(posedge clk_core);
-`ifndef FIRST_ROW_HITS
+`ifdef FIRST_ROW_CLUSTERS
+        send_row(10'd5, 128'h0100_4010_0100_00c0_0080_0100_0200_1008);
+        send_row(10'd6, 128'h0);
+`elsif FIRST_ROWS
+        for (lead_row = 0; lead_row < 16 && lead_rows[lead_row][139:128] != 12'hfff; lead_row = lead_row + 1)
+          send_row(lead_rows[lead_row][137:128], lead_rows[lead_row][127:0]);
+`elsif FIRST_ROW_HITS
+`else
         send_row(10'd9, 128'h0);
 `endif
         send_row(10'd10, 128'h0000_0000_0000_0000_0000_0001_8000_0100);
@@ -255,7 +276,7 @@ module clu_fourstate_tb;
     repeat (cycles) @(posedge clk_core);
     $display("checked %0d cycles after reset, %0d records read, %0d AXI accesses answered, %0d unknown",
              checked, records, axi_done, unknown);
-    if (unknown == 0 && records == 4 && axi_done == 5) $display("FOURSTATE PASS");
+    if (unknown == 0 && records == expected_records && axi_done == 5) $display("FOURSTATE PASS");
     else $display("FOURSTATE FAIL");
     $finish;
   end

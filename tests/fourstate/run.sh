@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Four-state simulation of the synthesized top and strip netlists with Icarus.
 # Usage: tests/fourstate/run.sh [OUT_DIR] [extra iverilog options]
-# TOP_NETLIST and STRIP_NETLIST pick other netlists.
+# TOP_NETLIST and STRIP_NETLIST pick other netlists, FOURSTATE_PLUSARGS
+# passes plusargs to the simulation.
 set -eu -o pipefail
 cd "$(dirname "$0")/../.."
 
@@ -26,6 +27,6 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 "$@" -s clu_fourstate_tb -o "$out/s
   exit 1
 }
 
-timeout 300 vvp -n "$out/sim.vvp" > "$out/sim.log" 2>&1 || true
+timeout 300 vvp -n "$out/sim.vvp" ${FOURSTATE_PLUSARGS:-} > "$out/sim.log" 2>&1 || true
 cat "$out/sim.log"
 grep -qx 'FOURSTATE PASS' "$out/sim.log" && ! grep -q '^FOURSTATE FAIL' "$out/sim.log"
