@@ -566,3 +566,29 @@ depth of 10). The strip is still well above the 16,000 cells of the
 original estimate, because the full closure, the per-entry sums over class
 members and group terms, and the one-hot owner matrices are all needed for
 a one-cycle loop. The run records give the counts of each later version.
+
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at a14be98. Its strip synthesizes to 385,785 um2 of
+cells with 5,419 flops, and the scan twins add 33,906 um2. The strip
+outline is derived from that netlist by the floorplan script.
+
+=============================  ===============================
+figure                         value
+=============================  ===============================
+strip die                      1,023.04 x 1,534.08 um
+strip die area                 1.569 mm2
+strip core                     1,012.00 x 1,523.20 um
+utilization after placement    38% (R24)
+utilization after the tree     40% (R25)
+top die                        4,173.12 x 2,752.64 um (R26)
+=============================  ===============================
+
+The plan sizes the strip for 50% after the tree. At that size (829.84 x
+1,240.32 um, 57% after the tree) the strip did not route: its global
+routes stopped at 114% and 116% of the tracks, and on the same database
+the smallest layer reserves still needed 91%, with met2 over its tracks
+across the middle of the strip. The outline is therefore sized for 40%
+after the tree. This is a deviation from the plan, and it makes the top
+die about twice the planned width.
