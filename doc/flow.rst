@@ -260,8 +260,11 @@ stopped with a segmentation fault. Timing is therefore repaired at the
 clock tree stage only. The slew margin is 20%. A margin of 50%, which
 would leave room for the antenna diodes (they have broken the slew limit
 at a top on this kit with 30%), had not ended after 8 minutes at the top.
-Antennas are then repaired on the global routes (five iterations, 30%
-ratio margin), and the result is ``5_1_grt.odb``. The detailed router
+At the top, antennas are then repaired on the global routes (five
+iterations, 30% ratio margin), and the result is ``5_1_grt.odb``. The
+strip repairs them only after the detailed route, because on R25's global
+routes the repair inserted 5,143 diodes and its incremental reroute of
+4,534 nets had not ended after 40 minutes. The detailed router
 works on met1 to met4 in the strip and met1 to met5 at the top. Each
 antenna repair after it costs another detailed route, so it runs only
 when the router left violations.

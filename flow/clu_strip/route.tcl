@@ -29,8 +29,9 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)} $conge
   error "5_1_grt: no total overflow in the congestion report"
 }
 
-# Antennas, repaired while the wires are global
-repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
+# Antennas are repaired after the detailed route only. On the global
+# routes of R25 the repair inserted 5,143 diodes and its incremental
+# reroute of 4,534 nets had not ended after 40 minutes on one thread.
 check_placement -verbose -report_file_name [stage_report 5_1_grt.check_placement.txt]
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt
