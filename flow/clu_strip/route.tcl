@@ -51,9 +51,12 @@ close $handle
 puts $summary
 
 # Detailed route
+# DROUTE_END_ITER bounds the router's iterations for a trial that must
+# end with a layout, violations and all.
+set ::droute_end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 # The layers come from set_routing_layers in the session settings.
 proc route_in_detail {} {
-  detailed_route -output_drc [stage_report 5_route.drc.rpt] -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc [stage_report 5_route.drc.rpt] -droute_end_iter $::droute_end_iter -verbose 1
 }
 route_in_detail
 
