@@ -262,6 +262,37 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - not run
      - 44,909
      - 577,629 after the tree, scan
+   * - R24
+     - eb995b9
+     - strip
+     - detailed placement, global route estimate; tree and global route
+       (stopped on overflow)
+     - -1.119 placed, -2.915 after the tree
+     - -0.388 placed, 0.050 after the tree
+     - 3,342 (64.1%) placed, 2,431 (71.1%) after the tree
+     - not run
+     - 44,909
+     - 578,073 placed, 618,157 after the tree, scan
+   * - R25
+     - f6d338b
+     - strip
+     - tree with split clock gates, global route, detailed route (bounded)
+     - -2.408 after the tree, -9.836 on global routes
+     - 0.050 after the tree
+     - 309 (64.2%)
+     - see the record
+     - 44,909
+     - 619,104 after the tree, scan
+   * - R26
+     - 937bf29
+     - top
+     - detailed placement, tree, global route, detailed route (bounded)
+     - -0.314 placed, -2.063 after the tree, -10.674 on global routes
+     - -1.133 placed, 0.047 after the tree
+     - 0 (global route)
+     - see the record
+     - 48,481
+     - 8,144,142 placed, 8,267,508 after the tree, with macros
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement
@@ -274,7 +305,9 @@ placement (``r02_strip_first_place.rst``), R03 first top placement
 (``r09_strip_group_sets.rst``), R12 to R19 hold from registers, scan and
 the faster accumulate stage (``r12_strip_hold_scan.rst``), R20 to R23 two
 squarings, a kept adder and the hold's counts, with R19's clock tree and global route
-(``r20_strip_tree_route.rst``).
+(``r20_strip_tree_route.rst``), R24 and R25 the 40% outline and split clock
+gates (``r24_strip_outline.rst``), R26 the top around the 40% strips
+(``r26_top_large_strip.rst``).
 
 WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
 uncertainty. The R01 depth-16 run was placed by a timing-driven global

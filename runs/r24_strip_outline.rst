@@ -61,3 +61,23 @@ The split gained 0.5 ns against R24. The gates are still the worst
 endpoints (``u_find.u_gate`` copies at -2.41 ns from
 ``u_merge.own_state``), because the tree still hangs two buffer levels
 under each copy and the enable logic is a full cycle long.
+
+R25's global route took the long way round. Its slow-corner slack on
+global-route parasitics was -9.836 ns (TNS -4,107.1), against -2.408 ns
+after the tree on placement estimates. The worst path runs through a
+``nor3_2`` whose net, 131 um from driver to loads, has 1,980 um of global
+route (566 um on met1, 704 on met2, 476 on met3, 235 on met4) and 0.33 pF,
+so its slew reaches 8.4 ns. The router's 50 overflow iterations clear the
+overflow by detouring nets around the crowded middle of the strip. The
+same tree database routed with 5 overflow iterations ended with a total
+overflow of 1,717 (61.7% of the tracks) and read -5.328 ns, so about half
+of the loss comes from the detours. Timing is repaired only at the tree
+stage, on placement estimates, so neither figure is repaired.
+
+The antenna repair on the global routes then inserted 5,143 diodes, and its
+incremental reroute of 4,534 nets was still in the maze router after 40
+minutes on one thread. That run was stopped, and the route stage now
+repairs antennas after the detailed route only. The detailed route was
+started from R25's global route (``5_1_grt.odb``) with its iterations
+bounded at 5, so that the pass ends with a layout. Its first pass stood at
+91,003 violations at 70%.

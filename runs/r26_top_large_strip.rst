@@ -1,0 +1,69 @@
+R26: the top around the 40% strips
+==================================
+
+R26 builds the top (48,481 cells, 15,311 flops) against the strip outline
+of R24 (1,023.04 x 1,534.08 um). The strip's abstract and timing views
+came from R25's tree database (``ABSTRACT_SOURCE=4_cts``), so the top's
+tree was balanced to the strip's tree-stage insertion delay (2.57 to
+3.44 ns at the slow corner), not to its routed one. The floorplan script
+needed no change: the die is 4,173.12 x 2,752.64 um, with the strips at
+y 1,077.12 um.
+
+Global placement
+----------------
+
+With the wider die the timing-driven global placement stopped in its
+virtual rebuffering:
+
+::
+
+  [CRITICAL RSZ-2008] buffering pin slice_valid\[0\]$_DFF_PN0_/Q: wire step options empty
+
+The strip's ``slice_valid`` and ``scan_en`` inputs load their nets with
+0.27 and 0.22 pF in the strip's view. Placing without timing gave -206.9
+ns before repair and -7.304 ns after it, with the join logic spread over
+the die (chains of ten wire buffers on one path). Keeping the two nets of
+each strip out of the rebuffering with ``set_dont_touch`` during the
+timing-driven placement brought back -10.4 ns before repair.
+
+The detailed-route trial of R08 had left most of its violations on met1
+where the join logic between the shape tables was packed densest, so the
+placement density was tried lower:
+
+=======  ==============================  ==================================
+density  placed slack (ns), hold (ns)    global route estimate, met1
+=======  ==============================  ==================================
+0.55     -0.171, -1.101                  24.4%
+0.47     -0.314, -1.133                  not read
+0.40     -0.736, -1.148                  29.7%
+=======  ==============================  ==================================
+
+0.47 is kept. The top's placed slack is within the 5% allowance (-0.67 ns).
+
+Clock tree and routing
+----------------------
+
+::
+
+  4_cts: slow setup -2.063 ns (TNS -2047.2), hold 0.156 ns;
+         fast setup -0.094 ns (TNS -0.1), hold 0.047 ns; 2260 tree buffers
+  4_cts: Design area 8267508 um^2 73% utilization (macros included)
+  setup skew 5.359 ns: source latency 8.838 ns at the north band's skid
+  count, target 3.879 ns at a skid clock gate
+
+The top's tree reaches 8.8 ns of insertion at the slow corner, and the
+worst setup paths after it are in the join logic (``head_core`` of link
+queue 0 to the count of link queue 3, -2.028 ns in the slow session).
+The gating checks of the north band's skid gates lose most of the 5.4 ns
+of skew, as in the strip.
+
+The global route with the met1 reserve of 0.30 ended without overflow
+(met1 28.7%, met2 19.6%, met3 24.8%, met4 6.9%, met5 19.8%) and with 22
+antenna violations after its repair. On global-route parasitics the slow
+corner read -10.674 ns (TNS -4,980.3). The detailed route ran bounded at
+three iterations so that the pass ends with a layout:
+
+::
+
+  iteration 0: 112,067 violations
+  iteration 1:  77,432 violations
