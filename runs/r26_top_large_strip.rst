@@ -67,3 +67,10 @@ three iterations so that the pass ends with a layout:
 
   iteration 0: 112,067 violations
   iteration 1:  77,432 violations
+  iteration 2:  71,484 violations
+
+After the first pass met1 held most of them (37,486 shorts and 14,267
+spacing violations, against 8,591 and 2,379 on met2). The run was stopped
+in its fourth iteration: it was not converging, and the strip's GDS that
+the top's GDS needs did not exist yet, so no top database was written
+after the global route.
