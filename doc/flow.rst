@@ -238,18 +238,23 @@ report as its congestion estimate, where overflow is allowed.
 
 The strip's global router sees reduced capacity on its layers (0.25, 0.10,
 0.05 and 0.05 on met1 to met4). Larger reserves speed up detailed routing,
-but the strip has no tracks to spare for them. These settings are read only from the placement
-stage's estimate on, because the placer would read them too. The top has
-no adjustment. With the strip's values the top's estimate overflowed on
-met1 to met5 in the logic between the SRAMs and stopped with GRT-0229 in
-the router's overflow iterations (a usage counter wrapped to 65535, a
-router defect). Without them the same placement routed without overflow,
-at about 15% of the tracks. The detailed router then had 124,589
-violations after its first iteration, 75,575 of them shorts on met1,
-which carried 1.6 m of the 3.8 m of wire. The top still needs a
-met1 reserve that routes without overflow, and none has been found yet:
-0.60 on met1 alone, on the clock tree database, still overflowed after 25
-iterations (10 minutes, 2 threads).
+but the strip has no tracks to spare for them. These settings are read
+only from the placement stage's estimate on, because the placer would read
+them too. With them the router puts much of the strip's horizontal wire on
+met1 (1.5 m of 5.3 m in R25), and the detailed router's first pass left
+97,606 met1 shorts there.
+
+The top reserves 0.30 of met1 and nothing above. With the strip's values
+the top's estimate overflowed on met1 to met5 in the logic between the
+SRAMs and stopped with GRT-0229 in the router's overflow iterations (a
+usage counter wrapped to 65535, a router defect). Without any reserve the
+R08 trial routed globally at about 15% of the tracks, but the detailed
+router then had 124,589 violations after its first pass, 95,458 of them on
+met1, which carried 1.6 m of the 3.8 m of wire. With 0.30 on met1 the
+same trial's first pass left 82,923, and R26 fell from 112,067 to 71,484
+in three passes. Neither level has a detailed route that converges yet.
+The detailed router's iterations can be bounded with ``DROUTE_END_ITER``
+for a trial that must end with a layout.
 
 Before the global route the stage repairs slew and capacitance once more
 on placement estimates, since the hold buffers are new, and legalizes.
