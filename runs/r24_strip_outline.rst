@@ -81,3 +81,27 @@ repairs antennas after the detailed route only. The detailed route was
 started from R25's global route (``5_1_grt.odb``) with its iterations
 bounded at 5, so that the pass ends with a layout. Its first pass stood at
 91,003 violations at 70%.
+
+Reserves on the 40% outline
+---------------------------
+
+R25's tree database was routed globally again with larger reserves, to see
+whether met1 could be relieved without overflow (one session each, 2
+threads, slack on global-route parasitics, unrepaired):
+
+::
+
+  reserves met1-met4     overflow iterations  usage    total overflow  slow slack
+  0.25 0.10 0.05 0.05    50 (R25 as run)      64.2%       309          -9.836 ns
+  0.25 0.10 0.05 0.05     5                   61.7%     1,717          -5.328 ns
+  0.50 0.30 0.10 0.10    50                   83.0%    29,084          -7.090 ns
+  0.50 0.30 0.10 0.10     5                   75.6%    25,223          -6.538 ns
+  0.60 0.45 0.20 0.15     5                   88.6%    74,302          -5.284 ns
+
+With the reserves that suit detailed routing on this kit the 40% outline
+is still about 20% short of tracks, met2 first. The detailed route from
+R25's own global route (bounded, see above) ended its first pass with
+201,422 violations, 97,606 of them met1 shorts, and its second pass was at
+194,422 at 60% when it was stopped. The strip needs either fewer wires,
+since its column-wide buses to every entry set the demand, or a still
+larger outline, and neither is done here.
