@@ -66,12 +66,9 @@ if {[check_antennas] > 0} {
   route_in_detail
 }
 set antennas [check_antennas -report_file [stage_report 5_route.antenna.rpt]]
-set drc 0
-if {[file exists [stage_report 5_route.drc.rpt]]} {
-  set handle [open [stage_report 5_route.drc.rpt]]
-  set drc [regexp -all {violation type:} [read $handle]]
-  close $handle
-}
+# The router's own count, since its report lists at most 10,000 markers
+# of each type
+set drc [detailed_route_num_drvs]
 write_stage 5_route.odb
 
 # Summary, one line
