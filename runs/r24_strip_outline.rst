@@ -105,3 +105,26 @@ R25's own global route (bounded, see above) ended its first pass with
 194,422 at 60% when it was stopped. The strip needs either fewer wires,
 since its column-wide buses to every entry set the demand, or a still
 larger outline, and neither is done here.
+
+R25's layout
+------------
+
+To end the pass with a layout, the detailed route was run once more from
+R25's global route with a single pass (``DROUTE_END_ITER=0``) and no
+antenna reroute, and the finish stage, the GDS merge and the views ran on
+it as committed.
+
+::
+
+  detailed route, one pass: 201,422 violations (97,606 met1 shorts,
+    40,881 met2 shorts, 21,921 met1 spacing), 5.31 m of wire, 1,376
+    antenna nets
+  6_final slow: setup -9.868 ns (TNS -3560.9), hold -0.711 ns (TNS -9.7)
+  6_final fast: setup 3.580 ns (TNS 0.0), hold -0.251 ns (TNS -3.9)
+  6_final: Design area 619118 um^2 40% utilization
+  GDS: every LEF cell has its GDS cell, no orphan cells
+
+The worst slow paths run from the skid's read slot to the run finder's
+link registers through the nets that the global route detoured. The
+extracted figures of a layout with this many shorts say little; they are
+here because they are what ``signoff`` was given.
