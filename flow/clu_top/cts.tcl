@@ -43,14 +43,26 @@ estimate_parasitics -placement
 # SRAM clock pins leave the tree builder
 # Built as sinks, the SRAMs were clocked about 1.5 ns ahead of the top's
 # flops at this size. They are taken off, and after the tree each one joins
-# the leaf net of the nearest register of its own clock (the SRAM clock
-# nets are the clock ports' own nets, named as the clocks).
+# the leaf net of the nearest register that shared its net before the tree.
+# Any register of the same clock is not enough: R26 hung both shape
+# tables' clk1 on a leaf behind a clock gate, and the final netlist failed
+# the shape test in gate simulation.
 set sram_clocks {}
 foreach wrapper {u_shape0 u_shape1 u_buf_lo u_buf_hi} {
   set inst [macro_in $wrapper]
   foreach name {clk0 clk1} {
     set iterm [$inst findITerm $name]
-    lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+    set peers {}
+    foreach peer [[$iterm getNet] getITerms] {
+      set master [[$peer getInst] getMaster]
+      if {$peer ne $iterm && [$peer isInputSignal] && ![$master isBlock] && [$master isSequential]} {
+        lappend peers $peer
+      }
+    }
+    if {![llength $peers]} {
+      error "cts: $wrapper $name shares its clock net with no register"
+    }
+    lappend sram_clocks [list $iterm $peers]
     $iterm disconnect
   }
 }
@@ -63,23 +75,21 @@ clock_tree_synthesis -root_buf [lindex $::clock_buffers end] -buf_list $::clock_
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 foreach entry $sram_clocks {
-  lassign $entry iterm clock
+  lassign $entry iterm peers
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 1e18
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    set register [[sta::sta_to_db_pin $pin] getInst]
-    if {[[$register getMaster] isBlock]} continue
-    lassign [$register getLocation] rx ry
+  foreach peer $peers {
+    lassign [[$peer getInst] getLocation] rx ry
     set distance [expr {abs($rx - $x) + abs($ry - $y)}]
     if {$distance < $best_distance} {
-      set best $pin
+      set best $peer
       set best_distance $distance
     }
   }
-  $iterm connect [[sta::sta_to_db_pin $best] getNet]
+  $iterm connect [$best getNet]
 }
 detailed_placement
 
