@@ -128,3 +128,18 @@ The worst slow paths run from the skid's read slot to the run finder's
 link registers through the nets that the global route detoured. The
 extracted figures of a layout with this many shorts say little; they are
 here because they are what ``signoff`` was given.
+
+Sign-off of R25's layout
+------------------------
+
+``signoff run signoff/clu_strip.toml -j 8`` on R25's layout (4f3a2f6)
+passed 18 checks and failed ten: mutants (70%, 21 of 30 of the strip's
+own draw), structure (16 constant link bits), routing (77,147 shorts),
+antenna (1,376 nets), DRC (15,344 m1.2, 9,806 m2.2), LVS (695 shorts),
+slack (setup -9.937 ns, hold -0.470 ns), clocks (port-register skew
+0.643 ns), electrical (1,967 slew misses, 134 unbuffered ports) and
+record. The constant link bits are a property of the design (an entry is
+only merged into a lower one) and are now listed under ``[[allow]]``. Every
+other miss has a row in ``signoff/pending``, and the second run on the same
+layout ended ``SIGNOFF OPEN clu_strip (not signed off): 19 passed; open:
+mutants, routing, antenna, drc, lvs, slack, clocks, electrical, record``.

@@ -28,3 +28,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by the layout flow, and the RTL only declares the scan ports"
+
+# Constant link bits
+[[allow]]
+what = "constant_output"
+names = ["link_merged[0]", "link_target[0]", "link_target[1]", "link_target[2]", "link_target[3]",
+         "link_target[5]", "link_target[6]", "link_target[7]", "link_target[10]", "link_target[11]",
+         "link_target[14]", "link_target[15]", "link_target[19]", "link_target[23]", "link_target[27]",
+         "link_target[31]"]
+reason = "an entry is only merged into a lower entry, so entry 0 is never merged away and the high bits of the low entries' targets are always 0"

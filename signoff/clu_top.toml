@@ -45,6 +45,12 @@ name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
+# Scan lockups and unused AXI bits
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan stitching puts where a chain passes from one clock branch to another"
+
 # Macros
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
@@ -74,14 +80,8 @@ modes = ["func"]
 reason = "each raw reset enters two-flop synchronizers in the clocks that it clears, and the buffer sides see both the core and the readout reset through their own"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ctrl_n", "rst_rd_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds every reset steady while it shifts"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_buffer_write.write_gray", "u_buffer_read.read_gray"]
+from = ["read_gray", "u_buffer_read.u_write_pointer_sync.d"]
 reason = "Gray-coded buffer pointers, one bit changes per step, each through a two-flop synchronizer in the other clock"
 
 [[inserted]]
