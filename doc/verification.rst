@@ -490,6 +490,18 @@ with the others, let the ``clu_join.sv:174`` mutant survive, because the
 lowest closing entry was not the joined one, so its ticket came after the
 overflow records had passed.
 
+The strip's own draw (``designs/clu_strip.json``, all 30 mutants in the
+strip files, tested in place through the top's bench) first ran in the
+full sign-off of R25's layout at 4f3a2f6. It caught 21 of 30 (70%, against
+85%), with one more proved equivalent, and the control draw passed. The
+nine survivors are in the merge stage (``new_below``, ``rank`` and
+``position`` terms), the run finder's group links
+(``clu_strip_run_finder.sv:240``), the close queue's overflow count
+(``clu_strip_close_queue.sv:202``) and the fresh-group prefix count
+(``clu_strip_prefix_count.sv:35``), and are listed in the run's
+``mutants.csv``. None has a sharper test yet, and CI runs only the strip's
+lock and design checks, so this miss stands in ``signoff/pending``.
+
 The short ``row_stall`` seen in some seeds of the sustained workload (see
 Measured figures) is consistent with the strip's second hold rule, which
 holds a row while an entry's shadow record is still waiting. This has not
