@@ -51,6 +51,16 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the scan stitching puts where a chain passes from one clock branch to another"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+         "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]",
+         "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+         "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]",
+         "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+         "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "registers are word-aligned and at most 10 bits wide, so the two low address bits, write data above bit 9 and the upper byte strobes reach no register"
+
 # Macros
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
