@@ -74,3 +74,40 @@ spacing violations, against 8,591 and 2,379 on met2). The run was stopped
 in its fourth iteration: it was not converging, and the strip's GDS that
 the top's GDS needs did not exist yet, so no top database was written
 after the global route.
+
+The layout for sign-off
+-----------------------
+
+To end the pass with a layout, the route stage ran again from the tree
+database with the detailed route bounded at one pass. Antenna repair then
+added diodes and routed once more, which ended at 236,262 router
+violations. The finish stage and the GDS merge, with the strip's R25 GDS,
+ran as committed:
+
+::
+
+  6_final slow: setup -2.646 ns (TNS -2942.8), hold -1.804 ns (TNS -1249.5)
+  6_final fast: setup 4.115 ns (TNS 0.0), hold -0.716 ns (TNS -811.2)
+  6_final: 31 antenna violations
+
+The hold misses come from the strip views. The top's tree was balanced to
+the views of R25's tree stage (2.57 to 3.44 ns of insertion at the slow
+corner), while the routed strip's views read 1.51 to 1.97 ns, so the strip
+outputs now arrive about 1 ns early at the capture queues.
+
+``signoff run signoff/clu_top.toml -j 6`` on this layout (4f3a2f6) passed
+lock, design, size, placement, grid, bench, power, parasitics, corners,
+coverage, IR drop, exceptions, constraints, SDC and mutants. It also found
+a fault of the top's tree stage. The stage takes the SRAM clock pins off
+before the tree and joins each afterwards to the nearest register of its
+clock, and for both shape tables' ``clk1`` that register sat behind a
+clock gate. Equivalence, the RTL comparison and the shape test in gate
+simulation failed on it. The stage now joins each pin to the nearest
+register that shared its net before the tree (4f3a2f6), and has not been
+rerun. The structure and crossing failures were configuration: the scan
+lockups and the unread AXI bits are now listed under ``[[allow]]`` with
+their reasons, the Gray-pointer crossing names the registers as the
+netlist names them, and a reset entry for shift mode, which the check does
+not search, is gone. Both checks pass on the same layout with the new
+configuration. The remaining misses (antenna, electrical, slack, macros,
+routing, clocks, LVS) are listed in ``signoff/pending`` with their figures.
