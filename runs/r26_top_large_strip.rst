@@ -111,3 +111,11 @@ netlist names them, and a reset entry for shift mode, which the check does
 not search, is gone. Both checks pass on the same layout with the new
 configuration. The remaining misses (antenna, electrical, slack, macros,
 routing, clocks, LVS) are listed in ``signoff/pending`` with their figures.
+
+The run's DRC ended after the other checks (about 65 minutes in all) with
+26,972 m1.2, 13,558 m2.2 and 9,734 m3.2 errors, and its verdict was
+``SIGNOFF FAIL clu_top (not signed off): 15 passed``. The levels check
+failed because no strip run judged the merged strip GDS under the strip's
+default report folder, and record because no figures are recorded yet.
+These now have rows in ``signoff/pending`` too.
+
