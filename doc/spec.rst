@@ -574,6 +574,11 @@ The RTL is frozen at a14be98. Its strip synthesizes to 385,785 um2 of
 cells with 5,419 flops, and the scan twins add 33,906 um2. The strip
 outline is derived from that netlist by the floorplan script.
 
+One RTL change came after the freeze, for a failing four-state test: the
+run finder's carried groups (``out_carry``) have a reset. The strip then
+synthesizes to 386,324 um2 (44,947 cells, 5,419 flops), which leaves the
+outline as it was.
+
 =============================  ===============================
 figure                         value
 =============================  ===============================

@@ -599,26 +599,27 @@ fails is in ``tests/cases/fourstate/first_rows_adjacent.hex``: two
 adjacent rows with 14 clusters over all four strips, three of them across
 boundaries, and five new groups in strip 3's first row. ``make
 fourstate-first-rows`` runs it (``FIRST_ROWS``, 18 records expected) and
-fails with ``row_stall`` unknown from cycle 44 and no record read. It is a
-listed miss and stays out of CI until the RTL is changed.
+failed on the frozen strip with ``row_stall`` unknown from cycle 44 and no
+record read.
 
-The source is the run finder's carried groups (``out_carry``), which have
+The source was the run finder's carried groups (``out_carry``), which had
 no reset and sit behind the output clock gate, together with the merge
 stage's owner sets (``own_state``), which are only loaded when a row is
-applied. Both are unknown until the first row, so the continuing entries
-and the merged-away entries are too, and the copy that the reset clears is
-reloaded with unknown values from the first edge after the release. The
-first row reads its merged-away count from that copy, and the unknown
-goes through the entry limit, the grants and the overflow flag into the
+applied. Both were unknown until the first row, so the continuing entries
+and the merged-away entries were too, and the copy that the reset clears
+was reloaded with unknown values from the first edge after the release. The
+first row read its merged-away count from that copy, and the unknown went
+through the entry limit, the grants and the overflow flag into the
 accumulate stage's overflow register, then into the close queue's pending
 count and room, the strip's hold, the skid's ``slice_hold`` and the north
-band's ``strips_ready``. A reset on ``out_carry`` (16 flops a strip) removes
-it: with that change, on a copy of the strip netlist synthesized with the
-project's script, this case passed with 18 records, the existing case and
-``FIRST_ROW_HITS`` still passed, ``SKIP_CTRL_RESET`` still failed, the top
-bench passed 12 of 12 and the strip's unit bench passed at depths 10 and
-16. The change is not in the RTL, because it came after the freeze and the
-layout runs of this pass were already made from the frozen netlist.
+band's ``strips_ready``.
+
+This failing test is the reason for the one RTL change after the freeze:
+``out_carry`` has an asynchronous reset (16 flops a strip). With it the
+case passes with 18 records read and 0 unknown, and ``make fourstate``,
+``make fourstate-bad`` and the bench (12 of 12) behave as before (runs on
+the working tree of the change, strip netlist of 44,947 cells). The case is
+now part of CI.
 
 Other benches
 -------------

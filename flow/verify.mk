@@ -19,11 +19,10 @@ fourstate-bad: $(FOURSTATE_NETLISTS)
 	@echo "the four-state check failed without a control reset, as expected"
 
 # Hits in the first two rows after reset, 14 clusters in all four strips.
-# This case fails on the frozen strip (row_stall unknown from cycle 44), so
-# it stays out of CI as a listed miss until the carried-group register gets
-# its reset.
+# It failed before the run finder's carried groups had a reset (row_stall
+# unknown from cycle 44).
 fourstate-first-rows: $(FOURSTATE_NETLISTS)
 	FOURSTATE_PLUSARGS="+first_rows=tests/cases/fourstate/first_rows_adjacent.hex +records=18" \
 	  tests/fourstate/run.sh $(FOURSTATE_DIR)/first_rows -DFIRST_ROWS
 
-CI_EXTRA += fourstate fourstate-bad
+CI_EXTRA += fourstate fourstate-bad fourstate-first-rows

@@ -271,7 +271,6 @@ module clu_strip_run_finder
     out_hit <= in_hit;
     out_slot <= slot_value[STEPS];
     out_link <= link;
-    out_carry <= carry;
     out_active <= active;
     out_fresh <= fresh;
     sum_partial <= span_sum[SPLIT];
@@ -282,6 +281,17 @@ module clu_strip_run_finder
     out_last_col <= last_col;
     out_last_tot <= last_tot;
     prev_hit <= in_hit;
+  end
+
+  // The carried groups are cleared by reset. The merge stage forms its
+  // continuing entries from them and from owner sets without a reset, and
+  // registers its merged-away entries every cycle, before the first row too.
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_carry <= '0;
+    end else begin
+      out_carry <= carry;
+    end
   end
 
   // Rest of the sum scan
