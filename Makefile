@@ -200,7 +200,7 @@ signoff-design: design-lists
 	$(SIGNOFF) validate signoff/clu_top.toml
 	$(SIGNOFF) run signoff/clu_top.toml --only lock,design,bench,coverage,mutants -j 8 2>&1 | tee build/ci/top_function.log
 	tail -1 build/ci/top_function.log | grep -q 'SIGNOFF PARTIAL'
-	$(SIGNOFF) run signoff/clu_strip.toml --only lock,design 2>&1 | tee build/ci/strip_function.log
+	$(SIGNOFF) run signoff/clu_strip.toml --only lock,design,bench,mutants -j 8 2>&1 | tee build/ci/strip_function.log
 	tail -1 build/ci/strip_function.log | grep -q 'SIGNOFF PARTIAL'
 
 -include flow/clu_top.mk

@@ -491,16 +491,111 @@ lowest closing entry was not the joined one, so its ticket came after the
 overflow records had passed.
 
 The strip's own draw (``designs/clu_strip.json``, all 30 mutants in the
-strip files, tested in place through the top's bench) first ran in the
-full sign-off of R25's layout at 4f3a2f6. It caught 21 of 30 (70%, against
-85%), with one more proved equivalent, and the control draw passed. The
-nine survivors are in the merge stage (``new_below``, ``rank`` and
-``position`` terms), the run finder's group links
-(``clu_strip_run_finder.sv:240``), the close queue's overflow count
-(``clu_strip_close_queue.sv:202``) and the fresh-group prefix count
-(``clu_strip_prefix_count.sv:35``), and are listed in the run's
-``mutants.csv``. None has a sharper test yet, and CI runs only the strip's
-lock and design checks, so this miss stands in ``signoff/pending``.
+strip files, tested in place as ``u_strip0`` through the top's bench) first
+ran in the full sign-off of R25's layout at 4f3a2f6. It caught 21 of 30
+(70%, against 85%), with one more proved equivalent, and the control draw
+passed. The survivors needed rows that the random fills rarely make in strip
+0, such as a row that spills into merged-away entries followed by a row in
+which only the last reused entry continues. For each one we worked out from
+the specification which rows make the faulty term change an output, and
+added them. The numbers are those of the draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number, place
+     - mutant
+     - caught by
+   * - 1, ``clu_strip_merge.sv:246``
+     - ``new_below[14]`` stuck at 1
+     - merge run. Seven entries merge while six new runs take the
+       merged-away entries 1 to 6, and in the next row only entry 6
+       continues. The merge stage ranks it at position 14 from its copy of
+       the previous row's merged-away entries, and the fault allocates it
+       again, so its record comes out wrong.
+   * - 11, ``clu_strip_run_finder.sv:240``
+     - a constant bit inverted in the link from group 15 of the previous row
+       to group 4
+     - merge run. For every k from 0 to 11 a run from column 2k to column 23
+       continues one fragment while single pixels in columns 25 to 31 close.
+       With k = 4 the fault links the pixel in column 31 into the run, which
+       takes in its ToT.
+   * - 16, ``clu_strip_run_finder.sv:268``
+     - bit 4 of the last column of group 5 stuck at 0
+     - merge run. With all ten entries continuing, a row adds three new
+       runs, the first from column 10 to 16. It overflows, and the fault
+       gives its record a wrong width.
+   * - 17, ``clu_strip_accumulate.sv:69``
+     - bit 4 of the last column of group 11 stuck at 1
+     - not caught, and no input can catch it. Group 11 starts in column 22
+       or 23, so this bit is 1 whenever the register has been loaded, and
+       nothing reads the register before the first row is applied. The
+       equivalence proof did not finish within its time.
+   * - 19, ``clu_strip_merge.sv:526``
+     - bit 4 of ``CLOSE_DEPTH - taken`` stuck at 1 in the room
+     - strip bench. The fault adds 16 to the room, so rows are still applied
+       when the close queue is full. The records stay correct and leave in
+       order, so only the number waiting shows it. The bench fills the queue
+       with ``clo_ready`` low and fails when more than ``CLOSE_DEPTH``
+       records have been formed (closes and overflows of each link word)
+       and not yet sent.
+   * - 25, ``clu_strip_close_queue.sv:202``
+     - bit 5 of ``done_overflow`` stuck at 0
+     - merge run, the row of mutant 16. Its overflow records in slots 5, 14
+       and 15 share one line, and the fault sends the record of slot 5 again
+       without end.
+   * - 26, ``clu_strip_merge.sv:258``
+     - ``rank[63]`` stuck at 1 in the take of entry 4 for group 3
+     - merge run. Five entries merge and four new runs take entries 1 to 4.
+       In the next row entry 4 continues alone next to a new run in columns
+       6 and 7, entry 4 is ranked at position 12, and the fault gives it
+       that run as well.
+   * - 28, ``clu_strip_prefix_count.sv:35``
+     - a term of the count of new groups stuck at 1
+     - strip bench. When group 3 is new and group 2 is not, the count reads
+       both n and n - 1, so a spilling row with four new runs reserves room
+       for 7 records instead of 4 and the next row waits a cycle. The bench
+       sends such a row and then a row in which all ten fragments continue.
+       That row meets no hold rule of the specification, so its link word
+       must follow in the next cycle.
+   * - 30, ``clu_strip_merge.sv:258``
+     - bit 1 of ``position[e] & rank[k]`` stuck at 0 for entry 0 and group 7
+     - merge run. With one free entry and entry 0 closing, the second new run
+       of the row, in columns 14 and 15, takes entry 0. The fault allocates
+       entry 0 without it.
+   * - 91 (control), ``clu_strip_skid.sv:92``
+     - ``hold`` never reset
+     - not addressed. The hold is recomputed from the empty skid at the
+       first edge after the release, so it can only differ during the reset
+       and in the first cycle after it. The control draw is within its bar.
+
+The rows of the merge run are built in strip 0 from an empty table, with a
+ToT of 1 to 15 on every pixel so that a record that takes in a wrong pixel
+changes its sum. The strip bench (``tests/unit/strip/strip_tb.sv``) is also
+an extra bench of the strip's sign-off, with two runs of 2,000 random rows
+(seeds 1 and 2) after the same allocation rows, the spilling rows and a
+phase with ``clo_ready`` low. Its two new checks are shown to fail by
+``tests/unit/strip/bad_rtl.sh`` on the damaged merge stages in
+``tests/cases/strip_bad``. With ``queue_room.diff`` 17 records wait, and
+with ``spill_reserve.diff`` the row after a spilling row is applied two
+cycles after it. A run of the top's bench now also stops after 200 errors,
+because the fault of mutant 25 repeats a record forever and would otherwise
+keep the watchdog quiet up to its 400,000-cycle limit.
+
+On the working tree of ``a23843d`` with these changes, ``signoff run
+signoff/clu_strip.toml --only bench,mutants -j 4`` passes the bench check
+(15 of 15 items, with the twelve runs and the two strip bench runs) and
+catches 29 of 30 mutants
+(97%, against 85%) and 19 of 20 in control logic, with the same draw as
+before and one more proved equivalent. The top's bench alone catches 27 of
+30 (90%), which is what binds at a release. The mutants check still reads
+FAIL, only because the pending row for this miss now covers nothing and
+must be removed from ``signoff/pending``. On the same tree ``signoff run
+signoff/clu_top.toml --only bench,mutants -j 4`` passes both checks, with
+30 of 30 mutants and 19 of 20 in control logic (the survivor is the capture
+queue's ``clo_ready`` above). ``tests/run_bench.sh`` passes the twelve runs
+in 9.5 s together on that tree, and a strip bench run of 2,000 rows takes
+about 0.1 s.
 
 The short ``row_stall`` seen in some seeds of the sustained workload (see
 Measured figures) is consistent with the strip's second hold rule, which

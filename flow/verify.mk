@@ -26,3 +26,12 @@ fourstate-first-rows: $(FOURSTATE_NETLISTS)
 	  tests/fourstate/run.sh $(FOURSTATE_DIR)/first_rows -DFIRST_ROWS
 
 CI_EXTRA += fourstate fourstate-bad fourstate-first-rows
+
+# The strip bench's queue-depth and row-cadence checks must reject damaged RTL
+.PHONY: strip-bench-bad
+strip-bench-bad:
+	for case in tests/cases/strip_bad/*.diff; do \
+	  tests/unit/strip/bad_rtl.sh $$case build/strip_bad || exit 1; \
+	done
+
+CI_EXTRA += strip-bench-bad

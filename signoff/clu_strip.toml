@@ -37,3 +37,10 @@ names = ["link_merged[0]", "link_target[0]", "link_target[1]", "link_target[2]",
          "link_target[14]", "link_target[15]", "link_target[19]", "link_target[23]", "link_target[27]",
          "link_target[31]"]
 reason = "an entry is only merged into a lower entry, so entry 0 is never merged away and the high bits of the low entries' targets are always 0"
+
+# The strip alone against its own fragment model, with checks that the top's
+# bench cannot make at the ports: the close queue's depth and the row cadence
+[[extra_bench]]
+top = "strip_tb"
+files = ["tests/unit/strip/strip_tb.sv"]
+plusargs = ["+rows=2000 +seed=1", "+rows=2000 +seed=2"]

@@ -933,6 +933,16 @@ module clu_tb;
     end
   endfunction
 
+  // Like queue_pattern, with a fixed ToT of 1 to 15 so that no pixel adds 0
+  function automatic void queue_lines(input string lines[$], input int column_offset);
+    foreach (lines[r]) begin
+      clu_row item = blank_row(next_number());
+      for (int c = 0; c < lines[r].len(); c++)
+        if (lines[r][c] == "#") item.set_pixel(column_offset + c, 1 + (column_offset + c + r) % 15);
+      queue_row(item);
+    end
+  endfunction
+
   task automatic wait_rows_sent();
     while (row_queue.size() > 0) @(posedge clk_core);
     wait_core(2);
@@ -1335,6 +1345,57 @@ module clu_tb;
       queue_close();
       queue_pattern(split_join, 111);
       queue_close();
+    end
+
+    // Allocation corners of strip 0 at the full depth of 10 entries. Each
+    // block starts from an empty table, so entries are numbered west to east.
+    begin
+      // Seven entries merge while six new runs take the merged-away entries,
+      // and in the next row only the last of them continues
+      string reuse_seven[$] = '{
+        "#.#.#.#.#.#.#.............#.#.#.",
+        "#############.#.#.#.#.#.#.#.#.#.",
+        "........................#......."};
+
+      // Five entries merge and four new runs take entries 1 to 4. Entry 4
+      // continues alone next to a new run in columns 6 and 7.
+      string reuse_five[$] = '{
+        "..........#.#.#.#.#.#.#.#.#.#...",
+        "#.#.#.....#########.#.#.#.#.#.#.",
+        "......#.......................#."};
+
+      // One free entry and entry 0 closing: the second new run, in columns
+      // 14 and 15, takes entry 0
+      string second_new[$] = '{
+        "#...............#.#.#.#.#.#.#.#.",
+        "....#.........#.#.#.#.#.#.#.#.#."};
+
+      // Three overflow runs in one row, the first from column 10 to 16
+      string overflow_three[$] = '{
+        "#.#.#.#.#.........#.#.#.#.#.....",
+        "#.#.#.#.#.#######.#.#.#.#.#.#.#."};
+
+      queue_lines(reuse_seven, 0);
+      queue_close();
+      queue_lines(reuse_five, 0);
+      queue_close();
+      queue_lines(second_new, 0);
+      queue_close();
+      queue_lines(overflow_three, 0);
+      queue_close();
+
+      // A run that reaches column 23 next to closing fragments in columns 25
+      // to 31, which it must not take in
+      for (int k = 0; k < 12; k++) begin
+        item = blank_row(next_number());
+        item.set_pixel(2 * k, 3);
+        for (int c = 25; c < 32; c += 2) item.set_pixel(c, 1 + c % 15);
+        queue_row(item);
+        item = blank_row(next_number());
+        for (int c = 2 * k; c <= 23; c++) item.set_pixel(c, 2);
+        queue_row(item);
+        queue_close();
+      end
     end
 
     // Dense random fill keeps the tables full with many merges
@@ -2422,6 +2483,12 @@ module clu_tb;
     end
     if (cycle - progress_cycle > 20000 || cycle > 400000) begin
       error("watchdog: the run stopped making progress");
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // A design that repeats a record forever keeps the watchdog quiet
+    if (errors >= 200) begin
       $display("BENCH FAIL");
       $finish;
     end

@@ -1,4 +1,6 @@
 // Self-checking testbench of one strip against a behavioural fragment model
+`timescale 1ns / 1ps
+
 module strip_tb;
   import clu_pkg::*;
 
@@ -7,8 +9,12 @@ module strip_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  real period = 10.0;
 
-  always #5 clk = !clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period));
+    forever #(period / 2.0) clk = !clk;
+  end
 
   logic slice_valid;
   logic [ROW_W-1:0] slice_row;
@@ -103,6 +109,7 @@ module strip_tb;
     int row;
     bit [C-1:0] hit;
     bit [C*TOT_W-1:0] tot;
+    bit follows;
   } row_t;
 
   row_t rows [$];
@@ -388,17 +395,28 @@ module strip_tb;
     return tot;
   endfunction
 
-  function automatic void add_row(bit [C-1:0] hit);
+  function automatic void add_row(bit [C-1:0] hit, bit follows = 1'b0);
     row_t r;
     r.row = next_row_number;
     r.hit = hit;
     r.tot = random_tot();
+    r.follows = follows;
     rows.push_back(r);
     next_row_number = (next_row_number + 1) % 1024;
   endfunction
 
   function automatic void add_gap(int jump);
     next_row_number = (next_row_number + jump) % 1024;
+  endfunction
+
+  // Rows drawn as text, column 0 first
+  function automatic void add_lines(string lines[$]);
+    foreach (lines[r]) begin
+      bit [C-1:0] hit;
+      hit = '0;
+      for (int c = 0; c < C && c < lines[r].len(); c++) hit[c] = lines[r][c] == "#";
+      add_row(hit);
+    end
   endfunction
 
   function automatic bit [C-1:0] random_hits(int percent);
@@ -487,6 +505,48 @@ module strip_tb;
     add_row('0);
   endfunction
 
+  // Allocation corners at a depth of 10. Each block starts from an empty
+  // table, so entries are numbered west to east.
+  function automatic void corner_rows();
+    bit [C-1:0] hit;
+
+    // Seven entries merge while six new runs take the merged-away entries,
+    // and in the next row only the last of them continues
+    add_lines('{"#.#.#.#.#.#.#.............#.#.#.",
+                "#############.#.#.#.#.#.#.#.#.#.",
+                "........................#......."});
+    add_row('0);
+
+    // Five entries merge and four new runs take entries 1 to 4. Entry 4
+    // continues alone next to a new run in columns 6 and 7.
+    add_lines('{"..........#.#.#.#.#.#.#.#.#.#...",
+                "#.#.#.....#########.#.#.#.#.#.#.",
+                "......#.......................#."});
+    add_row('0);
+
+    // One free entry and entry 0 closing: the second new run takes entry 0
+    add_lines('{"#...............#.#.#.#.#.#.#.#.",
+                "....#.........#.#.#.#.#.#.#.#.#."});
+    add_row('0);
+
+    // Three overflow runs in one row, the first from column 10 to 16
+    add_lines('{"#.#.#.#.#.........#.#.#.#.#.....",
+                "#.#.#.#.#.#######.#.#.#.#.#.#.#."});
+    add_row('0);
+
+    // A run that reaches column 23 next to closing fragments in columns 25
+    // to 31
+    for (int k = 0; k < 12; k++) begin
+      hit = 32'hAA00_0000;
+      hit[2*k] = 1'b1;
+      add_row(hit);
+      hit = '0;
+      for (int c = 2 * k; c <= 23; c++) hit[c] = 1'b1;
+      add_row(hit);
+      add_row('0);
+    end
+  endfunction
+
   // Driver: a row is presented only after slice_hold was sampled low
   int ready_percent = 100;
   int valid_percent = 100;
@@ -496,6 +556,16 @@ module strip_tb;
   longint hold_cycles = 0;
   int errors = 0;
 
+  // Send cycle of every row, for the link cadence
+  longint sent_cycle [$];
+  bit sent_follows [$];
+  longint last_sent = -10;
+  longint last_link = -10;
+
+  // Records formed (closes and overflows of each link word) less records sent
+  int waiting = 0;
+  int most_waiting = 0;
+
   always_ff @(posedge clk) begin
     cycles <= cycles + 1;
     if (!rst_n) begin
@@ -504,6 +574,8 @@ module strip_tb;
       row_t r;
       r = rows.pop_front();
       model_row(r);
+      sent_cycle.push_back(cycles);
+      sent_follows.push_back(r.follows);
       slice_valid <= 1'b1;
       slice_row <= ROW_W'(r.row);
       slice_hit <= r.hit;
@@ -536,6 +608,39 @@ module strip_tb;
         end
       end
     end
+    // The close queue holds at most CLOSE_DEPTH records
+    if (rst_n) begin
+      int formed;
+      formed = 0;
+      if (link_valid) begin
+        formed = int'(link_overflows);
+        for (int e = 0; e < D; e++) formed += int'(link_closed[e]);
+      end
+      waiting = waiting + formed - int'(clo_valid);
+      if (waiting > most_waiting) most_waiting = waiting;
+      if (waiting > CLOSE_DEPTH) begin
+        $display("ERROR %0d records wait in the strip, more than %0d", waiting, CLOSE_DEPTH);
+        errors++;
+      end
+    end
+    if (rst_n && link_valid) begin
+      longint sent;
+      bit follows;
+      sent = sent_cycle.size() != 0 ? sent_cycle.pop_front() : -1;
+      follows = sent_follows.size() != 0 ? sent_follows.pop_front() : 1'b0;
+      if (follows) begin
+        if (sent != last_sent + 1) begin
+          $display("ERROR row %0d was not sent right after the row before it", link_row);
+          errors++;
+        end else if (cycles != last_link + 1) begin
+          $display("ERROR row %0d applied %0d cycles after the row before it, which meets no hold rule",
+                   link_row, cycles - last_link);
+          errors++;
+        end
+      end
+      last_sent = sent;
+      last_link = cycles;
+    end
     if (rst_n && link_valid) begin
       link_t got;
       links_seen <= links_seen + 1;
@@ -564,7 +669,13 @@ module strip_tb;
       end
     end
     if (errors > 10) begin
-      $display("FAIL too many errors");
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (cycles > watchdog_cycles) begin
+      $display("ERROR watchdog at %0d cycles", cycles);
+      $display("BENCH FAIL");
       $finish;
     end
   end
@@ -584,12 +695,59 @@ module strip_tb;
     end
   endtask
 
+  // A row that spills into merged-away entries, then a row in which all ten
+  // fragments continue. The second row meets no hold rule: with the queue
+  // empty the room is 16 less the new fragments of the spilling row, at
+  // least 12, and only ten entries can close. It must be applied in the
+  // cycle after the first, so its link word follows at once.
+  task automatic spill_cadence();
+    string spills[$] = '{
+      "#.#...#...#########.#.#.#.#.#.#.",
+      "#...#.#...#########.#.#.#.#.#.#.",
+      "..#.#.#...#########.#.#.#.#.#.#.",
+      "#.#.#.....#########.#.#.#.#.#.#.",
+      "#.#.#.#...#########.#.#.#.#.#...",
+      "......#...#########.#.#.#.#.#.#."};
+    foreach (spills[i]) begin
+      bit [C-1:0] spill;
+      bit [C-1:0] next;
+      add_gap(3);
+      add_lines('{"..........#.#.#.#.#.#.#.#.#.#..."});
+      spill = '0;
+      for (int c = 0; c < C; c++) spill[c] = spills[i][c] == "#";
+      add_row(spill);
+
+      // One pixel in each fragment
+      next = spill & ~32'h0007_F800;
+      add_row(next, 1'b1);
+      add_row('0);
+      run_until_empty(1000);
+    end
+  endtask
+
   int random_rows = 20000;
+  int seed = 1;
+  longint watchdog_cycles = 2_000_000;
 
   initial begin
     void'($value$plusargs("rows=%d", random_rows));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    watchdog_cycles = 200_000 + 100 * longint'(random_rows);
     repeat (20) @(posedge clk);
     rst_n <= 1'b1;
+    repeat (4) @(posedge clk);
+
+    // Allocation corners and the cadence after a spilling row, at full rate
+    corner_rows();
+    run_until_empty(10000);
+    spill_cadence();
+
+    // Dense rows while clo_ready stays low, so the close queue fills up
+    ready_percent = 0;
+    for (int i = 0; i < 60; i++) add_row(i % 3 == 2 ? 32'h0 : random_hits(50));
+    repeat (400) @(posedge clk);
+    ready_percent = 100;
+    run_until_empty(10000);
 
     // Directed shapes at full rate
     directed_rows();
@@ -633,9 +791,10 @@ module strip_tb;
     end
 
     repeat (20) @(posedge clk);
-    $display("rows %0d, records %0d, links %0d, errors %0d", links_seen, records_seen, links_seen, errors);
-    if (errors == 0) $display("PASS");
-    else $display("FAIL");
+    $display("rows %0d, records %0d, most records waiting %0d, errors %0d",
+             links_seen, records_seen, most_waiting, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
     $finish;
   end
 
