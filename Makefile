@@ -39,7 +39,7 @@ define openroad_stage
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1)/$(2).tcl 2>&1 | tee build/$(1)/logs/$(2).log
 endef
 
-.PHONY: all platform synth floorplan global_place place cts route finish abstract strip \
+.PHONY: all platform synth floorplan global_place place cts global_route route finish abstract strip \
         check-floorplan check-floorplan-bad check-clock-gates-bad early-strip design-lists signoff-design ci ci-checks ci-list clean-strip
 
 all: place
@@ -78,7 +78,7 @@ $(STRIP_DIR)/2_floorplan.odb: $(STAMP_DIR)/strip_floorplan.sha
 # CI places without timing (see global_place.tcl)
 GPL_TIMING_DRIVEN ?= 1
 export GPL_TIMING_DRIVEN
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_global_place.sha,$(STRIP_DIR)/2_floorplan.odb flow/clu_strip/config.tcl flow/clu_strip/global_place.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_global_place.sha,$(STRIP_DIR)/2_floorplan.odb flow/clu_strip/config.tcl flow/clu_strip/global_place.tcl flow/clu_strip/congestion_relief.tcl flow/clu_strip/grt_layers.tcl))
 $(STRIP_DIR)/3_1_gpl.odb: $(STAMP_DIR)/strip_global_place.sha
 	$(call openroad_stage,clu_strip,global_place)
 
@@ -90,7 +90,11 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/strip_cts.sha,$(STRIP_DIR)/3_place.odb flo
 $(STRIP_DIR)/4_cts.odb: $(STAMP_DIR)/strip_cts.sha
 	$(call openroad_stage,clu_strip,cts)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_route.sha,$(STRIP_DIR)/4_cts.odb flow/clu_strip/route.tcl flow/clu_strip/grt_layers.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_global_route.sha,$(STRIP_DIR)/4_cts.odb flow/clu_strip/global_route.tcl flow/clu_strip/grt_layers.tcl))
+$(STRIP_DIR)/5_1_grt.odb: $(STAMP_DIR)/strip_global_route.sha
+	$(call openroad_stage,clu_strip,global_route)
+
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_route.sha,$(STRIP_DIR)/5_1_grt.odb flow/clu_strip/route.tcl))
 $(STRIP_DIR)/5_route.odb: $(STAMP_DIR)/strip_route.sha
 	$(call openroad_stage,clu_strip,route)
 
@@ -135,6 +139,7 @@ floorplan: $(STRIP_DIR)/2_floorplan.odb
 global_place: $(STRIP_DIR)/3_1_gpl.odb
 place: $(STRIP_DIR)/3_place.odb
 cts: $(STRIP_DIR)/4_cts.odb
+global_route: $(STRIP_DIR)/5_1_grt.odb
 route: $(STRIP_DIR)/5_route.odb
 finish: $(STRIP_DIR)/6_final.gds
 abstract: $(STRIP_DIR)/clu_strip.lef $(STRIP_DIR)/clu_strip_slow.lib $(STRIP_DIR)/clu_strip_typical.lib $(STRIP_DIR)/clu_strip_fast.lib

@@ -33,7 +33,8 @@ target                 what it does                        writes
 ``global_place``       timing-driven global placement      ``3_1_gpl.odb``
 ``place``              repair and detailed placement       ``3_place.odb``
 ``cts``                clock tree and timing repair        ``4_cts.odb``
-``route``              global and detailed routing         ``5_route.odb``
+``global_route``       global routing, repair on its RC    ``5_1_grt.odb``
+``route``              detailed routing, antennas          ``5_route.odb``
 ``finish``             fill, parasitics, GDS               ``6_final.odb/gds``
 ``abstract``           LEF and one Liberty view a corner   ``clu_strip.lef/lib``
 ``check-floorplan``    floorplan and scan targets          log only
@@ -104,28 +105,60 @@ bring:
   the tree),
 * the taps take 0.46 um of every 28 um of row, or 1.6% of the core.
 
-The core area is then the planned cell area divided by the 40% target
-less the tap share, and the core is 1.5 times taller than wide. The width
-is rounded up to 9.20 um (10 met4 pitches) and the height to 10.88 um
-(four rows). The die adds 5.52 um (12 sites) on the left and right and
-5.44 um (two rows) at the top and bottom for pin access.
+The core area is then the planned cell area divided by the 38% target
+less the tap share, and the core is square. The width is rounded up to
+9.20 um (10 met4 pitches) and the height to 10.88 um (four rows). The die
+adds 5.52 um (12 sites) on the left and right and 5.44 um (two rows) at the
+top and bottom for pin access.
 
-The plan asks for 50% after the tree. We size for 40%, because the strip
-did not route at 50%. R19 and R23 reached 57 to 58% after the tree on a
-die of 829.84 by 1,240.32 um, and their global routes stopped on overflow
-at 114% and 116% of the tracks. On R23's tree database the lowest layer
-reserves we tried (0.30, 0.20, 0.10 and 0.10 on met1 to met4) still
-needed 91% of the tracks, with met2 over 100% across the middle of the
-strip, so no reserve setting would have saved the outline. The merge and
-accumulate stages carry column-wide buses to every entry, and the wire
-length (4.95 m in 60,000 nets at R23) is what sets the area.
+The plan asks for a strip 1.5 times taller than wide at 50% after the tree.
+We size it square at 38%, because the strip did not route either way. R19
+and R23 reached 57 to 58% after the tree on a die of 829.84 by 1,240.32 um,
+and their global routes stopped on overflow at 114% and 116% of the tracks.
+On R23's tree database the lowest layer reserves we tried (0.30, 0.20, 0.10
+and 0.10 on met1 to met4) still needed 91% of the tracks, with met2 over
+100% across the middle of the strip, so no reserve setting would have saved
+the outline. R24 and R25 then used the tall outline at 40% (1,023.04 by
+1,534.08 um). With reserves that suit the detailed router (0.5, 0.3, 0.1 and
+0.1) its placement still overflowed by 29,076 on the vertical layers (met2
+at 85%, met4 at 76%) while met1 and met3 had room (67% and 69%), and the
+detailed route left 201,422 violations. The strip's wires mostly run from
+the slice pins on the north edge through the run finder, merge and
+accumulate stages to the outputs on the south edge, and the vertical layers
+have fewer tracks than the horizontal ones (met2 and met4 at 0.46 and 0.92
+um pitch against 0.34 and 0.68 on met1 and met3). The square outline
+shortens those wires. The merge and accumulate stages carry column-wide
+buses to every entry, and the wire length is what sets the area.
 
-For the frozen netlist (R24, eb995b9) the cells take 385,785 um2 with
-5,419 flops. The scan twins add 33,906 um2, and tree and repair bring the
-total to 579,174 um2. At 40% less the tap share that needs 1,509,951 um2,
-which rounds to a core of 1,012.00 by 1,523.20 um (a die of 1,023.04 by
-1,534.08 um, 1.569 mm2) at a planned utilization of 39.2%. The numbers of
-each run are in ``reports/2_floorplan.outline.txt``.
+Three outlines were placed from the same netlist and compared on the
+placement stage's congestion estimate (reserves 0.5, 0.3, 0.1 and 0.1, five
+overflow iterations):
+
+======================  ===========  ==========  ===========  ==========
+outline                 density      usage       overflow     setup (ns)
+======================  ===========  ==========  ===========  ==========
+1.5:1 at 40% (R25)      0.45         74.4%       29,076       -1.119
+1.2:1 at 36%            0.45         62.0%       17,426       -1.107
+1.2:1 at 36%            0.39         62.8%        7,421       -2.056
+1:1 at 38%              0.45         61.7%        8,655       -1.460
+1:1 at 38% (R27)        0.41         64.1%        7,554       -1.481
+======================  ===========  ==========  ===========  ==========
+
+The first row is R25's tree database routed with these reserves and three
+overflow iterations, next to R24's placed slack. At a
+density well above the utilization the placer packed the cells into a block
+in the middle of the core and left its edges empty, so the density is set
+a little above the utilization. Placement with the placer's routability
+mode lowered the overflow on the tall outline (17,785 with timing, 8,244
+without), but it raised the target density to make room for the inflated
+cells and lost 1.8 to 4 ns of setup, so it is not used.
+
+For the netlist with the carried-group reset (R27, a23843d) the cells take
+386,324 um2 with 5,419 flops. The scan twins add 33,906 um2, and tree and
+repair bring the total to 579,918 um2. At 38% less the tap share that
+needs 1,595,060 um2, which rounds to a core of 1,269.60 by 1,272.96 um (a
+die of 1,280.64 by 1,283.84 um, 1.644 mm2) at a planned utilization of
+37.5%. The numbers of each run are in ``reports/2_floorplan.outline.txt``.
 
 The pins are placed as follows.
 
@@ -164,14 +197,31 @@ Placement
 
 Global placement first places the cells coarsely without the pins, then
 places the pins that are not fixed, and then runs timing-driven global
-placement at a density of 0.45, a little above the utilization so that
+placement at a density of 0.41, a little above the utilization so that
 the cells spread over the whole core. ``GPL_TIMING_DRIVEN=0`` leaves out the
 timing-driven part, which CI does because it judges constraints and the
-floorplan rather than slack. The placement stage fans out the tie
-cells, repairs slew and capacitance, legalizes and checks the supplies.
-It also runs a global route as a congestion estimate, with the routing
-stage's layer adjustments (0.25, 0.10, 0.05 and 0.05 on met1 to met4),
-which are never given to the placer.
+floorplan rather than slack.
+
+The merge stage's closure and owner logic has more wires per cell than the
+rest of the strip, and at the target density it crowds a few hundred
+micrometres in the upper west of the core. After the timing-driven pass the
+stage therefore estimates congestion with a global route (five overflow
+iterations, the routing stage's reserves), and puts a partial placement
+blockage over every 50 um tile with an overflow of 10 or more. A tile keeps
+100% of its area less a quarter of its overflow, between 65% and 90%. A
+second, wirelength-driven pass from the same placement then spreads those
+cells, and the blockages are removed before the scan chains are stitched
+(``reports/3_1_gpl.relief.txt`` lists the tiles). The second pass runs
+without timing, because its virtual repair stopped in the legaliser on the
+blockages (signal 8 in ``dpl::Opendp::pointOffMacro``). On R27's first
+placement the relief took the placement stage's congestion estimate from
+7,554 to 2,582 (68.5% of the tracks), and the placed slack from -1.481 to
+-2.757 ns.
+
+The placement stage fans out the tie cells, repairs slew and capacitance,
+legalizes and checks the supplies. It also runs a global route as a
+congestion estimate, with the routing stage's layer adjustments (0.5, 0.3,
+0.1 and 0.1 on met1 to met4), which are never given to the placer.
 
 Clock tree
 ----------
@@ -236,13 +286,13 @@ table of resources and usage for each layer and the overflow summed over
 edges in ``5_1_grt.congestion.rpt``. The placement stage writes the same
 report as its congestion estimate, where overflow is allowed.
 
-The strip's global router sees reduced capacity on its layers (0.25, 0.10,
-0.05 and 0.05 on met1 to met4). Larger reserves speed up detailed routing,
-but the strip has no tracks to spare for them. These settings are read
-only from the placement stage's estimate on, because the placer would read
-them too. With them the router puts much of the strip's horizontal wire on
-met1 (1.5 m of 5.3 m in R25), and the detailed router's first pass left
-97,606 met1 shorts there.
+The strip's global router sees reduced capacity on its layers (0.5, 0.3,
+0.1 and 0.1 on met1 to met4). These settings are read only from the
+placement stage's estimate on, because the placer would read them too.
+With the earlier 0.25, 0.10, 0.05 and 0.05 the router put 1.5 m of the
+strip's 5.3 m of wire on met1 (R25), and the detailed router's first pass
+left 97,606 met1 shorts there, so met1 now keeps half its tracks for pin
+access.
 
 The top reserves 0.30 of met1 and nothing above. With the strip's values
 the top's estimate overflowed on met1 to met5 in the logic between the
@@ -256,23 +306,27 @@ in three passes. Neither level has a detailed route that converges yet.
 The detailed router's iterations can be bounded with ``DROUTE_END_ITER``
 for a trial that must end with a layout.
 
-Before the global route the stage repairs slew and capacitance once more
-on placement estimates, since the hold buffers are new, and legalizes.
-Repair on global-route parasitics was tried at the top and dropped:
-every new buffer reroutes its net at once, so repair_design had not ended
-after 10 minutes, and detailed placement in incremental routing mode
-stopped with a segmentation fault. Timing is therefore repaired at the
-clock tree stage only. The slew margin is 20%. A margin of 50%, which
-would leave room for the antenna diodes (they have broken the slew limit
-at a top on this kit with 30%), had not ended after 8 minutes at the top.
-At the top, antennas are then repaired on the global routes (five
-iterations, 30% ratio margin), and the result is ``5_1_grt.odb``. The
-strip repairs them only after the detailed route, because on R25's global
-routes the repair inserted 5,143 diodes and its incremental reroute of
-4,534 nets had not ended after 40 minutes. The detailed router
-works on met1 to met4 in the strip and met1 to met5 at the top. Each
-antenna repair after it costs another detailed route, so it runs only
-when the router left violations.
+Global and detailed routing are separate stages (``5_1_grt.odb`` and
+``5_route.odb``), so that a detailed route can start again from the saved
+global route. Before the global route the stage repairs slew and
+capacitance once more on placement estimates, since the hold buffers are
+new, and legalizes. In the strip the global-route stage then repairs slew,
+capacitance, setup and hold on global-route parasitics, legalizes, and
+routes the touched nets again incrementally, because placement estimates
+missed the detours of the crowded middle by several nanoseconds (R25: -2.408
+ns after the tree, -9.836 ns on the global routes). At the top this repair
+was tried and dropped: every new buffer rerouted its net at once, so
+repair_design had not ended after 10 minutes, and detailed placement in
+incremental routing mode stopped with a segmentation fault. The slew margin
+is 20%. A margin of 50%, which would leave room for the antenna diodes
+(they have broken the slew limit at a top on this kit with 30%), had not
+ended after 8 minutes at the top. At the top, antennas are then repaired
+on the global routes (five iterations, 30% ratio margin). The strip repairs
+them only after the detailed route, because on R25's global routes the
+repair inserted 5,143 diodes and its incremental reroute of 4,534 nets had
+not ended after 40 minutes. The detailed router works on met1 to met4 in
+the strip and met1 to met5 at the top. Each antenna repair after it costs
+another detailed route, so it runs only when the router left violations.
 
 Each stage prints a summary line and writes it to
 ``reports/<stage>.summary.txt``: slack at each corner, overflow, routing

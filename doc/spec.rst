@@ -576,24 +576,27 @@ outline is derived from that netlist by the floorplan script.
 
 One RTL change came after the freeze, for a failing four-state test: the
 run finder's carried groups (``out_carry``) have a reset. The strip then
-synthesizes to 386,324 um2 (44,947 cells, 5,419 flops), which leaves the
-outline as it was.
+synthesizes to 386,324 um2 (44,947 cells, 5,419 flops).
 
 =============================  ===============================
 figure                         value
 =============================  ===============================
-strip die                      1,023.04 x 1,534.08 um
-strip die area                 1.569 mm2
-strip core                     1,012.00 x 1,523.20 um
-utilization after placement    38% (R24)
-utilization after the tree     40% (R25)
-top die                        4,173.12 x 2,752.64 um (R26)
+strip die                      1,280.64 x 1,283.84 um
+strip die area                 1.644 mm2
+strip core                     1,269.60 x 1,272.96 um
+utilization after placement    36% (R27)
+utilization after the tree     38% (R27)
+top die                        5,203.52 x 2,502.40 um (R27)
 =============================  ===============================
 
-The plan sizes the strip for 50% after the tree. At that size (829.84 x
-1,240.32 um, 57% after the tree) the strip did not route: its global
-routes stopped at 114% and 116% of the tracks, and on the same database
-the smallest layer reserves still needed 91%, with met2 over its tracks
-across the middle of the strip. The outline is therefore sized for 40%
-after the tree. This is a deviation from the plan, and it makes the top
-die about twice the planned width.
+The plan sizes the strip 1.5 times taller than wide for 50% after the
+tree. At that size (829.84 x 1,240.32 um, 57% after the tree) the strip
+did not route: its global routes stopped at 114% and 116% of the tracks,
+and on the same database the smallest layer reserves still needed 91%,
+with met2 over its tracks across the middle of the strip. At 40% on the
+same aspect (1,023.04 x 1,534.08 um, R24 and R25) the vertical layers still
+overflowed while the horizontal ones had room, because the strip's wires
+run mostly from its north edge to its south edge. The outline is therefore
+square and sized for 38% after the tree. This is a deviation from the plan
+in both aspect and utilization, and it makes the top die about 2.5 times
+the planned width.

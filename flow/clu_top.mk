@@ -5,7 +5,7 @@ TOP_STAGE_TCL := flow/clu_top/setup.tcl $(wildcard flow/common/*.tcl)
 STRIP_VIEWS := $(STRIP_DIR)/clu_strip.lef $(STRIP_DIR)/clu_strip_slow.lib $(STRIP_DIR)/clu_strip_fast.lib
 SRAM_LIBS := $(foreach name,$(SRAMS),$(PLATFORM_DIR)/$(name)_TT_1p8V_25C.lib)
 
-.PHONY: picture top-synth top-floorplan top-global_place top-place top-cts top-route top-finish early-top clean-top
+.PHONY: picture top-synth top-floorplan top-global_place top-place top-cts top-global_route top-route top-finish early-top clean-top
 
 # Synthesis, with the strips as black boxes
 $(eval $(call stamp_rule,$(STAMP_DIR)/top_synth.sha,$(TOP_RTL) flow/synth/synth.tcl flow/synth/cell_count.tcl $(SRAM_VIEWS)))
@@ -38,7 +38,11 @@ $(TOP_DIR)/4_cts.odb: $(STAMP_DIR)/top_cts.sha
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_top/cts.tcl 2>&1 | tee $(TOP_DIR)/logs/cts_hold_$$corner.log; \
 	done
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_route.sha,$(TOP_DIR)/4_cts.odb flow/clu_top/route.tcl flow/clu_top/grt_layers.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_global_route.sha,$(TOP_DIR)/4_cts.odb flow/clu_top/global_route.tcl flow/clu_top/grt_layers.tcl))
+$(TOP_DIR)/5_1_grt.odb: $(STAMP_DIR)/top_global_route.sha
+	$(call openroad_stage,clu_top,global_route)
+
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_route.sha,$(TOP_DIR)/5_1_grt.odb flow/clu_top/route.tcl))
 $(TOP_DIR)/5_route.odb: $(STAMP_DIR)/top_route.sha
 	$(call openroad_stage,clu_top,route)
 
@@ -72,6 +76,7 @@ top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-global_place: $(TOP_DIR)/3_1_gpl.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-cts: $(TOP_DIR)/4_cts.odb
+top-global_route: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-finish: $(TOP_DIR)/6_final.gds
 

@@ -4,11 +4,12 @@ set repo_root [file normalize [file join [file dirname [info script]] ..]]
 source $repo_root/flow/clu_strip/config.tcl
 
 # Targets
+# The strip's outline is square at 38%, see the strip's config.tcl
 array set target {
-  utilization 0.40
+  utilization 0.38
   utilization_low 0.25
   utilization_high 0.55
-  aspect 1.5
+  aspect 1.0
   aspect_tolerance 0.05
   strip_top_layer met4
   strip_supply_pin_layer met4

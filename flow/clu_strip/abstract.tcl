@@ -25,6 +25,26 @@ foreach line [split $text \n] {
 if {$inputs == 0} {
   error "abstract: no input pins in $lef"
 }
+
+# Obstructions
+# Before routing only met1 and met4 carry shapes, so an abstract of the
+# tree stage left met2 and met3 open and the top routed over the strip
+# (R26). Every layer up to the strip's top layer is blocked over the whole
+# outline instead, which makes the abstract the same at every stage.
+set die [[ord::get_db_block] getDieArea]
+set rect [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / 1000.0}] [expr {[$die yMin] / 1000.0}] \
+  [expr {[$die xMax] / 1000.0}] [expr {[$die yMax] / 1000.0}]]
+set text [join $patched \n]
+if {![regexp {\n  OBS\n.*?\n  END\n} $text]} {
+  error "abstract: no obstruction section in $lef"
+}
+set obstruction "\n  OBS\n"
+foreach layer {li1 met1 met2 met3 met4} {
+  append obstruction "    LAYER $layer ;\n$rect\n"
+}
+append obstruction "  END\n"
+regsub {\n  OBS\n.*?\n  END\n} $text $obstruction text
+set patched [split $text \n]
 set handle [open $lef w]
 puts -nonewline $handle [join $patched \n]
 close $handle

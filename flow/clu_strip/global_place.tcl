@@ -19,6 +19,20 @@ if {![info exists ::env(GPL_TIMING_DRIVEN)] || $::env(GPL_TIMING_DRIVEN)} {
   global_placement -density $::strip(place_density)
 }
 
+# Congestion relief
+# A second, wirelength-driven pass from this placement spreads the crowded
+# tiles. With timing, its virtual repair stopped in the legaliser on the
+# partial blockages (signal 8 in dpl::Opendp::pointOffMacro).
+source [file join [file dirname [info script]] grt_layers.tcl]
+source [file join [file dirname [info script]] congestion_relief.tcl]
+set congestion [stage_report 3_1_gpl.congestion.rpt]
+global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $congestion
+set relief [relieve_congestion $congestion [stage_report 3_1_gpl.relief.txt]]
+if {[llength $relief]} {
+  global_placement -skip_initial_place -density $::strip(place_density)
+  remove_relief $relief
+}
+
 # Scan chains
 source $::repo_root/flow/common/scan.tcl
 scan_stitch [list clk_core {0 1}] [stage_report 3_1_gpl.scan_chains.txt]
