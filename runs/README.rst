@@ -293,6 +293,26 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - see the record
      - 48,481
      - 8,144,142 placed, 8,267,508 after the tree, with macros
+   * - R27
+     - 486e9b7
+     - strip
+     - square outline at 38%, congestion relief, tree, global route with repair
+     - -1.929 placed, -3.415 after the tree, -5.250 on global routes
+     - -0.364 placed, 0.051 after the tree
+     - 3,393 placed (69.2%), 4,033 global route (74.7%)
+     - see the record
+     - 44,947
+     - 599,942 placed, 645,644 after the tree, scan
+   * - R27
+     - 486e9b7
+     - top
+     - placement at 0.47 then 0.40 around the square strips, tree, global route
+     - -0.885 placed at 0.47, -1.061 at 0.40; -1.886 after the tree
+     - -1.031 placed, 0.045 after the tree
+     - 0 (global route)
+     - 76,731 after three passes at 0.47 (stopped)
+     - 48,481
+     - 8,487,819 placed, with macros
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement
@@ -307,7 +327,8 @@ the faster accumulate stage (``r12_strip_hold_scan.rst``), R20 to R23 two
 squarings, a kept adder and the hold's counts, with R19's clock tree and global route
 (``r20_strip_tree_route.rst``), R24 and R25 the 40% outline and split clock
 gates (``r24_strip_outline.rst``), R26 the top around the 40% strips
-(``r26_top_large_strip.rst``).
+(``r26_top_large_strip.rst``), R27 the square strip, congestion relief and
+the top around it (``r27_square_strip.rst``).
 
 WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
 uncertainty. The R01 depth-16 run was placed by a timing-driven global

@@ -17,8 +17,11 @@ set ::top(clock_min_layer) met3
 # The join logic between the shape tables placed at 0.55 in a dense block
 # with free rows all round it, and met1 crowded there in the detailed
 # route of the R08 trial. R26 placed at -0.171 ns with 0.55, -0.314 ns
-# with 0.47 and -0.736 ns with 0.40.
-set ::top(place_density) 0.47
+# with 0.47 and -0.736 ns with 0.40. At 0.47 on the wider die of R27 the
+# join logic reached 73% in its densest 100 um tiles after the tree, and the
+# detailed route stalled (114,219, 79,576 and 76,731 violations after its
+# first three passes), so the density is 0.40.
+set ::top(place_density) 0.40
 
 proc read_top_lef {} {
   read_platform_lef $::sram_names
