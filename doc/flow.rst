@@ -294,17 +294,19 @@ strip's 5.3 m of wire on met1 (R25), and the detailed router's first pass
 left 97,606 met1 shorts there, so met1 now keeps half its tracks for pin
 access.
 
-The top reserves 0.30 of met1 and nothing above. With the strip's values
-the top's estimate overflowed on met1 to met5 in the logic between the
-SRAMs and stopped with GRT-0229 in the router's overflow iterations (a
-usage counter wrapped to 65535, a router defect). Without any reserve the
-R08 trial routed globally at about 15% of the tracks, but the detailed
-router then had 124,589 violations after its first pass, 95,458 of them on
-met1, which carried 1.6 m of the 3.8 m of wire. With 0.30 on met1 the
-same trial's first pass left 82,923, and R26 fell from 112,067 to 71,484
-in three passes. Neither level has a detailed route that converges yet.
-The detailed router's iterations can be bounded with ``DROUTE_END_ITER``
-for a trial that must end with a layout.
+The top uses the strip's reserves on met1 to met3 and none on met4 and
+met5. Without any reserve the R08 trial routed globally at about 15% of the
+tracks, but the detailed router then had 124,589 violations after its
+first pass, 95,458 of them on met1, which carried 1.6 m of the 3.8 m of
+wire. With 0.30 on met1 alone R27's first pass left 114,219 violations at
+a placement density of 0.47 and 102,882 at 0.40, and the first stalled at
+76,731 after three passes. With the strip's reserves the same tree database
+routed globally without overflow at 23% of the tracks and the first pass
+left 73,278. On the narrower die of R26, 0.45 on met1 had pushed nets
+across the SRAMs, and the strip's set had stopped the router with GRT-0229
+(a usage counter wrapped to 65535, a router defect). The detailed router's
+iterations can be bounded with ``DROUTE_END_ITER`` for a trial that must
+end with a layout.
 
 Global and detailed routing are separate stages (``5_1_grt.odb`` and
 ``5_route.odb``), so that a detailed route can start again from the saved

@@ -113,3 +113,29 @@ the fast corner also misses setup, on paths from ``clk_ctrl`` registers
 (``ratio_lo``) into the lanes: ``clk_ctrl`` leaves the divider through the
 clock mux ``u_ctrl_mux``, which drives 31 loads with a 1.99 ns slew at the
 slow corner.
+
+Detailed routes
+---------------
+
+The strip's detailed route started from R27's global route (5_1_grt.odb,
+8 threads, iterations bounded at 8 with ``DROUTE_END_ITER=8``). Violations
+after each pass:
+
+::
+
+  pass       0       1       2       3      4      5      6
+  strip  80,547  49,582  47,024  18,248  8,931  5,989  4,376
+
+against R25's 201,422 after its first pass on the tall outline with met1
+at 0.25. The route converges, but more slowly from the fourth pass on.
+
+The top's detailed route was tried on R27's second tree database (density
+0.40) with two sets of reserves, 6 threads:
+
+::
+
+  reserves met1-met3     usage   first pass
+  0.30, 0, 0             17.2%   102,882 (0.47: 114,219, then 79,576, 76,731)
+  0.5, 0.3, 0.1          23.4%    73,278
+
+The strip's reserves are now the top's as well.

@@ -1,13 +1,13 @@
 # Global-route layer adjustments for the top
-# met1 keeps 70% of its tracks. With no reserve the global router put 1.6 m
-# of the 3.8 m of wire on met1, up to 43 guides in a 6.9 um cell of about
-# 15 free tracks where the cells are densest, and the detailed router's
-# first pass left 124,589 violations (95,458 on met1). With 0.30 it left
-# 82,923 (45,313 on met1) on the same placement, which is still far from
-# converging. Larger reserves leave more overflow: the strip's set stopped
-# the router with GRT-0229, and 0.45 on met1 alone pushed nets across the
-# SRAMs. Applied only after placement, because the placer reads them too.
-set_global_routing_layer_adjustment met1 0.30
+# The same reserves as the strip's. With no reserve the global router put
+# 1.6 m of the 3.8 m of wire on met1 and the detailed router's first pass
+# left 124,589 violations (R08 trial). With 0.30 on met1 alone R27's first
+# pass left 102,882, and with these 73,278 on the same tree database, with
+# no overflow on the wider die of the square strips (23% of the tracks).
+# Applied only after placement, because the placer reads them too.
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.1
 
 # Global route with a congestion report
 # Writes the router's layer table and the overflow by 100 um tile to
