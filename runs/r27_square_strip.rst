@@ -123,11 +123,18 @@ after each pass:
 
 ::
 
-  pass       0       1       2       3      4      5      6
-  strip  80,547  49,582  47,024  18,248  8,931  5,989  4,376
+  pass       0       1       2       3      4      5      6      7      8
+  strip  80,547  49,582  47,024  18,248  8,931  5,989  4,376  3,538  2,753
 
 against R25's 201,422 after its first pass on the tall outline with met1
 at 0.25. The route converges, but more slowly from the fourth pass on.
+After the ninth pass 2,753 were left (1,305 met1 and 458 met2 shorts, 769
+met1 and 179 met2 spacing), with 5.28 m of wire (met1 1.46 m, met2 1.75 m,
+met3 1.27 m, met4 0.80 m). The antenna repair then found 28 nets and left
+7, and the detailed route that follows it started again from the global
+routes instead of the routed design (73,633 violations at 60% of its first
+pass). The stage now writes ``5_2_route.odb`` after the first detailed
+route, so that this work is kept.
 
 The top's detailed route was tried on R27's second tree database (density
 0.40) with two sets of reserves, 6 threads:

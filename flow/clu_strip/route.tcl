@@ -14,9 +14,12 @@ proc route_in_detail {} {
   detailed_route -output_drc [stage_report 5_route.drc.rpt] -droute_end_iter $::droute_end_iter -verbose 1
 }
 route_in_detail
+write_stage 5_2_route.odb
 
 # Each later antenna repair costs another detailed route, so it runs only
-# when the router left violations.
+# when the router left violations. That route starts again from the global
+# routes (R27: 73,633 violations at 60% of its first pass after the strip's
+# first route had ended at 2,753), so 5_2_route.odb keeps the first one.
 if {[check_antennas] > 0} {
   repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
   route_in_detail
