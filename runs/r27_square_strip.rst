@@ -131,18 +131,22 @@ at 0.25. The route converges, but more slowly from the fourth pass on.
 After the ninth pass 2,753 were left (1,305 met1 and 458 met2 shorts, 769
 met1 and 179 met2 spacing), with 5.28 m of wire (met1 1.46 m, met2 1.75 m,
 met3 1.27 m, met4 0.80 m). The antenna repair then found 28 nets and left
-7, and the detailed route that follows it started again from the global
-routes instead of the routed design (73,633 violations at 60% of its first
-pass). The stage now writes ``5_2_route.odb`` after the first detailed
-route, so that this work is kept.
+7, and the detailed route that follows it did not continue from the routed
+design: it stood at 152,012 violations after its first pass, and was
+stopped. The route stage now repairs antennas only on a route that ended
+clean, and writes ``5_2_route.odb`` after the first detailed route.
 
 The top's detailed route was tried on R27's second tree database (density
 0.40) with two sets of reserves, 6 threads:
 
 ::
 
-  reserves met1-met3     usage   first pass
-  0.30, 0, 0             17.2%   102,882 (0.47: 114,219, then 79,576, 76,731)
-  0.5, 0.3, 0.1          23.4%    73,278
+  reserves met1-met3     usage   passes 0, 1, 2
+  0.30, 0, 0             17.2%   102,882 (0.47: 114,219, 79,576, 76,731)
+  0.5, 0.3, 0.1          23.4%    73,278, 35,912
+
+With the strip's reserves the second pass halved the violations, where
+met1 at 0.30 had stalled. The run was stopped after two passes to give the
+strip's route the cores.
 
 The strip's reserves are now the top's as well.

@@ -14,13 +14,15 @@ proc route_in_detail {} {
   detailed_route -output_drc [stage_report 5_route.drc.rpt] -droute_end_iter $::droute_end_iter -verbose 1
 }
 route_in_detail
-write_stage 5_2_route.odb
+set first_drc [detailed_route_num_drvs]
 
-# Each later antenna repair costs another detailed route, so it runs only
-# when the router left violations. That route starts again from the global
-# routes (R27: 73,633 violations at 60% of its first pass after the strip's
-# first route had ended at 2,753), so 5_2_route.odb keeps the first one.
-if {[check_antennas] > 0} {
+# Antennas
+# The detailed route after a repair does not continue from the routed
+# design: in R27 the strip's first route had ended at 2,753 violations and
+# the one after the repair stood at 152,012 after its first pass. The
+# repair therefore runs only on a route that ended clean, and a route with
+# violations left is kept as it is, its antennas listed.
+if {$first_drc == 0 && [check_antennas] > 0} {
   repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
   route_in_detail
 }
