@@ -136,6 +136,23 @@ design: it stood at 152,012 violations after its first pass, and was
 stopped. The route stage now repairs antennas only on a route that ended
 clean, and writes ``5_2_route.odb`` after the first detailed route.
 
+The route was then run again from the same global route with this stage
+(14 threads, bounded at eleven passes). The first nine passes repeated the
+figures above exactly, and the last two gave 2,325 and 1,100:
+
+::
+
+  5_route: 1100 routing violations, 1123 antenna violations (1301 at global route)
+  met1: 561 shorts, 361 spacing; met2: 103 shorts, 73 spacing; mcon: 2 cut spacing
+  5.28 m of wire
+
+Almost all of the 1,100 lie in the strip's north-west corner (x 0 to
+400 um, y 600 to 1,200 um), where the global route ended with its
+overflow. The rest of the strip routed clean. The corner holds the skid's
+slot registers and the run finder's slot and link outputs under the slice
+pins, and it is the next thing to relieve. The antennas were not repaired,
+because the route did not end clean.
+
 The top's detailed route was tried on R27's second tree database (density
 0.40) with two sets of reserves, 6 threads:
 
