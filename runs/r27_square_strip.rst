@@ -167,3 +167,27 @@ met1 at 0.30 had stalled. The run was stopped after two passes to give the
 strip's route the cores.
 
 The strip's reserves are now the top's as well.
+
+Finish and sign-off of the strip
+--------------------------------
+
+The finish stage, the GDS merge and the views ran on this route as
+committed (``6_final.gds`` 107 MB, every LEF cell matched). The abstract
+written from ``6_final.odb`` is byte for byte the one written from the tree
+stage.
+
+::
+
+  6_final slow: setup -4.537 ns (TNS -1989.1), hold 0.161 ns
+  6_final fast: setup 3.987 ns, hold 0.016 ns
+  views: clock tree path 1.68 to 2.33 ns slow, 0.62 to 0.88 ns fast
+
+``signoff run signoff/clu_strip.toml -j 8`` at 2b0d9f5 on this layout ended
+``SIGNOFF OPEN clu_strip (not signed off): 20 passed; open: routing,
+antenna, drc, lvs, slack, clocks, electrical, record``. Against R25's
+layout: DRC 334 errors (274 m1.2, 45 m2.2) instead of about 25,000, LVS 92
+shorts instead of 695, 19 slew and 3 capacitance misses instead of 1,967 and
+381, hold met, setup -4.569 ns instead of -9.937 ns. Bench, gate
+simulation, equivalence, the RTL comparison, coverage, mutants, crossings,
+power and IR drop passed. Every miss has its R27 figure in
+``signoff/pending``.
