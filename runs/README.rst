@@ -300,7 +300,7 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - -1.929 placed, -3.415 after the tree, -5.250 on global routes
      - -0.364 placed, 0.051 after the tree
      - 3,393 placed (69.2%), 4,033 global route (74.7%)
-     - see the record
+     - 1,100 router, 334 signoff DRC
      - 44,947
      - 599,942 placed, 645,644 after the tree, scan
    * - R27
