@@ -78,11 +78,11 @@ $(STRIP_DIR)/2_floorplan.odb: $(STAMP_DIR)/strip_floorplan.sha
 # CI places without timing (see global_place.tcl)
 GPL_TIMING_DRIVEN ?= 1
 export GPL_TIMING_DRIVEN
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_global_place.sha,$(STRIP_DIR)/2_floorplan.odb flow/clu_strip/config.tcl flow/clu_strip/global_place.tcl flow/clu_strip/congestion_relief.tcl flow/clu_strip/grt_layers.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_global_place.sha,$(STRIP_DIR)/2_floorplan.odb flow/clu_strip/config.tcl flow/clu_strip/global_place.tcl flow/clu_strip/congestion_relief.tcl flow/clu_strip/grt_layers.tcl flow/common/routing.tcl))
 $(STRIP_DIR)/3_1_gpl.odb: $(STAMP_DIR)/strip_global_place.sha
 	$(call openroad_stage,clu_strip,global_place)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_place.sha,$(STRIP_DIR)/3_1_gpl.odb flow/clu_strip/place.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_place.sha,$(STRIP_DIR)/3_1_gpl.odb flow/clu_strip/place.tcl flow/clu_strip/grt_layers.tcl flow/common/routing.tcl))
 $(STRIP_DIR)/3_place.odb: $(STAMP_DIR)/strip_place.sha
 	$(call openroad_stage,clu_strip,place)
 
@@ -90,11 +90,11 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/strip_cts.sha,$(STRIP_DIR)/3_place.odb flo
 $(STRIP_DIR)/4_cts.odb: $(STAMP_DIR)/strip_cts.sha
 	$(call openroad_stage,clu_strip,cts)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_global_route.sha,$(STRIP_DIR)/4_cts.odb flow/clu_strip/global_route.tcl flow/clu_strip/grt_layers.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_global_route.sha,$(STRIP_DIR)/4_cts.odb flow/clu_strip/global_route.tcl flow/clu_strip/grt_layers.tcl flow/common/routing.tcl))
 $(STRIP_DIR)/5_1_grt.odb: $(STAMP_DIR)/strip_global_route.sha
 	$(call openroad_stage,clu_strip,global_route)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_route.sha,$(STRIP_DIR)/5_1_grt.odb flow/clu_strip/route.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_route.sha,$(STRIP_DIR)/5_1_grt.odb flow/clu_strip/route.tcl flow/common/routing.tcl))
 $(STRIP_DIR)/5_route.odb: $(STAMP_DIR)/strip_route.sha
 	$(call openroad_stage,clu_strip,route)
 

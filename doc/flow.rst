@@ -328,7 +328,32 @@ them only after the detailed route, because on R25's global routes the
 repair inserted 5,143 diodes and its incremental reroute of 4,534 nets had
 not ended after 40 minutes. The detailed router works on met1 to met4 in
 the strip and met1 to met5 at the top. Each antenna repair after it costs
-another detailed route, so it runs only when the router left violations.
+another detailed route, so it runs only on a route that ended without
+violations (see Detailed-route rounds).
+
+Detailed-route rounds
+~~~~~~~~~~~~~~~~~~~~~
+
+The detailed router continues from a routed design. Run again on R27's
+routed strip (1,100 violations), its first pass kept the 1,100 and worked
+only where they were, in 74 s on 4 threads. But each run starts the
+router's schedule of passes again, and its first passes, which rip up
+little, gained almost nothing: 1,100, 1,100, 1,100, 976 and 913 after five
+passes, then 889, 889, 889 and 877 in a third run (R28). Moving cells
+undoes this: with the 4,265 cells under the markers padded by two sites
+and legalized (4,949 nets unrouted), the first pass ended at 62,917
+violations with an incremental global route in the same session and at
+44,815 without it, near a fresh route's 80,547. So the route stage runs
+the router once, with its full schedule of up to 64 passes (R27's bound
+of eleven passes had stopped it while it still halved the count), and
+writes ``5_2_route.odb`` after it.
+
+An antenna repair on a routed design unroutes only the nets it repairs.
+On R27's routed strip one iteration at a 30% margin found 1,908 nets,
+inserted 5,389 diodes, moved 92 cells and left the other 60,704 nets
+wired. At the top (R28) the first route ended clean after 17 passes, and
+the repair's five iterations inserted 1,647 diodes on 243 nets; the route
+after it (full schedule again) started from that routed design.
 
 Each stage prints a summary line and writes it to
 ``reports/<stage>.summary.txt``: slack at each corner, overflow, routing

@@ -25,7 +25,7 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/top_global_place.sha,$(TOP_DIR)/2_floorpla
 $(TOP_DIR)/3_1_gpl.odb: $(STAMP_DIR)/top_global_place.sha
 	$(call openroad_stage,clu_top,global_place)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_place.sha,$(TOP_DIR)/3_1_gpl.odb flow/clu_top/place.tcl flow/clu_top/grt_layers.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_place.sha,$(TOP_DIR)/3_1_gpl.odb flow/clu_top/place.tcl flow/clu_top/grt_layers.tcl flow/common/routing.tcl))
 $(TOP_DIR)/3_place.odb: $(STAMP_DIR)/top_place.sha
 	$(call openroad_stage,clu_top,place)
 
@@ -38,11 +38,11 @@ $(TOP_DIR)/4_cts.odb: $(STAMP_DIR)/top_cts.sha
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_top/cts.tcl 2>&1 | tee $(TOP_DIR)/logs/cts_hold_$$corner.log; \
 	done
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_global_route.sha,$(TOP_DIR)/4_cts.odb flow/clu_top/global_route.tcl flow/clu_top/grt_layers.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_global_route.sha,$(TOP_DIR)/4_cts.odb flow/clu_top/global_route.tcl flow/clu_top/grt_layers.tcl flow/common/routing.tcl))
 $(TOP_DIR)/5_1_grt.odb: $(STAMP_DIR)/top_global_route.sha
 	$(call openroad_stage,clu_top,global_route)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_route.sha,$(TOP_DIR)/5_1_grt.odb flow/clu_top/route.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_route.sha,$(TOP_DIR)/5_1_grt.odb flow/clu_top/route.tcl flow/common/routing.tcl))
 $(TOP_DIR)/5_route.odb: $(STAMP_DIR)/top_route.sha
 	$(call openroad_stage,clu_top,route)
 

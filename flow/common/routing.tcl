@@ -1,0 +1,112 @@
+# Routing procedures shared by both levels
+
+# Global route with a congestion report
+# Writes the router's layer table and the overflow by 100 um tile to
+# reports/STAGE.congestion.txt, also when the router stops on congestion
+# (GRT-0116) or fails, and then passes the router's error on.
+proc route_globally {stage args} {
+  set regions [stage_report $stage.congestion.rpt]
+  file delete $regions
+  utl::teeStringBegin
+  set failed [catch {global_route -verbose -congestion_report_file $regions {*}$args} message]
+  set text [utl::teeStringEnd]
+
+  set table {}
+  set inside 0
+  foreach line [split $text \n] {
+    if {[string match *GRT-0096* $line]} {
+      set inside 1
+    }
+    if {$inside} {
+      lappend table $line
+      if {[string match Total* $line]} {
+        break
+      }
+    }
+  }
+  if {![llength $table]} {
+    set table [list "no congestion table from the global router: $message"]
+  }
+
+  # Overflow by tile, from the router's list of congested edges
+  array set tiles {}
+  if {[file exists $regions]} {
+    set handle [open $regions]
+    while {[gets $handle line] >= 0} {
+      if {[regexp {violation type: (\w+)} $line -> direction]} {
+        set direction [string tolower $direction]
+      } elseif {[regexp {overflow:(\d+)} $line -> count]} {
+      } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\)} $line -> x y]} {
+        set key [format "%5d %5d %-10s" [expr {int($x / 100) * 100}] [expr {int($y / 100) * 100}] $direction]
+        if {![info exists tiles($key)]} {
+          set tiles($key) 0
+        }
+        incr tiles($key) $count
+      }
+    }
+    close $handle
+  }
+  set hotspots {}
+  foreach key [array names tiles] {
+    lappend hotspots [list $key $tiles($key)]
+  }
+  set hotspots [lsort -integer -decreasing -index 1 $hotspots]
+
+  # The router lists at most 10,000 congested edges in each direction, so
+  # the tiles can add up to less than the table's total.
+  set handle [open [stage_report $stage.congestion.txt] w]
+  puts $handle [join $table \n]
+  puts $handle "\nOverflow by 100 um tile (x and y of the lower left corner in um), worst 20 of [llength $hotspots]:"
+  foreach entry [lrange $hotspots 0 19] {
+    lassign $entry key count
+    puts $handle [format "  %s  %6d" $key $count]
+  }
+  close $handle
+
+  if {$failed} {
+    error "$stage: global route failed, see [stage_report $stage.congestion.txt]: $message"
+  }
+}
+
+# Detailed route, antenna repair and summary of the route stage
+# DROUTE_END_ITER bounds the router's passes for a trial that must end with
+# a layout, violations and all; by default the router runs its full
+# schedule of up to 64 passes. The router continues from a routed design,
+# but each call starts its schedule again, whose first passes gain little
+# (R28), so the route runs once to its end. The layers come from
+# set_routing_layers in the session settings.
+proc route_in_detail {} {
+  set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+  detailed_route -output_drc [stage_report 5_route.drc.rpt] -droute_end_iter $end_iter -verbose 1
+}
+
+proc route_stage {} {
+  set global_antennas [check_antennas]
+  route_in_detail
+  set first_drc [detailed_route_num_drvs]
+  # The first route is kept, since the one after an antenna repair can
+  # take as long again
+  write_stage 5_2_route.odb
+
+  # Antennas
+  # The repair unroutes the nets it repairs, and the route after it
+  # reroutes them among the routed ones: at the top 243 nets and 1,647
+  # diodes left 33,677 violations after the first pass (R28). It runs only
+  # on a route that ended clean; a route with violations left is kept as
+  # it is, its antennas listed.
+  if {$first_drc == 0 && [check_antennas] > 0} {
+    repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
+    route_in_detail
+  }
+  set antennas [check_antennas -report_file [stage_report 5_route.antenna.rpt]]
+  # The router's own count, since its report lists at most 10,000 markers
+  # of each type
+  set drc [detailed_route_num_drvs]
+  write_stage 5_route.odb
+
+  set summary "5_route: $drc routing violations, $antennas antenna violations ($global_antennas at global route)"
+  set handle [open [stage_report 5_route.summary.txt] w]
+  puts $handle $summary
+  close $handle
+  puts $summary
+}
