@@ -726,7 +726,9 @@ Other benches
   in a copy of the strip netlist and must fail. It ran on the R07 strip and
   R08 top netlists, and on R27's tree databases (strip chains of 2,709 and
   2,710 flops, the longest top chain 5,047 with the strips' chains inside;
-  strip 37 s, top 757 s of simulation), not yet on routed ones.
+  strip 37 s, top 757 s of simulation), and on the routed netlists of
+  R28's top and R27's strip (``6_final.odb``: strip 34 s, top 724 s of
+  simulation, every chain returned its stream).
 - The strip's unit bench (``tests/unit/strip/run.sh``) runs the strip alone
   against its own model for 20,000 random rows at depths 10 and 16, and the
   sum tree's bench (``tests/unit/sum_tree/run.sh``) checks 200,000 random

@@ -313,6 +313,26 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - 76,731 after three passes at 0.47 (stopped)
      - 48,481
      - 8,487,819 placed, with macros
+   * - R28
+     - fc618b7
+     - top
+     - detailed route to the end from R27's global route, antenna repair, finish, GDS, sign-off
+     - -2.677 extracted
+     - -1.677 slow, -0.666 fast, extracted
+     - 0 (global route)
+     - 0 router; signoff DRC see the record
+     - 48,481
+     - 8,633,991 routed, with macros (67%)
+   * - R28
+     - fc618b7
+     - strip
+     - detailed route from R27's global route with the full schedule (running)
+     - as R27
+     - as R27
+     - 4,033 global route (74.7%)
+     - 31 router after pass 19 (running)
+     - 44,947
+     - as R27
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement
@@ -328,7 +348,8 @@ squarings, a kept adder and the hold's counts, with R19's clock tree and global 
 (``r20_strip_tree_route.rst``), R24 and R25 the 40% outline and split clock
 gates (``r24_strip_outline.rst``), R26 the top around the 40% strips
 (``r26_top_large_strip.rst``), R27 the square strip, congestion relief and
-the top around it (``r27_square_strip.rst``).
+the top around it (``r27_square_strip.rst``), R28 detailed routes to the
+end, the top's layout and sign-off (``r28_routes.rst``).
 
 WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
 uncertainty. The R01 depth-16 run was placed by a timing-driven global

@@ -128,3 +128,41 @@ setup is inside the strips (-4.537 ns, the strip's own miss), and the
 worst flat hold is inside the north band (``capture_hit`` to
 ``capture_tot``, -1.368 ns), between capture registers that the top's
 tree clocks up to 2.1 ns apart.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/clu_top.toml --out build/signoff_r28_top -j 8`` at
+9d79a37's parent (34e6baf, pending rows of R26) on this layout, with the
+strip's R27 views and GDS, took 65 minutes, most of it in DRC:
+
+::
+
+  SIGNOFF FAIL clu_top (not signed off): 17 passed; failed: gatesim,
+  equiv, rtl, macros, routing; open: antenna, drc, lvs, slack, clocks,
+  electrical, levels, goals, record
+
+The five failed checks failed only on their pending rows ("nothing fails
+under the pending row"): equivalence, gate simulation and the RTL
+comparison now pass on the routed top, with the tree stage's fix for the
+shape tables' second clock (4f3a2f6); the routing check passes on the
+clean route, and the strip's LEF matches its layout. Those five rows were
+removed, and the five checks run again with ``--only`` passed
+(``build/signoff_r28_top_recheck``), so with the current rows the run
+reads SIGNOFF OPEN with 22 checks passed. Against R26:
+
+::
+
+  check       R26 (one-pass route)               R28
+  routing     236,262 router violations          clean
+  lvs         1,472 shorts                       the top's own layout clean;
+                                                 the strip inside not shown clean
+  drc         26,972 m1.2, 13,558 m2.2, ...      334, all inside the strip
+  antenna     31 nets                            44 nets
+  slew, slow  1,160 pins                         1,498 pins (worst 4.35 ns at a diode)
+  setup       -2.670 ns                          -2.709 ns (join accumulators)
+  hold        -1.811 ns                          -1.690 ns func, -5.291 ns shift
+  port skew   1.403 ns slow                      2.126 ns slow
+
+Bench, coverage, mutants, crossings, power, IR drop, grid, placement,
+parasitics, corners, constraints, SDC and exceptions passed.
