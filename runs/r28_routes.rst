@@ -166,3 +166,23 @@ reads SIGNOFF OPEN with 22 checks passed. Against R26:
 
 Bench, coverage, mutants, crossings, power, IR drop, grid, placement,
 parasitics, corners, constraints, SDC and exceptions passed.
+
+The top's clock tree, read again
+--------------------------------
+
+The tree stage was run again on copies of R27's placed top (3_place.odb),
+once as committed and once with ``-balance_levels``, against the routed
+strip's views; both were stopped after the tree was built. Both gave the
+same tree as R27: 5.729 ns of setup skew in ``clk_core`` (R27 with the
+tree-stage views: 5.667 ns), from ``u_north_band.capture_valid`` at
+9.232 ns of latency to the north band's clock gates at 3.903 ns. So the
+strip views do not cause the skew. The tree builder's log shows where it
+comes from: it splits ``clk_core`` into a tree for its "macro" sinks, 134
+of them (the 129 ``sdlclkp_4`` clock gates, the four strips and one
+more), clustered "in groups of up to 4 and with maximum cluster diameter
+of 2567.7 um", and a separate tree for the 4,288 registers, built as an
+H-tree of 496 clusters of up to 20 sinks within 50 um. The gated branches
+and the strips hang on a tree whose clusters span half the die. The next
+top tree bounds the macro clusters (``-macro_clustering_size``,
+``-macro_clustering_max_diameter``) and is judged at the tree stage by
+the skew between the north band's capture registers.
