@@ -344,9 +344,11 @@ undoes this: with the 4,265 cells under the markers padded by two sites
 and legalized (4,949 nets unrouted), the first pass ended at 62,917
 violations with an incremental global route in the same session and at
 44,815 without it, near a fresh route's 80,547. So the route stage runs
-the router once, with its full schedule of up to 64 passes (R27's bound
-of eleven passes had stopped it while it still halved the count), and
-writes ``5_2_route.odb`` after it.
+the router once, with its full schedule of up to 64 passes, and writes
+``5_2_route.odb`` after it. R27's bound of eleven passes had stopped the
+strip's route at 1,100 violations while it still halved the count; with
+the full schedule the same global route routed clean after 43 passes
+(R28), the last 20 of them on fewer than 30 violations.
 
 An antenna repair on a routed design unroutes only the nets it repairs.
 On R27's routed strip one iteration at a 30% margin found 1,908 nets,

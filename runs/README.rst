@@ -326,11 +326,11 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
    * - R28
      - fc618b7
      - strip
-     - detailed route from R27's global route with the full schedule (running)
+     - detailed route from R27's global route with the full schedule, antenna repair (running)
      - as R27
      - as R27
      - 4,033 global route (74.7%)
-     - 31 router after pass 19 (running)
+     - 0 router after 43 passes; route after the antenna repair running
      - 44,947
      - as R27
 

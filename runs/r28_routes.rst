@@ -4,7 +4,8 @@ R28: detailed routes to the end, the top's layout and sign-off
 R28 takes R27's databases (486e9b7 netlists and flow, strip square at 38%,
 top at a placement density of 0.40 with the strip's routing reserves)
 through detailed routing without a bound on the router's passes, and the
-top through finish, GDS and sign-off. No RTL, constraint or placement
+top through finish, GDS and sign-off. Both levels' first detailed routes
+ended clean. No RTL, constraint or placement
 changed.
 
 Continuing a routed strip
@@ -33,6 +34,25 @@ passes), which repeats R27's first eleven passes exactly and goes on.
 An antenna repair on the routed strip (one iteration, 30% margin) found
 1,908 nets, inserted 5,389 diodes, moved 92 cells and unrouted only the
 1,908 repaired nets.
+
+The strip's route with the full schedule (8 threads, beside the top's
+route and sign-off):
+
+::
+
+  passes 0-10:  80,547 49,582 47,024 18,248 8,931 5,989 4,376 3,538 2,753
+                2,325 1,100 (R27's eleven passes, repeated exactly)
+  passes 11-42: 658 399 354 319 288 190 189 85 47 32 31 31 29 29 29 29
+                9 7 4 4 4 3 3 3 3 3 3 1 1 1 1 0
+  3 h 56 min, 5.28 m of wire
+
+The north-west corner, where the global route had ended with 4,033
+overflow, routed clean in the end: the later passes of the schedule did
+what R27's bound and the reruns on the routed design could not. The
+antenna check then found 1,120 nets (1,503 pins), and the repair's five
+iterations inserted 5,380, 750, 346, 142 and 18 diodes (6,636). The route
+after the repair was still running when this record was written, so the
+strip's layout, views and sign-off in the README are still R27's.
 
 The top's detailed route
 ------------------------
