@@ -202,7 +202,18 @@ of them (the 129 ``sdlclkp_4`` clock gates, the four strips and one
 more), clustered "in groups of up to 4 and with maximum cluster diameter
 of 2567.7 um", and a separate tree for the 4,288 registers, built as an
 H-tree of 496 clusters of up to 20 sinks within 50 um. The gated branches
-and the strips hang on a tree whose clusters span half the die. The next
-top tree bounds the macro clusters (``-macro_clustering_size``,
-``-macro_clustering_max_diameter``) and is judged at the tree stage by
-the skew between the north band's capture registers.
+and the strips hang on a tree whose clusters span half the die. Bounding the macro clusters made it worse, stopped after the tree again:
+
+::
+
+  macro clusters                 clk_core setup skew   worst pair
+  default (4 within 2,567.7 um)  5.729 ns              capture_valid 9.232 ns, gate 3.903 ns
+  10 within 50 um                7.153 ns              u_strip2/clk_core 8.270 ns (+2.332 inside), gate 3.538 ns
+  4 within 200 um                7.700 ns              u_strip2/clk_core 8.547 ns (+2.332 inside), gate 3.248 ns
+
+The strips' clock pins come 8.3 to 8.5 ns after the root, and the
+register tree is built to meet them, while the clock gates of the north
+band stay near 3.5 ns. The next top tree has to bring the strips' pins
+and the gated branches together (a trunk of its own to the four strips,
+or the gates balanced as registers), judged at the tree stage by the
+skew between the north band's capture registers.
