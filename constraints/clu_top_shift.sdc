@@ -93,3 +93,29 @@ set_false_path -hold -from [get_clocks clk_core] -to $write_sync
 set_max_delay 6.0 -ignore_clock_latency -from [get_clocks clk_rd] -to $read_sync
 # The synchronizer samples asynchronously, so hold is not checked
 set_false_path -hold -from [get_clocks clk_rd] -to $read_sync
+
+# Functional data inputs of the control side's scan flops
+# Scan enable is 1 by case analysis above, so the multiplexer of every
+# scan flop (sky130_fd_sc_hd__sdf*, SCE from scan_en) selects SCD and the
+# flop does not sample D while the chains shift. The kit's views carry the
+# D checks without a condition on SCE, and in this mode clk_ctrl is
+# clk_core through the test mux, so functional paths from clk_core
+# registers into the control side's D pins, such as a counter into the AXI
+# read data, were held to hold (-5.291 ns at the slow corner, R28). Only
+# those clk_core to clk_ctrl paths into D are cut, for hold; the scan
+# paths into SCD, which do cross between the two clocks in the chains,
+# keep every check, and so do the ports.
+set ctrl_scan_data {}
+foreach pin [all_registers -clock clk_ctrl -data_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $pin lib_pin_name] eq "D" &&
+      [string match sky130_fd_sc_hd__sdf* [get_property $cell ref_name]]} {
+    lappend ctrl_scan_data $pin
+  }
+}
+if {[llength $ctrl_scan_data]} {
+  set_false_path -hold -from [get_clocks clk_core] -to $ctrl_scan_data
+} elseif {[llength [get_cells -hierarchical * -filter "ref_name =~ sky130_fd_sc_hd__sdf*"]]} {
+  # A netlist with scan flops but none on clk_ctrl is not this design
+  error "clu_top_shift.sdc: no scan flop on clk_ctrl for the scan data exception"
+}

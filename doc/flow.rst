@@ -252,13 +252,26 @@ from the registers' mean clock arrival. Slew and capacitance are repaired
 first, then setup at both corners as at placement (sizing first, then a
 short buffered pass), then hold with a margin of 0.05 ns.
 
+The top's tree stage first gives every port a buffer of its own
+(``buffer_ports``; clock inputs and ``test_mode``, which is under case
+analysis, are left out), since synthesis's port buffers leave nets that
+still reach logic where the design reads its own outputs, and then splits
+its clock gates by location as the strip does. The tree builder puts every
+clock gate on a "macro" tree and builds each gate's flops a tree of their
+own below it; with R28's gates of up to 650 flops the gated flops came
+3.7 ns after their gate, and the builder delayed the registers' tree to
+9.5 ns to match while the gates themselves sat at 3.9 ns. With copies of
+at most 40 flops the gated and ungated flops' mean latencies lie within
+0.6 ns of each other (R29, ``runs/r29_top_tree.rst``).
+
 The top treats its macros in two ways. The SRAMs' clock pins are taken
 off before the tree is built, because as sinks they were clocked about
 1.5 ns ahead of the top's flops. Afterwards each one joins the leaf net of
 the nearest register of its own clock. The strips stay sinks, and the
 tree builder balances them against their insertion delay, which it reads
 from the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
-their timing views.
+their timing views. Taking them off the tree did not shorten the
+registers' tree (9.5 ns without copies, R29's trials).
 
 Hold at the top needs one session for each corner. With both corners
 loaded, the divided clock ``clk_ctrl`` gets the slow corner's latency up to

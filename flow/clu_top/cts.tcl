@@ -38,6 +38,16 @@ if {[info exists ::env(HOLD_CORNER)]} {
 }
 
 open_top 3_place.odb
+
+# Port buffers
+# Synthesis leaves a buffer on a port's net, but the net still reaches
+# logic where the design reads its own output (rd_data, rd_valid) or where
+# an input meets its first gate directly; sign-off found 38 such ports on
+# R28. Every port gets a buffer of its own here, so that the port's net
+# holds the port and one buffer. The resizer leaves out clock inputs and
+# inputs under case analysis (test_mode), which need none.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+detailed_placement
 estimate_parasitics -placement
 
 # SRAM clock pins leave the tree builder
@@ -66,6 +76,22 @@ foreach wrapper {u_shape0 u_shape1 u_buf_lo u_buf_hi} {
     $iterm disconnect
   }
 }
+
+# Clock gate copies by location, as in the strip
+# The tree builder puts every clock gate on its "macro" tree with the
+# strips and builds each gate's flops a tree of their own below it. R28's
+# north band gates drove 650 flops each, their gated flops came about
+# 3.7 ns after the gate, and the tree builder then clocked the gates
+# 5.7 ns ahead of the registers that launch their enables (R28 record:
+# the top's clock tree, read again). With copies of at most 40 flops,
+# tried on R27's placement and stopped after the tree, the gated flops'
+# mean latency came within 0.6 ns of the ungated ones', and the strips'
+# internal clock (pin and the views' 2.33 ns) 0.6 to 1.3 ns ahead of the
+# top's registers (R29 record).
+source $::repo_root/flow/common/clock_gate_clone.tcl
+clone_clock_gates 40 [stage_report 4_cts.clock_gates.txt]
+detailed_placement
+estimate_parasitics -placement
 
 # Tree
 # Strips stay sinks: their clock pins carry the strip tree's insertion

@@ -1,0 +1,82 @@
+R29: the top's clock tree with clock gate copies, port buffers, and the strip's clean route
+==========================================================================================
+
+R29 takes R27's placed top (3_place.odb, 486e9b7 netlist and placement)
+through a new tree stage and R27's global route of the strip through the
+detailed router again, so that the strip's first clean route is kept as a
+database. No RTL or placement changed. The constraints changed in shift
+mode only (functional data inputs of the scan flops, below).
+
+The top's tree, tried on R27's placement
+----------------------------------------
+
+Each trial ran the tree stage's first half on a copy of R27's 3_place.odb
+(the SRAM clock pins taken off and hung on the nearest register's leaf
+after, as in the flow) and stopped after the tree, before any repair. The
+clock arrivals at every register and clock gate clock pin were read at the
+slow corner on placement parasitics (``get_property arrival_max_rise``,
+1 or 2 threads each). Means by group, in ns:
+
+::
+
+  trial                         gates  ungated   north band   capture    strips' clock
+                                copies  (u_join)  gated flops  registers  pins (+2.33 inside)
+  e  strips off the tree         -      9.49      8.34         9.61       (off)
+  f  strips off, no insertion    -      6.39      9.09         6.06       (off)
+     delay
+  g  copies of 40, strips off   200     7.53      7.49         8.01       (off)
+  h  copies of 40, strips off,  200     6.30      7.12         6.12       (off)
+     no insertion delay
+  i  copies of 40, strips on    200     7.78      7.66         8.22       4.12-4.80
+
+R28's stage, built the same way with the strips on the tree and no
+copies, had clocked the north band's ``capture_valid`` at 9.232 ns and the
+north band's gates at 3.903 ns, the strips' pins 8.3 to 8.5 ns after the
+root when the macro clusters were bounded (R28 record). The strips do not
+cause the long tree: without them (e) the registers'
+tree still sits at 9.5 ns, because the tree builder puts every clock gate
+on its "macro" tree, builds each gate's flops a tree of their own below
+it (650 flops for each of the five skid gates of the north band, 3.7 ns
+deep), and then delays the registers' tree to match. Without insertion
+delays (f) nothing is balanced, and the gated flops come 2.7 ns after the
+ungated ones. With the gates split into copies of at most 40 flops by
+location (the strip's procedure), the gated branches are short and the
+tree builder's balance holds: in trial i the gated and ungated flops'
+means lie within 0.6 ns of each other, and the strips' internal clock
+(pin arrival plus the views' 2.33 ns) within 0.6 to 1.3 ns ahead of the
+top's registers. The capture registers' spread about their mean is 0.57 ns
+in trial i against the port-skew limit of 0.5 ns.
+
+Trial i is the flow's new tree stage (``flow/clu_top/cts.tcl``): clock
+gate copies of at most 40 flops before the tree, the strips kept as sinks.
+
+Port buffers
+------------
+
+R28's sign-off found 38 top ports whose nets reach logic with no buffer
+between: synthesis puts a buffer on each port's net, but the net still
+feeds logic where the design reads its own outputs (``rd_data``,
+``rd_valid``) or where an input meets its first gate (AXI address and
+ready inputs, ``rd_ready``, the raw resets). The tree stage now starts
+with ``buffer_ports`` on inputs and outputs: 657 input and 120 output
+buffers (``buf_4``) on R27's placement, then legalized.
+
+Shift mode: the control side's functional data inputs
+-----------------------------------------------------
+
+R28's worst shift-mode hold miss (-5.291 ns, ``overflows_count[7]`` into
+``s_axi_rdata[7]/D``) is a functional path: with ``scan_en`` at 1 every
+scan flop's multiplexer selects SCD, but the kit's views carry the D
+checks without a condition on SCE, and in this mode ``clk_ctrl`` is
+``clk_core`` through the test mux. The shift constraints now cut hold from
+``clk_core`` into the D pins of the scan flops on ``clk_ctrl`` (110 pins on
+R28's netlist), and only there; the scan paths into SCD and the ports keep
+every check. A first version that cut hold into every scan flop's D pin
+failed sign-off's ``constrained`` check (696 row and scan input ports lost
+their hold check) and drew a note that a false path inside one clock
+needs a proof, so it was narrowed. On R28's layout and the strip's R27
+views, ``signoff --only sdc,exceptions,constrained`` passes (3 checks, 138
+excepted endpoints), and ``--early`` on the synthesized top passes. In an
+OpenROAD session on R28's final database (slow corner, placement
+parasitics) the shift-mode hold worst moved from the AXI read data to the
+join's capture slots (-1.33 ns).
