@@ -553,6 +553,16 @@ driven by ``buf_4`` and every output drives 10 fF. Uncertainty is 0.4 ns
 for setup and 0.05 ns for hold, and the derates are 5% early and late on
 cells and nets.
 
+The top has one file a mode. In ``constraints/clu_top_shift.sdc``
+``test_mode`` and ``scan_en`` are held high, so ``clk_ctrl`` is ``clk_core``
+through the test mux and every scan flop takes SCD. The kit's views carry
+the D checks of the scan flops without a condition on SCE, so functional
+paths from ``clk_core`` registers into the control side's D pins were held
+to hold in this mode (-5.291 ns into the AXI read data, R28). Hold from
+``clk_core`` into the D pins of the scan flops on ``clk_ctrl`` is cut there,
+and only there: the scan paths into SCD, which cross between the two
+clocks in the chains, and the ports keep every check (R29).
+
 Checks
 ------
 

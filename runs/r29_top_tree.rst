@@ -80,3 +80,66 @@ excepted endpoints), and ``--early`` on the synthesized top passes. In an
 OpenROAD session on R28's final database (slow corner, placement
 parasitics) the shift-mode hold worst moved from the AXI read data to the
 join's capture slots (-1.33 ns).
+
+The top's tree stage, global and detailed route
+-----------------------------------------------
+
+The tree stage with port buffers and gate copies (flow of 2f381d7, 4
+threads) split the 136 gates with 200 copies and built 2,525 tree
+buffers. In the sessions with one corner loaded it reads setup -2.885 ns
+(TNS -4,509.7) and hold 0.119 ns at the slow corner, and setup 4.370 ns
+and hold 0.050 ns at the fast corner, against R27's -1.886 ns (TNS
+-2,395.8). The worst paths are the join's link logic into the copies of
+its slot gates: 12.4 ns of logic from ``head_west_current`` and a gate
+clocked 2.7 ns before the register that launches its enable. The tree
+stage's clock arrivals are those of trial i above: the capture registers'
+mean is 8.225 ns and their latest 8.789 ns (0.564 ns above the mean, the
+port-skew limit being 0.5 ns).
+
+With both corners loaded, the stage's own summary reads -6.025 ns, on the
+AXI inputs and outputs timed against ``clk_ctrl_out``, whose latency then
+mixes the corners (the generated clock on ``ctrl_clk_o`` now passes the
+new output buffer); with the slow corner alone those paths have 0.945 ns
+and more. Repair in the two-corner session works on them in vain.
+
+Global route (4 threads): no overflow; 19 antenna nets after the repair
+on the global routes. Detailed route (4 threads, full schedule): clean
+after 17 passes in 1 h 55 min, 5.98 m of wire.
+
+::
+
+  passes 0-16: 71,722 36,136 32,235 9,514 3,068 1,619 1,132 717 582 489
+               269 77 20 14 14 14 0
+
+The antenna check on the detailed route found 272 nets (294 pins), where
+the global routes had shown 19. The repair and the route after it were
+stopped after their first minute, and the layout is finished from the
+first clean route (``5_2_route.odb``): R28's route after the repair had
+taken 93 minutes on 7 threads, and this pass had to finish and sign off
+both levels first.
+
+The strip's first clean route, kept
+-----------------------------------
+
+R28's clean strip route was not kept: that run had been started with a
+route stage that wrote no database between the first route and the
+antenna repair, and the route after the repair had not ended when the
+session stopped. The route stage writes ``5_2_route.odb`` after the first
+route (97078c7, shared procedures of 34e6baf), and R29 ran it again from
+R27's global route (route stage of 34e6baf, 11 threads). The 43 passes repeat R28's exactly, counts and all, and end
+clean after 3 h 37 min, 5.28 m of wire and 651,067 vias:
+
+::
+
+  80,547 49,582 47,024 18,248 8,931 5,989 4,376 3,538 2,753 2,325 1,100
+  658 399 354 319 288 190 189 85 47 32 31 31 29 29 29 29 9 7 4 4 4 3 3
+  3 3 3 3 1 1 1 1 0
+
+The route stage went on to its antenna repair; it was stopped there and
+the strip finished from ``5_2_route.odb``, with 1,120 antenna nets left
+(the second route after R28's repair of 6,636 diodes would have taken
+hours more). Extracted: setup -4.535 ns (TNS -1,989.4) and hold
+0.161 ns at the slow corner, setup 3.987 ns and hold 0.015 ns at the fast
+corner; the GDS (107 MB) matched every LEF cell, and the abstract and
+the three one-corner views were written from ``6_final.odb`` (clock tree
+paths 1.683 to 2.332 ns slow, 0.625 to 0.876 ns fast).
