@@ -5,7 +5,7 @@ TOP_STAGE_TCL := flow/clu_top/setup.tcl $(wildcard flow/common/*.tcl)
 STRIP_VIEWS := $(STRIP_DIR)/clu_strip.lef $(STRIP_DIR)/clu_strip_slow.lib $(STRIP_DIR)/clu_strip_fast.lib
 SRAM_LIBS := $(foreach name,$(SRAMS),$(PLATFORM_DIR)/$(name)_TT_1p8V_25C.lib)
 
-.PHONY: picture top-synth top-floorplan top-global_place top-place top-cts top-global_route top-route top-finish early-top clean-top
+.PHONY: picture picture-strip-routed top-synth top-floorplan top-global_place top-place top-cts top-global_route top-route top-finish early-top clean-top
 
 # Synthesis, with the strips as black boxes
 $(eval $(call stamp_rule,$(STAMP_DIR)/top_synth.sha,$(TOP_RTL) flow/synth/synth.tcl flow/synth/cell_count.tcl $(SRAM_VIEWS)))
@@ -96,3 +96,10 @@ picture: $(TOP_DIR)/3_place.odb $(STRIP_DIR)/clu_strip.lef scripts/layout_pictur
 	  $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 	PICTURE_DEF=$(TOP_DIR)/3_place.def PICTURE_PNG=doc/layout_top_placed.png PICTURE_LEFS="$(abspath $(TOP_LEFS))" \
 	  $(PYTHON_EXE) scripts/layout_picture.py >> $(TOP_DIR)/logs/picture.log 2>&1
+
+# Picture of the routed strip's metal (met4, met2, then met3 on top), from
+# its GDS, committed as doc/layout_strip_routed.png. The GDS is read as it
+# stands, so that a stale stamp does not rebuild the strip.
+picture-strip-routed: scripts/gds_picture.py
+	PICTURE_GDS=$(STRIP_DIR)/6_final.gds PICTURE_PNG=doc/layout_strip_routed.png \
+	  PICTURE_LAYERS="71/20 #e8c050 69/20 #e07070 70/20 #60b060" $(PYTHON_EXE) scripts/gds_picture.py

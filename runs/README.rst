@@ -333,6 +333,26 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - 0 router after 43 passes; route after the antenna repair running
      - 44,947
      - as R27
+   * - R29
+     - 2f381d7
+     - top
+     - tree with port buffers and clock gate copies, global and detailed route (first clean route kept), finish, GDS, sign-off
+     - -2.885 tree (slow corner alone); -3.070 extracted
+     - 0.119 slow, 0.050 fast at the tree; -1.105 slow, -0.488 fast extracted
+     - 0 (global route)
+     - 0 router after 17 passes
+     - 48,481
+     - see the record
+   * - R29
+     - route stage of 34e6baf
+     - strip
+     - R28's route again from R27's global route, kept (5_2_route.odb), finish, GDS, views, sign-off with --record
+     - -4.535 extracted
+     - 0.161 slow, 0.015 fast extracted
+     - 4,033 global route (74.7%)
+     - 0 router after 43 passes; signoff DRC and LVS clean
+     - 44,947
+     - as R27
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement
@@ -349,7 +369,9 @@ squarings, a kept adder and the hold's counts, with R19's clock tree and global 
 gates (``r24_strip_outline.rst``), R26 the top around the 40% strips
 (``r26_top_large_strip.rst``), R27 the square strip, congestion relief and
 the top around it (``r27_square_strip.rst``), R28 detailed routes to the
-end, the top's layout and sign-off (``r28_routes.rst``).
+end, the top's layout and sign-off (``r28_routes.rst``), R29 the top's
+tree with clock gate copies and the strip's kept clean route
+(``r29_top_tree.rst``).
 
 WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
 uncertainty. The R01 depth-16 run was placed by a timing-driven global

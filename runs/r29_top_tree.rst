@@ -143,3 +143,72 @@ hours more). Extracted: setup -4.535 ns (TNS -1,989.4) and hold
 corner; the GDS (107 MB) matched every LEF cell, and the abstract and
 the three one-corner views were written from ``6_final.odb`` (clock tree
 paths 1.683 to 2.332 ns slow, 0.625 to 0.876 ns fast).
+
+Sign-off, flat timing and measurements on the R29 layouts
+----------------------------------------------------------
+
+Strip (``signoff run signoff/clu_strip.toml -j 4 --record``, after the
+rows for routing, DRC and LVS shorts were removed from the pending list,
+since a first full run found nothing under them)::
+
+  SIGNOFF OPEN clu_strip (not signed off): 23 passed; open: antenna,
+  slack, clocks, electrical
+
+Routing, DRC and LVS pass for the first time (R27: 1,100 router
+violations, 334 DRC errors, 92 shorts). Open: 1,120 antenna nets; setup
+-4.568 ns (981 endpoints) from ``find_link`` into the run finder's gate
+copies, hold met; port-register skew 0.731 ns slow against 0.3 ns; 19
+slew and 3 capacitance misses at the slow corner and 128 ports without a
+buffer. The run wrote the strip's 15 figures to ``runs/signoff.csv``.
+
+Top (``signoff run signoff/clu_top.toml -j 6``). The run was killed by
+the kernel for memory (its main process held 12 GB while the strip's run,
+the hold ECO trial below and the DRC deck ran beside it), after 27 of its
+checks and before DRC. Of those, 23 passed: routing, equivalence, gate
+simulation, the RTL comparison, mutants, macros, crossings, the shift
+constraints' checks and the top's own LVS among them. Open:
+
+::
+
+  check        R29                                       R28
+  antenna      272 nets                                  44 nets
+  slack        setup -3.066 ns (4,050 endpoints),       -2.709 ns,
+               hold -1.118 ns slow, -0.407 ns fast,     -1.690 ns func,
+               shift hold as func                       -5.291 ns shift
+  clocks       port skew 1.266 ns slow, 0.758 ns typ;   2.126 ns, 1.316 ns;
+               73 clock pins over 150 ps (228 ps)       2,935 (517 ps)
+  electrical   1,623 slew, 3 capacitance, no port       1,498, 3, 38 ports
+               without a buffer
+  lvs          the strip inside has no SIGNOFF PASS     the same
+
+The checks the run did not reach (DRC, levels, goals, record, frozen,
+rebuilt, faults) were started again alone into
+``build/signoff_r29_top_b``.
+
+Flat timing (``make -k measure``, both levels' R29 netlists and SPEF):
+``clk_core`` setup -4.535 ns slow (inside the strips), hold -1.105 ns slow
+and -0.407 ns fast; ``slice_hold`` reaches the north band's gate copies
+-1.822 ns late at the slow corner; the skew between communicating
+registers is 3.378 ns slow and 1.190 ns fast, the worst pair being a
+strip's ``slice_hold`` flop and a gate copy's enable, whose clock sits
+ahead of its flops by design. Utilization: strip 41.1%, north band 36.3%,
+join band 21.6%. Static IR drop estimates: 0.021% strip, 0.036% top. The
+scan shift simulation passes all 12 chains of the routed netlists
+(5,111 bits each).
+
+Hold ECO on the routed top
+--------------------------
+
+``flow/clu_top/eco.tcl`` reads the routed top with both corners' extracted
+parasitics, repairs hold at both corners (``clk_ctrl`` aside, as in the
+tree stage), legalizes only the new and resized cells, reroutes their
+nets and writes ``5_3_eco.odb``; ``FINISH_SOURCE=5_3_eco.odb`` finishes
+from it. On a copy of R29's route (3 threads) the repair found 2,223
+endpoints and ended at +0.050 ns with 28 hold buffers and 8 resized
+cells, which moved 3,994 um in all (33.8 um at most). Its first detailed
+route stopped after ten minutes with DRT-1231 (a pin of a cell next to a
+new buffer without an access point), on a net that had not been touched.
+The stage now also reroutes the nets of every cell within 3 um of a
+changed one and, on DRT-1231, the nets of the named pin's cell, then
+routes again; that second trial was still routing when this record was
+written.

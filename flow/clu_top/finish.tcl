@@ -31,7 +31,8 @@ if {[info exists ::env(REPORT_CORNER)]} {
 }
 
 set ::clock_tree_built 1
-open_top 5_route.odb
+# The routed database, or the hold ECO's (FINISH_SOURCE=5_3_eco.odb)
+open_top [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "5_route.odb"}]
 
 filler_placement $::fill_cells
 global_connect
