@@ -208,7 +208,14 @@ endpoints and ended at +0.050 ns with 28 hold buffers and 8 resized
 cells, which moved 3,994 um in all (33.8 um at most). Its first detailed
 route stopped after ten minutes with DRT-1231 (a pin of a cell next to a
 new buffer without an access point), on a net that had not been touched.
-The stage now also reroutes the nets of every cell within 3 um of a
-changed one and, on DRT-1231, the nets of the named pin's cell, then
-routes again; that second trial was still routing when this record was
-written.
+The second trial also rerouted the nets of every cell within 3 um of a
+changed one (the same repair, 28 buffers) and, on DRT-1231, the nets of
+the named pin's cell, then routed again in the same session. It stopped
+on the same pin (``u_join.u_engine.tag[39]`` RESET_B) after the same ten
+minutes, and the route after it started over on the whole design: 85,646
+violations after its first pass, against 71,722 for the top's first
+route from the global routes. It was stopped. The stage now gives each
+new or resized cell a site of padding on either side before legalizing,
+and stops with the pin's name instead of routing again in the same
+session; that version was running on a copy at the commit of this
+paragraph.

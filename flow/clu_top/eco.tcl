@@ -51,6 +51,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# A site of room on each side of a new or resized cell, so that it does
+# not take the access of a routed neighbour's pins (the first trial stopped
+# in the router on such a pin, DRT-1231)
+set_placement_padding -instances [lmap inst $changed {$inst getName}] -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock]} {
@@ -63,8 +67,7 @@ check_placement -verbose -report_file_name [stage_report 5_3_eco.check_placement
 # A cell placed next to a routed one can leave a pin of the neighbour
 # without an access point, and the router then stops with DRT-1231, on a
 # net that was not touched (seen here on the first trial). The nets of
-# every cell within 3 um of a changed one are rerouted as well, and a pin
-# that still has no access has its net rerouted in a further round.
+# every cell within 3 um of a changed one are rerouted as well.
 proc eco_net_set {insts} {
   set nets {}
   foreach inst $insts {
@@ -112,38 +115,24 @@ eco_destroy_wires $nets
 global_route -end_incremental
 global_connect
 
-# The router's error carries only its code, so the pin comes from the log
-set rounds 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {route_in_detail} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# The router's error carries only its code, so a pin without access is
+# read from the log and named in the error. A second route in the same
+# session, after the first stopped, started over on the whole design
+# (85,646 violations after its first pass), so there is no retry here.
+utl::teeStringBegin
+set failed [catch {route_in_detail} message]
+set text [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {Pin (\S+) does not have access point} $text -> pin]} {
+    error "eco: detailed route stopped, $pin has no access point ($message)"
   }
-  incr rounds
-  if {$rounds > 5 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
-    error "eco: detailed route stopped: $message"
-  }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || $iterm eq ""} {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-  }
-  if {$iterm eq "NULL" || $iterm eq ""} {
-    error "eco: no pin $pin in the design, after: $message"
-  }
-  puts "eco: round $rounds, rerouting the nets of [[$iterm getInst] getName]"
-  global_route -start_incremental
-  set extra [eco_net_set [list [$iterm getInst]]]
-  eco_destroy_wires $extra
-  set nets [dict merge $nets $extra]
-  global_route -end_incremental
+  error "eco: detailed route stopped: $message"
 }
 set drc [detailed_route_num_drvs]
 write_stage 5_3_eco.odb
 
-set summary [format "5_3_eco: %d cells new or resized, %d nets rerouted, %d routing violations, %d further rounds; before: hold %.3f ns slow, %.3f ns fast, setup %.3f ns slow (extracted)" \
-  [llength $changed] [dict size $nets] $drc $rounds $hold_before_slow $hold_before_fast $setup_before]
+set summary [format "5_3_eco: %d cells new or resized, %d nets rerouted, %d routing violations; before: hold %.3f ns slow, %.3f ns fast, setup %.3f ns slow (extracted)" \
+  [llength $changed] [dict size $nets] $drc $hold_before_slow $hold_before_fast $setup_before]
 set handle [open [stage_report 5_3_eco.summary.txt] w]
 puts $handle $summary
 close $handle
