@@ -181,9 +181,14 @@ constraints' checks and the top's own LVS among them. Open:
                without a buffer
   lvs          the strip inside has no SIGNOFF PASS     the same
 
-The checks the run did not reach (DRC, levels, goals, record, frozen,
-rebuilt, faults) were started again alone into
-``build/signoff_r29_top_b``.
+The checks the run did not reach were run again alone
+(``--only drc,levels,goals,record,frozen,rebuilt,faults``, 41 minutes,
+most of it DRC): DRC found nothing on the merged GDS, the strip inside
+counted as passed from its own run, and failed only because R28's
+pending row for DRC no longer covered anything (the row is removed);
+levels is open (the strip's run is OPEN); goals and record need the
+bench's and the other checks' figures, which a run of these checks alone
+does not make; frozen, rebuilt and faults have nothing to judge.
 
 Flat timing (``make -k measure``, both levels' R29 netlists and SPEF):
 ``clk_core`` setup -4.535 ns slow (inside the strips), hold -1.105 ns slow

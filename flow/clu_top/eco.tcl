@@ -88,9 +88,21 @@ proc eco_destroy_wires {nets} {
     }
   }
 }
+# ECO_EXTRA_INSTS names cells whose pins the router found without an
+# access point in an earlier trial; their surroundings are rerouted too.
+set around $changed
+if {[info exists ::env(ECO_EXTRA_INSTS)]} {
+  foreach name [split [string trim $::env(ECO_EXTRA_INSTS)]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $inst eq ""} {
+      error "eco: ECO_EXTRA_INSTS names $name, which is not in the design"
+    }
+    lappend around $inst
+  }
+}
 set margin [$block micronsToDbu 3]
 set boxes {}
-foreach inst $changed {
+foreach inst $around {
   set box [$inst getBBox]
   lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
