@@ -209,12 +209,14 @@ parasitics, repairs hold at both corners (``clk_ctrl`` aside, as in the
 tree stage), legalizes only the new and resized cells, reroutes their
 nets and writes ``5_3_eco.odb``; ``FINISH_SOURCE=5_3_eco.odb`` finishes
 from it. On a copy of R29's route (3 threads) the repair found 2,223
-endpoints and ended at +0.050 ns with 28 hold buffers and 8 resized
-cells, which moved 3,994 um in all (33.8 um at most). Its first detailed
+endpoints and ended at +0.050 ns. Its log's last line counts 28 buffers
+and 8 resized cells, but the database it wrote holds 1,041 new cells,
+1,033 of them ``dlygate4sd3_1`` (read by comparing the instances of the
+two databases); legalizing them moved 3,994 um in all (33.8 um at most). Its first detailed
 route stopped after ten minutes with DRT-1231 (a pin of a cell next to a
 new buffer without an access point), on a net that had not been touched.
 The second trial also rerouted the nets of every cell within 3 um of a
-changed one (the same repair, 28 buffers) and, on DRT-1231, the nets of
+changed one (the same repair) and, on DRT-1231, the nets of
 the named pin's cell, then routed again in the same session. It stopped
 on the same pin (``u_join.u_engine.tag[39]`` RESET_B) after the same ten
 minutes, and the route after it started over on the whole design: 85,646
@@ -222,5 +224,29 @@ violations after its first pass, against 71,722 for the top's first
 route from the global routes. It was stopped. The stage now gives each
 new or resized cell a site of padding on either side before legalizing,
 and stops with the pin's name instead of routing again in the same
-session; that version was running on a copy at the commit of this
-paragraph.
+session. With padding alone the third trial stopped on the same pin.
+The fourth named that cell in ``ECO_EXTRA_INSTS``, so that the nets of
+every cell within 3 um of it were rerouted as well (4 threads): the
+router passed it and ended clean, 30,023, 7,267, 5,544 ... 2, 0
+violations, with 10,861 nets rerouted. Finished from ``5_3_eco.odb`` on
+the copy, one corner a session:
+
+::
+
+                        R29 route          after the ECO
+  hold, slow corner     -1.105 ns (TNS     -0.773 ns (TNS -29.4)
+                        -596.0)
+  hold, fast corner     -0.488 ns (TNS     -0.488 ns (TNS -21.7)
+                        -264.6)
+  setup, slow corner    -3.070 ns          -3.106 ns
+  antenna nets          272                269
+
+What is left are two kinds of path the repair did not see as failing: the
+row inputs into the north band's capture registers (``row_tot`` into
+``capture_tot``, -0.773 ns slow and -0.339 ns fast), whose port budgets
+count from the tree's mean arrival, and ``clk_core`` counters into the
+AXI read data on ``clk_ctrl`` (-0.728 ns slow, -0.391 ns fast), which the
+stage leaves aside with both corners loaded and does not yet repair in a
+session of one corner as the tree stage does. The ECO layout is not
+adopted: it has no GDS or sign-off run, and the top's figures in the
+README are R29's route without it.
