@@ -374,6 +374,28 @@ Each stage prints a summary line and writes it to
 ``reports/<stage>.summary.txt``: slack at each corner, overflow, routing
 violations (counted in ``5_route.drc.rpt``) and antenna violations.
 
+Hold ECO on the routed top
+--------------------------
+
+The top's tree is balanced on placement estimates, and its routed tree
+missed hold at the north band (R29: -1.118 ns slow on 1,438 endpoints).
+``make top-eco`` finishes and extracts the routed design one corner a
+session, then ``flow/clu_top/eco.tcl`` reads it with both corners'
+parasitics, repairs hold with ``clk_ctrl`` aside (as in the tree stage),
+legalizes only the new cells with a site of padding each side, destroys
+the wires of every net on a cell within 3 um of a new one, reroutes them
+incrementally and writes ``5_3_eco.odb``, from which the finish stage runs
+(``FINISH_SOURCE``). The router stopped twice on a pin that had lost its
+access point (DRT-1231) until the cell was named in
+``TOP_ECO_EXTRA_INSTS`` so that its surroundings are rerouted too; a
+second route in the same session, after such a stop, started over on the
+whole design (85,646 violations after one pass), so the stage stops with
+the pin's name instead. On R29 the ECO added 1,041 cells (1,033 delay
+cells), rerouted 10,861 nets and ended clean; sign-off hold went to
+-0.798 ns slow on 52 endpoints, the rest being row inputs into the
+capture registers and ``clk_core`` counters into the AXI read data, which
+the two-corner session does not repair.
+
 Finishing and views
 -------------------
 

@@ -5,7 +5,7 @@ TOP_STAGE_TCL := flow/clu_top/setup.tcl $(wildcard flow/common/*.tcl)
 STRIP_VIEWS := $(STRIP_DIR)/clu_strip.lef $(STRIP_DIR)/clu_strip_slow.lib $(STRIP_DIR)/clu_strip_fast.lib
 SRAM_LIBS := $(foreach name,$(SRAMS),$(PLATFORM_DIR)/$(name)_TT_1p8V_25C.lib)
 
-.PHONY: picture picture-strip-routed top-synth top-floorplan top-global_place top-place top-cts top-global_route top-route top-finish early-top clean-top
+.PHONY: picture picture-strip-routed top-eco top-synth top-floorplan top-global_place top-place top-cts top-global_route top-route top-finish early-top clean-top
 
 # Synthesis, with the strips as black boxes
 $(eval $(call stamp_rule,$(STAMP_DIR)/top_synth.sha,$(TOP_RTL) flow/synth/synth.tcl flow/synth/cell_count.tcl $(SRAM_VIEWS)))
@@ -46,10 +46,27 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/top_route.sha,$(TOP_DIR)/5_1_grt.odb flow/
 $(TOP_DIR)/5_route.odb: $(STAMP_DIR)/top_route.sha
 	$(call openroad_stage,clu_top,route)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_finish.sha,$(TOP_DIR)/5_route.odb flow/clu_top/finish.tcl))
+# Hold ECO on the routed design (see eco.tcl): the routed design is
+# finished and extracted one corner a session first, for the parasitics
+# the ECO reads, then the ECO writes 5_3_eco.odb. TOP_ECO_EXTRA_INSTS names
+# the cell whose RESET_B pin lost its access point in R29's third ECO
+# trial (DRT-1231); the nets round it are rerouted too.
+TOP_ECO_EXTRA_INSTS := u_join.u_engine.tag\[39\]$$_DFF_PN0_
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_eco.sha,$(TOP_DIR)/5_route.odb flow/clu_top/finish.tcl flow/clu_top/eco.tcl))
+$(TOP_DIR)/5_3_eco.odb: $(STAMP_DIR)/top_eco.sha
+	$(call openroad_stage,clu_top,finish)
+	for corner in slow fast; do \
+	  BLOCK=clu_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) REPORT_CORNER=$$corner \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_top/finish.tcl 2>&1 | tee $(TOP_DIR)/logs/route_$$corner.log; \
+	done
+	BLOCK=clu_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) ECO_EXTRA_INSTS='$(TOP_ECO_EXTRA_INSTS)' \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_top/eco.tcl 2>&1 | tee $(TOP_DIR)/logs/eco.log
+
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_finish.sha,$(TOP_DIR)/5_3_eco.odb flow/clu_top/finish.tcl))
 # Parasitics and final timing one corner a session (see finish.tcl)
 $(TOP_DIR)/6_final.odb: $(STAMP_DIR)/top_finish.sha
-	$(call openroad_stage,clu_top,finish)
+	BLOCK=clu_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) FINISH_SOURCE=5_3_eco.odb \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_top/finish.tcl 2>&1 | tee $(TOP_DIR)/logs/finish.log
 	for corner in slow fast; do \
 	  BLOCK=clu_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) REPORT_CORNER=$$corner \
 	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_top/finish.tcl 2>&1 | tee $(TOP_DIR)/logs/finish_$$corner.log; \
@@ -78,6 +95,7 @@ top-place: $(TOP_DIR)/3_place.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-global_route: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
+top-eco: $(TOP_DIR)/5_3_eco.odb
 top-finish: $(TOP_DIR)/6_final.gds
 
 # Constraints and taps of the top, before any layout

@@ -247,6 +247,29 @@ row inputs into the north band's capture registers (``row_tot`` into
 count from the tree's mean arrival, and ``clk_core`` counters into the
 AXI read data on ``clk_ctrl`` (-0.728 ns slow, -0.391 ns fast), which the
 stage leaves aside with both corners loaded and does not yet repair in a
-session of one corner as the tree stage does. The ECO layout is not
-adopted: it has no GDS or sign-off run, and the top's figures in the
-README are R29's route without it.
+session of one corner as the tree stage does.
+
+The ECO layout was then adopted as the top's R29 layout: its finish
+databases and SPEF were copied into the build folder, the GDS merged
+again with the strip's (every LEF cell matched), and the top signed off
+on it in a run of its own (``signoff run signoff/clu_top.toml -j 6``,
+nothing else running beside it). Against R29's route without the ECO:
+
+::
+
+  check         R29 route                          with the hold ECO
+  equivalence   pass                               pass
+  gate sim.     pass                               pass
+  slack         setup -3.066 ns; hold -1.118 ns    setup -3.102 ns; hold -0.798 ns
+                slow (1,438 endpoints), -0.407 ns  slow (52), -0.569 ns typical
+                fast                               (292), -0.393 ns fast (148)
+  clocks        port skew 1.266 ns, 73 pins        1.260 ns, 80 pins
+  antenna       272 nets                           269 nets
+  electrical    1,623 slew, 3 capacitance          1,628 slew, 3 capacitance
+  lvs           the strip inside not shown clean   passes (the strip counted
+                                                   from its own run)
+
+The LVS check failed only on its pending row from R28, which no longer
+covered anything; the row is removed. The scan shift simulation passes
+all 12 chains of the ECO netlist (794 s). ``make top-eco`` runs the stage
+in the flow, between the route and the finish.
