@@ -269,7 +269,11 @@ nothing else running beside it). Against R29's route without the ECO:
   lvs           the strip inside not shown clean   passes (the strip counted
                                                    from its own run)
 
-The LVS check failed only on its pending row from R28, which no longer
-covered anything; the row is removed. The scan shift simulation passes
+The run ended ``SIGNOFF FAIL clu_top (not signed off): 23 passed; failed:
+lvs; open: antenna, slack, clocks, electrical, levels, goals, record``
+(57 minutes, DRC 3,424 s of it, passing on the merged GDS with the strip
+counted from its own run). The LVS check failed only on its pending row
+from R28, which no longer covered anything; the row is removed, so the
+same layout reads SIGNOFF OPEN with 24 checks passed. The scan shift simulation passes
 all 12 chains of the ECO netlist (794 s). ``make top-eco`` runs the stage
 in the flow, between the route and the finish.
