@@ -39,7 +39,16 @@ define openroad_stage
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1)/$(2).tcl 2>&1 | tee build/$(1)/logs/$(2).log
 endef
 
-.PHONY: all platform synth floorplan global_place place cts global_route route finish abstract strip \
+# One session a corner: $(1) block, $(2) stage script, $(3) the variable
+# that names the corner, $(4) the corners, $(5) the log's name
+define corner_sessions
+	for corner in $(4); do \
+	  BLOCK=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) $(3)=$$corner \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1)/$(2).tcl 2>&1 | tee build/$(1)/logs/$(5)_$$corner.log; \
+	done
+endef
+
+.PHONY: all platform synth floorplan global_place place cts global_route route strip-eco finish abstract strip \
         check-floorplan check-floorplan-bad check-clock-gates-bad early-strip design-lists signoff-design ci ci-checks ci-list clean-strip
 
 all: place
@@ -98,14 +107,22 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/strip_route.sha,$(STRIP_DIR)/5_1_grt.odb f
 $(STRIP_DIR)/5_route.odb: $(STAMP_DIR)/strip_route.sha
 	$(call openroad_stage,clu_strip,route)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_finish.sha,$(STRIP_DIR)/5_route.odb flow/clu_strip/finish.tcl))
+# ECO on the routed design (see eco.tcl): port buffers, slew and hold.
+# The routed design is finished and extracted one corner a session first,
+# for the parasitics the ECO reads; the ECO writes 5_3_eco.odb.
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_eco.sha,$(STRIP_DIR)/5_route.odb flow/clu_strip/finish.tcl flow/clu_strip/eco.tcl flow/common/eco.tcl))
+$(STRIP_DIR)/5_3_eco.odb: $(STAMP_DIR)/strip_eco.sha
+	$(call openroad_stage,clu_strip,finish)
+	$(call corner_sessions,clu_strip,finish,REPORT_CORNER,slow fast,route)
+	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) THREADS=$(THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_strip/eco.tcl 2>&1 | tee $(STRIP_DIR)/logs/eco.log
+
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_finish.sha,$(STRIP_DIR)/5_3_eco.odb flow/clu_strip/finish.tcl))
 # Parasitics and final timing one corner a session (see finish.tcl)
 $(STRIP_DIR)/6_final.odb: $(STAMP_DIR)/strip_finish.sha
-	$(call openroad_stage,clu_strip,finish)
-	for corner in slow fast; do \
-	  BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) THREADS=$(THREADS) REPORT_CORNER=$$corner \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_strip/finish.tcl 2>&1 | tee $(STRIP_DIR)/logs/finish_$$corner.log; \
-	done
+	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) THREADS=$(THREADS) FINISH_SOURCE=5_3_eco.odb \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_strip/finish.tcl 2>&1 | tee $(STRIP_DIR)/logs/finish.log
+	$(call corner_sessions,clu_strip,finish,REPORT_CORNER,slow fast,finish)
 
 # GDS: the DEF merged with the cells' layout
 # The technology file lists its LEFs relative to the DEF's folder, so it is
@@ -141,6 +158,7 @@ place: $(STRIP_DIR)/3_place.odb
 cts: $(STRIP_DIR)/4_cts.odb
 global_route: $(STRIP_DIR)/5_1_grt.odb
 route: $(STRIP_DIR)/5_route.odb
+strip-eco: $(STRIP_DIR)/5_3_eco.odb
 finish: $(STRIP_DIR)/6_final.gds
 abstract: $(STRIP_DIR)/clu_strip.lef $(STRIP_DIR)/clu_strip_slow.lib $(STRIP_DIR)/clu_strip_typical.lib $(STRIP_DIR)/clu_strip_fast.lib
 strip: finish abstract

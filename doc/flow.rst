@@ -34,7 +34,9 @@ target                 what it does                        writes
 ``place``              repair and detailed placement       ``3_place.odb``
 ``cts``                clock tree and timing repair        ``4_cts.odb``
 ``global_route``       global routing, repair on its RC    ``5_1_grt.odb``
-``route``              detailed routing, antennas          ``5_route.odb``
+``route``              detailed routing                    ``5_route.odb``
+``strip-eco``          ports, slew and hold on the route   ``5_3_eco.odb``
+``top-eco``            the top's three ECO rounds          ``5_5_eco.odb``
 ``finish``             fill, parasitics, GDS               ``6_final.odb/gds``
 ``abstract``           LEF and one Liberty view a corner   ``clu_strip.lef/lib``
 ``check-floorplan``    floorplan and scan targets          log only
@@ -336,13 +338,13 @@ incremental routing mode stopped with a segmentation fault. The slew margin
 is 20%. A margin of 50%, which would leave room for the antenna diodes
 (they have broken the slew limit at a top on this kit with 30%), had not
 ended after 8 minutes at the top. At the top, antennas are then repaired
-on the global routes (five iterations, 30% ratio margin). The strip repairs
-them only after the detailed route, because on R25's global routes the
-repair inserted 5,143 diodes and its incremental reroute of 4,534 nets had
-not ended after 40 minutes. The detailed router works on met1 to met4 in
-the strip and met1 to met5 at the top. Each antenna repair after it costs
-another detailed route, so it runs only on a route that ended without
-violations (see Detailed-route rounds).
+on the global routes (five iterations, 30% ratio margin). The strip does
+not repair them on its global routes yet, because on R25's global routes
+the repair inserted 5,143 diodes and its incremental reroute of 4,534 nets
+had not ended after 40 minutes. The detailed router works on met1 to met4
+in the strip and met1 to met5 at the top. The route stage ends with the
+first clean detailed route and lists its antennas. Repairs after it run as
+ECO rounds (see ECO rounds on the routed design).
 
 Detailed-route rounds
 ~~~~~~~~~~~~~~~~~~~~~
@@ -358,7 +360,7 @@ and legalized (4,949 nets unrouted), the first pass ended at 62,917
 violations with an incremental global route in the same session and at
 44,815 without it, near a fresh route's 80,547. So the route stage runs
 the router once, with its full schedule of up to 64 passes, and writes
-``5_2_route.odb`` after it. R27's bound of eleven passes had stopped the
+``5_route.odb`` after it. R27's bound of eleven passes had stopped the
 strip's route at 1,100 violations while it still halved the count; with
 the full schedule the same global route routed clean after 43 passes
 (R28), the last 20 of them on fewer than 30 violations.
@@ -374,27 +376,58 @@ Each stage prints a summary line and writes it to
 ``reports/<stage>.summary.txt``: slack at each corner, overflow, routing
 violations (counted in ``5_route.drc.rpt``) and antenna violations.
 
-Hold ECO on the routed top
---------------------------
+ECO rounds on the routed design
+-------------------------------
 
-The top's tree is balanced on placement estimates, and its routed tree
-missed hold at the north band (R29: -1.118 ns slow on 1,438 endpoints).
-``make top-eco`` finishes and extracts the routed design one corner a
-session, then ``flow/clu_top/eco.tcl`` reads it with both corners'
-parasitics, repairs hold with ``clk_ctrl`` aside (as in the tree stage),
-legalizes only the new cells with a site of padding each side, destroys
-the wires of every net on a cell within 3 um of a new one, reroutes them
-incrementally and writes ``5_3_eco.odb``, from which the finish stage runs
-(``FINISH_SOURCE``). The router stopped twice on a pin that had lost its
-access point (DRT-1231) until the cell was named in
-``TOP_ECO_EXTRA_INSTS`` so that its surroundings are rerouted too; a
-second route in the same session, after such a stop, started over on the
-whole design (85,646 violations after one pass), so the stage stops with
-the pin's name instead. On R29 the ECO added 1,041 cells (1,033 delay
-cells), rerouted 10,861 nets and ended clean; sign-off hold went to
--0.798 ns slow on 52 endpoints, the rest being row inputs into the
-capture registers and ``clk_core`` counters into the AXI read data, which
-the two-corner session does not repair.
+Both levels take their last repairs as ECOs on the routed database, in
+rounds of one OpenROAD session each (``flow/<block>/eco.tcl``, with the
+procedures in ``flow/common/eco.tcl``). Before a round, the finish stage
+runs on its source database and extracts it one corner a session. The
+round reads those parasitics before the SDC, because the port budgets
+count from the register nearest the mean clock arrival, and that register
+is chosen when the SDC is read. It then records every cell, makes its
+edits inside an incremental global route, legalizes only the new and
+resized cells with a site of padding each side (every other cell locked),
+destroys the wires of every net on a cell within 3 um of a changed one,
+ends the incremental global route and runs the detailed router, which
+leaves the other wires as they are. A router error stops the round with
+the pin it names. A second route in the same session, after such a stop,
+started over on the whole design (R29, 85,646 violations after one
+pass). The cells within 3 um are found by 20 um tiles, since a plain
+search took more than 10 minutes for 3,291 changed cells in the strip.
+
+=========  ==============  ================  ===========================
+level      round           corners           steps
+=========  ==============  ================  ===========================
+strip      ``5_3_eco``     slow, fast        port buffers, slew, hold
+top        ``5_3_eco``     slow, fast        hold, ``clk_ctrl`` aside
+top        ``5_4_eco``     fast              antennas, ``clk_ctrl`` hold
+top        ``5_5_eco``     slow, fast        antennas, slew, hold
+=========  ==============  ================  ===========================
+
+With both corners loaded, a divided clock gets the slow corner's latency
+up to its divider at the fast corner too, so the two-corner rounds leave
+the hold paths of ``clk_ctrl`` and ``clk_ctrl_out`` aside, and ``5_4_eco``
+repairs them with the fast corner alone, leaving out the paths from
+``clk_core`` to ``clk_core``. A fast-only repair of every path had broken
+slow setup by 1.2 ns in the tree stage. Antennas are repaired with
+diodes beside the gates on the routed wires (one iteration, 10% ratio
+margin), every other cell held in place by the repair itself. The
+strip's global route keeps an overflow in its north-west corner, so its
+round allows congestion in the incremental route and stops after five
+rounds of it; with the default 50 the maze routing had not ended after 25
+minutes.
+
+The strip's round does not repair antennas. On R29's route it inserted
+3,066 diodes for 1,120 nets, and the reroute round them started at
+100,133 violations and was at 37,942 after two passes (R30), as slow as
+a new route of the strip, so the round was stopped. The strip's antennas
+need the repair on its global routes before the detailed route.
+
+The router stopped twice on a pin that had lost its access point
+(DRT-1231, the top's ``u_join.u_engine.tag[39]``) until the cell was named
+in ``TOP_ECO_EXTRA_INSTS``, so that its surroundings are rerouted too.
+Figures of each round are in the R29 and R30 run records.
 
 Finishing and views
 -------------------

@@ -33,10 +33,7 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/top_cts.sha,$(TOP_DIR)/3_place.odb flow/cl
 # Hold is repaired one corner a session (see cts.tcl)
 $(TOP_DIR)/4_cts.odb: $(STAMP_DIR)/top_cts.sha
 	$(call openroad_stage,clu_top,cts)
-	for corner in fast slow; do \
-	  BLOCK=clu_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) HOLD_CORNER=$$corner \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_top/cts.tcl 2>&1 | tee $(TOP_DIR)/logs/cts_hold_$$corner.log; \
-	done
+	$(call corner_sessions,clu_top,cts,HOLD_CORNER,fast slow,cts_hold)
 
 $(eval $(call stamp_rule,$(STAMP_DIR)/top_global_route.sha,$(TOP_DIR)/4_cts.odb flow/clu_top/global_route.tcl flow/clu_top/grt_layers.tcl flow/common/routing.tcl))
 $(TOP_DIR)/5_1_grt.odb: $(STAMP_DIR)/top_global_route.sha
@@ -46,31 +43,47 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/top_route.sha,$(TOP_DIR)/5_1_grt.odb flow/
 $(TOP_DIR)/5_route.odb: $(STAMP_DIR)/top_route.sha
 	$(call openroad_stage,clu_top,route)
 
-# Hold ECO on the routed design (see eco.tcl): the routed design is
-# finished and extracted one corner a session first, for the parasitics
-# the ECO reads, then the ECO writes 5_3_eco.odb. TOP_ECO_EXTRA_INSTS names
-# the cell whose RESET_B pin lost its access point in R29's third ECO
-# trial (DRT-1231); the nets round it are rerouted too.
-TOP_ECO_EXTRA_INSTS := u_join.u_engine.tag\[39\]$$_DFF_PN0_
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_eco.sha,$(TOP_DIR)/5_route.odb flow/clu_top/finish.tcl flow/clu_top/eco.tcl))
-$(TOP_DIR)/5_3_eco.odb: $(STAMP_DIR)/top_eco.sha
-	$(call openroad_stage,clu_top,finish)
-	for corner in slow fast; do \
-	  BLOCK=clu_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) REPORT_CORNER=$$corner \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_top/finish.tcl 2>&1 | tee $(TOP_DIR)/logs/route_$$corner.log; \
-	done
-	BLOCK=clu_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) ECO_EXTRA_INSTS='$(TOP_ECO_EXTRA_INSTS)' \
-	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_top/eco.tcl 2>&1 | tee $(TOP_DIR)/logs/eco.log
+# ECO rounds on the routed design (see eco.tcl)
+# Before each round the source database is finished and extracted one
+# corner a session, for the parasitics the round reads.
+#   5_3_eco  hold at both corners, clk_ctrl aside
+#   5_4_eco  antennas and clk_ctrl's hold, the fast corner alone
+#   5_5_eco  antennas, slew and hold at both corners, on the strip's views
+# The router lost the access point of a RESET_B pin of the join engine's
+# tag registers in R29's third trial (tag[39]) and in R30's round 5_5
+# (tag[11]), DRT-1231, so the nets round every tag register are rerouted
+# too.
+TOP_ECO_EXTRA_PREFIXES := u_join.u_engine.tag\[
+TOP_ECO_TCL := flow/clu_top/finish.tcl flow/clu_top/eco.tcl flow/common/eco.tcl
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_finish.sha,$(TOP_DIR)/5_3_eco.odb flow/clu_top/finish.tcl))
+# $(1) source stage, $(2) target stage, $(3) corners, $(4) steps
+define top_eco_round
+	BLOCK=clu_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) FINISH_SOURCE=$(1).odb \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_top/finish.tcl 2>&1 | tee $(TOP_DIR)/logs/finish_$(1).log
+	$(call corner_sessions,clu_top,finish,REPORT_CORNER,$(3),finish_$(1))
+	BLOCK=clu_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) ECO_SOURCE=$(1).odb ECO_TARGET=$(2).odb \
+	  ECO_CORNERS='$(3)' ECO_STEPS='$(4)' ECO_EXTRA_PREFIXES='$(TOP_ECO_EXTRA_PREFIXES)' \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_top/eco.tcl 2>&1 | tee $(TOP_DIR)/logs/eco_$(2).log
+endef
+
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_eco.sha,$(TOP_DIR)/5_route.odb $(TOP_ECO_TCL)))
+$(TOP_DIR)/5_3_eco.odb: $(STAMP_DIR)/top_eco.sha
+	$(call top_eco_round,5_route,5_3_eco,slow fast,hold)
+
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_eco_4.sha,$(TOP_DIR)/5_3_eco.odb $(TOP_ECO_TCL)))
+$(TOP_DIR)/5_4_eco.odb: $(STAMP_DIR)/top_eco_4.sha
+	$(call top_eco_round,5_3_eco,5_4_eco,fast,antennas hold_ctrl)
+
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_eco_5.sha,$(TOP_DIR)/5_4_eco.odb $(STRIP_VIEWS) $(TOP_ECO_TCL)))
+$(TOP_DIR)/5_5_eco.odb: $(STAMP_DIR)/top_eco_5.sha
+	$(call top_eco_round,5_4_eco,5_5_eco,slow fast,antennas design hold)
+
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_finish.sha,$(TOP_DIR)/5_5_eco.odb flow/clu_top/finish.tcl))
 # Parasitics and final timing one corner a session (see finish.tcl)
 $(TOP_DIR)/6_final.odb: $(STAMP_DIR)/top_finish.sha
-	BLOCK=clu_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) FINISH_SOURCE=5_3_eco.odb \
+	BLOCK=clu_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) FINISH_SOURCE=5_5_eco.odb \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_top/finish.tcl 2>&1 | tee $(TOP_DIR)/logs/finish.log
-	for corner in slow fast; do \
-	  BLOCK=clu_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) REPORT_CORNER=$$corner \
-	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_top/finish.tcl 2>&1 | tee $(TOP_DIR)/logs/finish_$$corner.log; \
-	done
+	$(call corner_sessions,clu_top,finish,REPORT_CORNER,slow fast,finish)
 
 # GDS: the DEF merged with the cells', SRAMs' and strip's layouts
 # The technology file lists its LEFs relative to the DEF's folder, so it is
@@ -95,7 +108,7 @@ top-place: $(TOP_DIR)/3_place.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-global_route: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
-top-eco: $(TOP_DIR)/5_3_eco.odb
+top-eco: $(TOP_DIR)/5_5_eco.odb
 top-finish: $(TOP_DIR)/6_final.gds
 
 # Constraints and taps of the top, before any layout

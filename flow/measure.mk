@@ -106,14 +106,16 @@ measure-placed: measure-export-placed
 # Not part of CI. Each step runs on its own recipe line, so that make -n
 # runs none of them but the nested make, and every step runs even when an
 # earlier one fails.
-signoff: $(SIGNOFF_GDS)
+signoff: $(SIGNOFF_GDS) $(STRIP_DIR)/clu_strip_typical.lib
 	@mkdir -p $(SIGNOFF_FULL_DIR)
 	rm -f $(SIGNOFF_FULL_DIR)/failed
-	$(SIGNOFF) run signoff/clu_strip.toml --out $(SIGNOFF_FULL_DIR)/clu_strip 2>&1 | tee $(SIGNOFF_FULL_DIR)/clu_strip.log \
+	$(SIGNOFF) run signoff/clu_strip.toml --record --out $(SIGNOFF_FULL_DIR)/clu_strip 2>&1 | tee $(SIGNOFF_FULL_DIR)/clu_strip.log \
 	  || touch $(SIGNOFF_FULL_DIR)/failed
-	$(SIGNOFF) run signoff/clu_top.toml --out $(SIGNOFF_FULL_DIR)/clu_top 2>&1 | tee $(SIGNOFF_FULL_DIR)/clu_top.log \
+	$(SIGNOFF) run signoff/clu_top.toml --record --out $(SIGNOFF_FULL_DIR)/clu_top 2>&1 | tee $(SIGNOFF_FULL_DIR)/clu_top.log \
 	  || touch $(SIGNOFF_FULL_DIR)/failed
 	$(MAKE) -k measure || touch $(SIGNOFF_FULL_DIR)/failed
+	$(MAKE) scan-sim SCAN_DIR=$(SIGNOFF_FULL_DIR)/scan SCAN_STRIP_ODB=$(STRIP_DIR)/6_final.odb \
+	  SCAN_TOP_ODB=$(TOP_DIR)/6_final.odb || touch $(SIGNOFF_FULL_DIR)/failed
 	test ! -e $(SIGNOFF_FULL_DIR)/failed
 
 # Each script must fail on the inputs under tests/cases/measure_bad: a

@@ -25,7 +25,8 @@ if {[info exists ::env(REPORT_CORNER)]} {
   exit
 }
 
-open_strip 5_route.odb
+# The routed database, or the ECO's (FINISH_SOURCE=5_3_eco.odb)
+open_strip [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "5_route.odb"}]
 
 filler_placement $::fill_cells
 global_connect

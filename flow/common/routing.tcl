@@ -83,21 +83,12 @@ proc route_in_detail {} {
 proc route_stage {} {
   set global_antennas [check_antennas]
   route_in_detail
-  set first_drc [detailed_route_num_drvs]
-  # The first route is kept, since the one after an antenna repair can
-  # take as long again
-  write_stage 5_2_route.odb
-
-  # Antennas
-  # The repair unroutes the nets it repairs, and the route after it
-  # reroutes them among the routed ones: at the top 243 nets and 1,647
-  # diodes left 33,677 violations after the first pass (R28). It runs only
-  # on a route that ended clean; a route with violations left is kept as
-  # it is, its antennas listed.
-  if {$first_drc == 0 && [check_antennas] > 0} {
-    repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
-    route_in_detail
-  }
+  # Antennas are repaired by the ECO stage on the routed design (eco.tcl
+  # of each level), with every other cell held. Here the repair unrouted
+  # the nets it repaired, and the route after it rerouted them among the
+  # routed ones: at the top 243 nets and 1,647 diodes left 33,677
+  # violations after its first pass (R28), and on the strip it took hours
+  # more. The first clean route is therefore the route stage's result.
   set antennas [check_antennas -report_file [stage_report 5_route.antenna.rpt]]
   # The router's own count, since its report lists at most 10,000 markers
   # of each type
