@@ -107,20 +107,32 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/strip_route.sha,$(STRIP_DIR)/5_1_grt.odb f
 $(STRIP_DIR)/5_route.odb: $(STAMP_DIR)/strip_route.sha
 	$(call openroad_stage,clu_strip,route)
 
-# ECO on the routed design (see eco.tcl): port buffers, slew and hold.
-# The routed design is finished and extracted one corner a session first,
-# for the parasitics the ECO reads; the ECO writes 5_3_eco.odb.
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_eco.sha,$(STRIP_DIR)/5_route.odb flow/clu_strip/finish.tcl flow/clu_strip/eco.tcl flow/common/eco.tcl))
-$(STRIP_DIR)/5_3_eco.odb: $(STAMP_DIR)/strip_eco.sha
-	$(call openroad_stage,clu_strip,finish)
-	$(call corner_sessions,clu_strip,finish,REPORT_CORNER,slow fast,route)
-	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) THREADS=$(THREADS) \
-	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_strip/eco.tcl 2>&1 | tee $(STRIP_DIR)/logs/eco.log
+# ECO rounds on the routed design (see eco.tcl). Before each round the
+# source database is finished and extracted one corner a session, for the
+# parasitics the round reads.
+#   5_3_eco  port buffers, slew and hold
+#   5_4_eco  slew and hold again, now that the new port nets have parasitics
+define strip_eco_round
+	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) THREADS=$(THREADS) FINISH_SOURCE=$(1).odb \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_strip/finish.tcl 2>&1 | tee $(STRIP_DIR)/logs/finish_$(1).log
+	$(call corner_sessions,clu_strip,finish,REPORT_CORNER,slow fast,finish_$(1))
+	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) THREADS=$(THREADS) ECO_SOURCE=$(1).odb ECO_TARGET=$(2).odb ECO_STEPS='$(3)' \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_strip/eco.tcl 2>&1 | tee $(STRIP_DIR)/logs/eco_$(2).log
+endef
+STRIP_ECO_TCL := flow/clu_strip/finish.tcl flow/clu_strip/eco.tcl flow/common/eco.tcl
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_finish.sha,$(STRIP_DIR)/5_3_eco.odb flow/clu_strip/finish.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_eco.sha,$(STRIP_DIR)/5_route.odb $(STRIP_ECO_TCL)))
+$(STRIP_DIR)/5_3_eco.odb: $(STAMP_DIR)/strip_eco.sha
+	$(call strip_eco_round,5_route,5_3_eco,ports design hold)
+
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_eco_4.sha,$(STRIP_DIR)/5_3_eco.odb $(STRIP_ECO_TCL)))
+$(STRIP_DIR)/5_4_eco.odb: $(STAMP_DIR)/strip_eco_4.sha
+	$(call strip_eco_round,5_3_eco,5_4_eco,design hold)
+
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_finish.sha,$(STRIP_DIR)/5_4_eco.odb flow/clu_strip/finish.tcl))
 # Parasitics and final timing one corner a session (see finish.tcl)
 $(STRIP_DIR)/6_final.odb: $(STAMP_DIR)/strip_finish.sha
-	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) THREADS=$(THREADS) FINISH_SOURCE=5_3_eco.odb \
+	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) THREADS=$(THREADS) FINISH_SOURCE=5_4_eco.odb \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_strip/finish.tcl 2>&1 | tee $(STRIP_DIR)/logs/finish.log
 	$(call corner_sessions,clu_strip,finish,REPORT_CORNER,slow fast,finish)
 
@@ -158,7 +170,7 @@ place: $(STRIP_DIR)/3_place.odb
 cts: $(STRIP_DIR)/4_cts.odb
 global_route: $(STRIP_DIR)/5_1_grt.odb
 route: $(STRIP_DIR)/5_route.odb
-strip-eco: $(STRIP_DIR)/5_3_eco.odb
+strip-eco: $(STRIP_DIR)/5_4_eco.odb
 finish: $(STRIP_DIR)/6_final.gds
 abstract: $(STRIP_DIR)/clu_strip.lef $(STRIP_DIR)/clu_strip_slow.lib $(STRIP_DIR)/clu_strip_typical.lib $(STRIP_DIR)/clu_strip_fast.lib
 strip: finish abstract

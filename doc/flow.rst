@@ -400,6 +400,7 @@ search took more than 10 minutes for 3,291 changed cells in the strip.
 level      round           corners           steps
 =========  ==============  ================  ===========================
 strip      ``5_3_eco``     slow, fast        port buffers, slew, hold
+strip      ``5_4_eco``     slow, fast        slew, hold
 top        ``5_3_eco``     slow, fast        hold, ``clk_ctrl`` aside
 top        ``5_4_eco``     fast              antennas, ``clk_ctrl`` hold
 top        ``5_5_eco``     slow, fast        antennas, slew, hold
@@ -410,7 +411,10 @@ up to its divider at the fast corner too, so the two-corner rounds leave
 the hold paths of ``clk_ctrl`` and ``clk_ctrl_out`` aside, and ``5_4_eco``
 repairs them with the fast corner alone, leaving out the paths from
 ``clk_core`` to ``clk_core``. A fast-only repair of every path had broken
-slow setup by 1.2 ns in the tree stage. Antennas are repaired with
+slow setup by 1.2 ns in the tree stage. A round judges the slew of a net
+it creates without wires, since the net has no parasitics yet. The
+strip's output buffers sit at the south edge, far from their drivers, so
+its second round repairs slew again on the first round's extraction. Antennas are repaired with
 diodes beside the gates on the routed wires (one iteration, 10% ratio
 margin), every other cell held in place by the repair itself. The
 strip's global route keeps an overflow in its north-west corner, so its

@@ -18,6 +18,14 @@
 #              diodes for 1,120 nets, and the reroute round them started
 #              at 100,133 violations and was at 37,942 after two passes
 #              (R30), as slow as a new route of the strip.
+#
+# Rounds of R30 (Makefile):
+#   5_3_eco  steps ports design hold. The new port nets have no parasitics
+#            in the round, so their slew is judged without wires: the
+#            output buffers sit at the south edge, far from their drivers,
+#            and sign-off then read 55 slow-corner slew and 17 capacitance
+#            misses (R29: 19 and 3).
+#   5_4_eco  steps design hold, on the parasitics of 5_3_eco.
 source [file join [file dirname [info script]] setup.tcl]
 source $::repo_root/flow/common/routing.tcl
 source $::repo_root/flow/common/eco.tcl
