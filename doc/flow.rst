@@ -35,8 +35,8 @@ target                 what it does                        writes
 ``cts``                clock tree and timing repair        ``4_cts.odb``
 ``global_route``       global routing, repair on its RC    ``5_1_grt.odb``
 ``route``              detailed routing                    ``5_route.odb``
-``strip-eco``          ports, slew and hold on the route   ``5_3_eco.odb``
-``top-eco``            the top's three ECO rounds          ``5_5_eco.odb``
+``strip-eco``          ports, slew and hold on the route   ``5_4_eco.odb``
+``top-eco``            the top's four ECO rounds           ``5_6_eco.odb``
 ``finish``             fill, parasitics, GDS               ``6_final.odb/gds``
 ``abstract``           LEF and one Liberty view a corner   ``clu_strip.lef/lib``
 ``check-floorplan``    floorplan and scan targets          log only
@@ -404,6 +404,7 @@ strip      ``5_4_eco``     slow, fast        slew, hold
 top        ``5_3_eco``     slow, fast        hold, ``clk_ctrl`` aside
 top        ``5_4_eco``     fast              antennas, ``clk_ctrl`` hold
 top        ``5_5_eco``     slow, fast        antennas, slew, hold
+top        ``5_6_eco``     slow, fast        slew, hold
 =========  ==============  ================  ===========================
 
 With both corners loaded, a divided clock gets the slow corner's latency
@@ -414,7 +415,11 @@ repairs them with the fast corner alone, leaving out the paths from
 slow setup by 1.2 ns in the tree stage. A round judges the slew of a net
 it creates without wires, since the net has no parasitics yet. The
 strip's output buffers sit at the south edge, far from their drivers, so
-its second round repairs slew again on the first round's extraction. Antennas are repaired with
+its second round repairs slew again on the first round's extraction. At
+the top, ``5_5_eco`` put a ``clkbuf_1`` on a long net to the record
+buffer's SRAM, whose routed net then carried 937 fF (17.3 ns of slew and
+-7.746 ns of setup), and ``5_6_eco`` repairs slew again on its
+extraction. Antennas are repaired with
 diodes beside the gates on the routed wires (one iteration, 10% ratio
 margin), every other cell held in place by the repair itself. The
 strip's global route keeps an overflow in its north-west corner, so its

@@ -49,6 +49,7 @@ $(TOP_DIR)/5_route.odb: $(STAMP_DIR)/top_route.sha
 #   5_3_eco  hold at both corners, clk_ctrl aside
 #   5_4_eco  antennas and clk_ctrl's hold, the fast corner alone
 #   5_5_eco  antennas, slew and hold at both corners, on the strip's views
+#   5_6_eco  slew and hold again, on the parasitics of the nets 5_5 made
 # The router lost the access point of a RESET_B pin of the join engine's
 # tag registers in R29's third trial (tag[39]) and in R30's round 5_5
 # (tag[11]), DRT-1231, so the nets round every tag register are rerouted
@@ -78,10 +79,14 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/top_eco_5.sha,$(TOP_DIR)/5_4_eco.odb $(STR
 $(TOP_DIR)/5_5_eco.odb: $(STAMP_DIR)/top_eco_5.sha
 	$(call top_eco_round,5_4_eco,5_5_eco,slow fast,antennas design hold)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_finish.sha,$(TOP_DIR)/5_5_eco.odb flow/clu_top/finish.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_eco_6.sha,$(TOP_DIR)/5_5_eco.odb $(TOP_ECO_TCL)))
+$(TOP_DIR)/5_6_eco.odb: $(STAMP_DIR)/top_eco_6.sha
+	$(call top_eco_round,5_5_eco,5_6_eco,slow fast,design hold)
+
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_finish.sha,$(TOP_DIR)/5_6_eco.odb flow/clu_top/finish.tcl))
 # Parasitics and final timing one corner a session (see finish.tcl)
 $(TOP_DIR)/6_final.odb: $(STAMP_DIR)/top_finish.sha
-	BLOCK=clu_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) FINISH_SOURCE=5_5_eco.odb \
+	BLOCK=clu_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) FINISH_SOURCE=5_6_eco.odb \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_top/finish.tcl 2>&1 | tee $(TOP_DIR)/logs/finish.log
 	$(call corner_sessions,clu_top,finish,REPORT_CORNER,slow fast,finish)
 
@@ -108,7 +113,7 @@ top-place: $(TOP_DIR)/3_place.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-global_route: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
-top-eco: $(TOP_DIR)/5_5_eco.odb
+top-eco: $(TOP_DIR)/5_6_eco.odb
 top-finish: $(TOP_DIR)/6_final.gds
 
 # Constraints and taps of the top, before any layout
