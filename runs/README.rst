@@ -353,6 +353,26 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - 0 router after 43 passes; signoff DRC and LVS clean
      - 44,947
      - as R27
+   * - R30
+     - 5a3ccf9
+     - strip
+     - ECO rounds on R29's clean route (port buffers, slew, hold), finish, GDS, views, sign-off with --record; the antenna round stopped
+     - -4.301 extracted, -4.317 signoff
+     - 0.249 slow, 0.050 fast extracted
+     - as R29
+     - 0 router after each round; signoff DRC and LVS clean
+     - 44,947
+     - see the record
+   * - R30
+     - 5a3ccf9
+     - top
+     - ECO rounds 5_4 (antennas, clk_ctrl hold) and 5_5 (antennas, slew, hold) on R29's routed top, finish, GDS, sign-off with --record; round 5_6 (slew, hold) routed and extracted after
+     - -7.880 signoff (5_5); -4.341 extracted (5_6)
+     - met slow, -0.109 typical, -0.003 fast signoff (5_5)
+     - 0 (global route)
+     - 0 router after each round; signoff DRC and LVS clean (5_5)
+     - 48,481
+     - see the record
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement
@@ -371,7 +391,8 @@ gates (``r24_strip_outline.rst``), R26 the top around the 40% strips
 the top around it (``r27_square_strip.rst``), R28 detailed routes to the
 end, the top's layout and sign-off (``r28_routes.rst``), R29 the top's
 tree with clock gate copies and the strip's kept clean route
-(``r29_top_tree.rst``).
+(``r29_top_tree.rst``), R30 ECO rounds on the routed layouts of both
+levels and a timing study of the RTL (``r30_eco_rounds.rst``).
 
 WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
 uncertainty. The R01 depth-16 run was placed by a timing-driven global

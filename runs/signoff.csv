@@ -2,15 +2,31 @@ name,figure,value
 clu_strip,bench_latency_max_cycles,26
 clu_strip,bench_record_rate_pct,100
 clu_strip,bench_row_rate_pct,100
-clu_strip,cell_area_um2,636865
+clu_strip,cell_area_um2,638499
 clu_strip,core_area_um2,1.61615e+06
 clu_strip,die_area_um2,1.64414e+06
 clu_strip,excepted_endpoints,0
 clu_strip,exceptions,2
-clu_strip,hold_slack_ns,0.016184
+clu_strip,hold_slack_ns,0.048744
 clu_strip,period_ns,13.333
-clu_strip,power_mw,18.7144
-clu_strip,setup_slack_ns,-4.56762
+clu_strip,power_mw,18.7598
+clu_strip,setup_slack_ns,-4.31697
 clu_strip,synth_cells,44947
 clu_strip,timed_endpoints,22588
-clu_strip,wire_length_um,5.28178e+06
+clu_strip,wire_length_um,5.30769e+06
+clu_top,bench_latency_max_cycles,26
+clu_top,bench_record_rate_pct,100
+clu_top,bench_row_rate_pct,100
+clu_top,cell_area_um2,1.02814e+06
+clu_top,core_area_um2,1.28579e+07
+clu_top,die_area_um2,1.30213e+07
+clu_top,excepted_endpoints,138
+clu_top,exceptions,16
+clu_top,hold_slack_ns,-0.109296
+clu_top,max_delays_ns,16
+clu_top,period_ns,13.333
+clu_top,power_mw,176.03
+clu_top,setup_slack_ns,-7.88012
+clu_top,synth_cells,48482
+clu_top,timed_endpoints,65182
+clu_top,wire_length_um,6.0889e+06
