@@ -433,9 +433,18 @@ The strip's round does not repair antennas. On R29's route it inserted
 a new route of the strip, so the round was stopped. The strip's antennas
 need the repair on its global routes before the detailed route.
 
+Two limits of the rounds stand open. The slew repair judges the nets it
+makes without wires, so a round can leave a weak buffer on a long net
+(R30's 5_5 and 5_6 did, once each); the new nets need placement estimates
+before the repair, with the extracted parasitics kept for the rest. And
+the clock nets of the cells round a change are rerouted with the rest,
+which moved the top's latest capture register by 0.17 ns in R30; the
+rounds should leave clock nets alone unless a changed cell sits on them.
+
 The router stopped twice on a pin that had lost its access point
-(DRT-1231, the top's ``u_join.u_engine.tag[39]``) until the cell was named
-in ``TOP_ECO_EXTRA_INSTS``, so that its surroundings are rerouted too.
+(DRT-1231, the top's ``u_join.u_engine.tag[39]`` in R29 and ``tag[11]``
+in R30), so the top's rounds reroute the nets round every tag register
+(``TOP_ECO_EXTRA_PREFIXES``).
 Figures of each round are in the R29 and R30 run records.
 
 Finishing and views
