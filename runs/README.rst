@@ -366,11 +366,11 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
    * - R30
      - 5a3ccf9
      - top
-     - ECO rounds 5_4 (antennas, clk_ctrl hold) and 5_5 (antennas, slew, hold) on R29's routed top, finish, GDS, sign-off with --record; round 5_6 (slew, hold) routed and extracted after
-     - -7.880 signoff (5_5); -4.341 extracted (5_6)
-     - met slow, -0.109 typical, -0.003 fast signoff (5_5)
+     - ECO rounds 5_4 (antennas, clk_ctrl hold), 5_5 (antennas, slew, hold) and 5_6 (slew, hold) on R29's routed top, finish, GDS, sign-off with --record after 5_5 and 5_6
+     - -4.385 signoff (5_6); -7.880 signoff (5_5)
+     - met slow, -0.043 typical, -0.012 fast signoff (5_6)
      - 0 (global route)
-     - 0 router after each round; signoff DRC and LVS clean (5_5)
+     - 0 router after each round; signoff DRC and LVS clean (5_5, 5_6)
      - 48,481
      - see the record
 

@@ -193,8 +193,15 @@ two 937 fF nets, but its own slew repair did the same once more:
 ``wire62898``, a ``clkbuf_2``, drives 285 fF with 2.345 ns of slew on a
 lane's ratio path. A round must give its new nets parasitics before it
 judges their slew (placement estimates for the nets the SPEF does not
-hold); until then each slew repair leaves a few such nets. 5_6 was not
-signed off in this session, so the top's recorded sign-off is 5_5's.
+hold); until then each slew repair leaves a few such nets. Sign-off on the top after ``5_6_eco`` (full run with ``--record``,
+``build/signoff_r30_top56``, working tree of 7015522, R30's strip
+inside): ``SIGNOFF OPEN``, 24 checks pass, DRC on the merged GDS and LVS
+among them. Open: setup -4.385 ns slow (4,085 endpoints, through
+``wire62898``), output setup -0.160 ns at ``row_stall``, hold -0.043 ns
+typical (3) and -0.012 ns fast (2) from ``clk_core`` counters into the
+AXI read data, 164 antenna nets, 1,405 slow slew pins (worst 8.97 ns) and
+18 capacitance misses, port skew 1.310 ns slow, levels and goals. This is
+the top's recorded sign-off (``runs/signoff.csv``).
 
 Timing study for the placed-slack issue
 ---------------------------------------
