@@ -194,7 +194,7 @@ two 937 fF nets, but its own slew repair did the same once more:
 lane's ratio path. A round must give its new nets parasitics before it
 judges their slew (placement estimates for the nets the SPEF does not
 hold); until then each slew repair leaves a few such nets. Sign-off on the top after ``5_6_eco`` (full run with ``--record``,
-``build/signoff_r30_top56``, working tree of 7015522, R30's strip
+``build/signoff_r30_top56``, working tree of 6607566, R30's strip
 inside): ``SIGNOFF OPEN``, 24 checks pass, DRC on the merged GDS and LVS
 among them. Open: setup -4.385 ns slow (4,085 endpoints, through
 ``wire62898``), output setup -0.160 ns at ``row_stall``, hold -0.043 ns
