@@ -38,7 +38,7 @@ First review
    * - R4
      - Allocating only from entries free at the start of the row takes a second cycle within the depth envelope.
      - serious
-     - Allocation also uses entries that close in the row and, below depth 16, those merged away. A row that does not fit closes its extra new fragments as one-row overflow records. Still open: below depth 16 a row that may need merged-away entries takes two cycles, and so do a row after an overflow row and a row with six merging fragments, because the ranking, the exact new fragments and a third squaring did not fit the loop budget.
+     - Allocation also uses entries that close in the row and, below depth 16, those merged away. A row that does not fit closes its extra new fragments as one-row overflow records. Still open: below depth 16 a row that may need merged-away entries takes two cycles, and so do a row after an overflow row and a row in which three groups each join groups of the previous row, because the ranking, the exact new fragments and a second squaring did not fit the loop budget.
      - ``workload`` and ``frames`` (gaps and wraps at full table)
    * - R5
      - Eight group accumulators split legal traffic.
@@ -63,8 +63,8 @@ First review
    * - R9
      - The one-cycle merge loop needs about 13 ns of slow-corner delay against 11.0 ns.
      - serious
-     - Hit-only work is in the run finder, a cycle ahead of the loop: the links from last row's groups to this row's, the carried and the new groups. Entries keep owned group sets rather than column masks, the hold comes from registered bounds, and the closure squares twice in a cycle.
-     - ``merge`` (a chain through all entries), placed strip timing in ``runs/``. Still open: the placed loop reads -1.093 ns at the owner sets (R23) against the -0.67 ns allowed.
+     - Hit-only work is in the run finder, a cycle ahead of the loop: the links from last row's groups to this row's, the carried and the new groups. Entries keep owned group sets rather than column masks, the hold comes from registered bounds and the run finder's links, and the closure squares once in a cycle, with a second cycle for rows with long chains.
+     - ``merge`` (a chain through all entries), placed strip timing in ``runs/``. Still open: the placed loop reads -0.93 ns at the owner sets (R31) against the -0.67 ns allowed, and the hold into the skid -1.625 ns.
    * - R10
      - The accumulate stage is a second one-cycle loop of up to 32 operands.
      - serious

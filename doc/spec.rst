@@ -275,20 +275,24 @@ never waits for the entry matrices.
   the next cycle.
 - A row that follows a row with overflow records waits one cycle while its
   new fragments are found from the entries and registered.
-- Six or more entries take part in merges in the row. The closure squares
-  the entry relation twice in a cycle, which reaches every class member
-  along chains of up to 4 links, and a class of at most five merging
-  entries has no longer shortest chain. The row waits one cycle, and its
+- Three or more groups of the row each hold hits of two or more groups of
+  the previous row. The closure squares the entry relation once in a
+  cycle, which reaches every class member along chains of up to 2 links.
+  Each link of a shortest chain is a different group of the row that two
+  entries touch, and since entries own different groups of the previous
+  row, that group holds hits of two of them. A row with at most two such
+  groups therefore has no longer chain, and the run finder's links give the
+  count without the entry matrices. The row waits one cycle, and its
   second cycle squares the registered relation twice more, which reaches
-  16 links. The longest shortest chain that 32 columns allow has 8 links,
+  8 links. The longest shortest chain that 32 columns allow has 8 links,
   since it passes distinct groups of at least three columns each, one gap
   apart.
 
 The last three rules are deviations from the plan, which asks that no row
 take a second cycle within the depth. Ranking the merged-away entries after
-the closure, and a third squaring, did not fit in the loop budget. The
+the closure, and a second squaring, did not fit in the loop budget. The
 first two affect only rows that come close to a full table, and the last
-one only rows in which six fragments merge. The first four rules only hold a row while the close
+one only rows in which three groups each join groups of the previous row. The first four rules only hold a row while the close
 queue is nearly full or an entry's record still waits. All the rules are
 wider than the cases that would lose a record, so that the hold fits the
 loop budget, and the bench's rates show that they cost no throughput in its

@@ -488,12 +488,15 @@ module clu_join_engine
     assign item_push = full_commit && closed[s] != '0;
     assign item_pop = ticket_take[s] && ticket_last[s];
 
+    // A row with closes writes its item at the write pointer whenever there
+    // is room, and the pointer moves only on a commit. An item that is not
+    // committed lands in a free slot, which keeps the commit off the gates.
     for (genvar i = 0; i < ITEM_DEPTH; i++) begin : g_slot
       logic slot_clk;
 
       clu_clock_gate u_gate (
         .clk      (clk_core),
-        .enable   (item_push && item_write_ptr[s] == ITEM_PTR_W'(i)),
+        .enable   (closed[s] != '0 && item_room[s] && item_write_ptr[s] == ITEM_PTR_W'(i)),
         .scan_en  (scan_en),
         .gated_clk(slot_clk)
       );

@@ -126,12 +126,16 @@ module clu_join_link_queue
   end
 
   // Slot storage
+  // Every arriving word is written at the write pointer, which only moves
+  // when the word stays in the queue. A word that goes straight to the head
+  // finds the queue empty, so its copy lands in a free slot. This keeps the
+  // engine's late pop off the slot gates' enables.
   logic [SLOTS-1:0] slot_clk;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     clu_clock_gate u_gate (
       .clk      (clk_core),
-      .enable   (slot_write && write_ptr == PTR_W'(i)),
+      .enable   (link_valid && write_ptr == PTR_W'(i)),
       .scan_en  (scan_en),
       .gated_clk(slot_clk[i])
     );
@@ -142,19 +146,25 @@ module clu_join_link_queue
   end
 
   // Head register
+  // The gate opens whenever a word is on offer, and the pop selects on the
+  // data side, for the same reason as the slots.
   logic head_clk;
 
   clu_clock_gate u_head_gate (
     .clk      (clk_core),
-    .enable   (from_slot || from_input),
+    .enable   (stored != '0 || link_valid),
     .scan_en  (scan_en),
     .gated_clk(head_clk)
   );
 
-  assign next_core = from_slot ? core_slot[read_ptr] : input_core;
+  // A loading head takes the oldest slot whenever one is stored, so the
+  // source follows the stored count and only the load waits for the pop
+  assign next_core = stored != '0 ? core_slot[read_ptr] : input_core;
 
   always_ff @(posedge head_clk) begin
-    head_core <= next_core;
+    if (head_load) begin
+      head_core <= next_core;
+    end
   end
 
   assign head_closed = head_core[CORE_W-1 -: OPEN_DEPTH];
@@ -184,12 +194,14 @@ module clu_join_link_queue
     assign next_west = west_slot[read_ptr];
 
     always_ff @(posedge head_clk) begin
-      if (from_slot) begin
-        head_west_current <= entry_hit(next_west[EDGE_W-1], next_west[EDGE_W-2 -: ENTRY_W]);
-        head_west_old <= entry_hit(next_west[ENTRY_W], next_west[ENTRY_W-1:0]);
-      end else begin
-        head_west_current <= entry_hit(link_west_hit, link_west_entry);
-        head_west_old <= entry_hit(link_west_prev, link_west_prev_entry);
+      if (head_load) begin
+        if (stored != '0) begin
+          head_west_current <= entry_hit(next_west[EDGE_W-1], next_west[EDGE_W-2 -: ENTRY_W]);
+          head_west_old <= entry_hit(next_west[ENTRY_W], next_west[ENTRY_W-1:0]);
+        end else begin
+          head_west_current <= entry_hit(link_west_hit, link_west_entry);
+          head_west_old <= entry_hit(link_west_prev, link_west_prev_entry);
+        end
       end
     end
   end else begin : g_no_west
@@ -210,12 +222,14 @@ module clu_join_link_queue
     assign next_east = east_slot[read_ptr];
 
     always_ff @(posedge head_clk) begin
-      if (from_slot) begin
-        head_east_current <= entry_hit(next_east[EDGE_W-1], next_east[EDGE_W-2 -: ENTRY_W]);
-        head_east_old <= entry_hit(next_east[ENTRY_W], next_east[ENTRY_W-1:0]);
-      end else begin
-        head_east_current <= entry_hit(link_east_hit, link_east_entry);
-        head_east_old <= entry_hit(link_east_prev, link_east_prev_entry);
+      if (head_load) begin
+        if (stored != '0) begin
+          head_east_current <= entry_hit(next_east[EDGE_W-1], next_east[EDGE_W-2 -: ENTRY_W]);
+          head_east_old <= entry_hit(next_east[ENTRY_W], next_east[ENTRY_W-1:0]);
+        end else begin
+          head_east_current <= entry_hit(link_east_hit, link_east_entry);
+          head_east_old <= entry_hit(link_east_prev, link_east_prev_entry);
+        end
       end
     end
   end else begin : g_no_east

@@ -263,10 +263,12 @@ module clu_strip_merge
     assign late_alloc[e] = !free[e] && !closing[e] && spare_entry && |(position[e] & new_below);
   end
 
-  // The hold counts the new groups of both candidates from their registers
-  // and selects the count, so the count does not wait for the select
+  // The hold counts the new groups of both candidates and selects the count,
+  // so the count does not wait for the select. The copy's count is registered
+  // with the copy.
   logic [G:0][G:0] fresh_below;
-  logic [G:0][G:0] copy_below;
+  logic [G:0][G:0] exact_below;
+  logic [RANK_W-1:0] copy_count;
   logic [RANK_W-1:0] hold_count;
   logic [RANK_W-1:0] hold_below;
 
@@ -276,11 +278,15 @@ module clu_strip_merge
   );
 
   clu_strip_prefix_count #(.N(G)) u_copy_count (
-    .bits (new_copy),
-    .below(copy_below)
+    .bits (new_exact),
+    .below(exact_below)
   );
 
-  assign hold_count = all_owned ? RANK_W'(fresh_below[G]) : RANK_W'(copy_below[G]);
+  always_ff @(posedge clk) begin
+    copy_count <= RANK_W'(exact_below[G]);
+  end
+
+  assign hold_count = all_owned ? RANK_W'(fresh_below[G]) : copy_count;
 
   for (genvar x = 0; x < RANK_W; x++) begin : g_hold_below
     assign hold_below[x] = |(hold_count >> (x + 1));
@@ -372,16 +378,47 @@ module clu_strip_merge
 
   // Closure by squaring. A shortest chain between two entries passes distinct
   // groups of at least three columns each, one gap apart, so it has at most 8
-  // links in 32 columns. Two squarings reach 4 links, which covers every
-  // chain while at most five entries take part in merges. A row with six or
-  // more merging entries waits one cycle, and in its second cycle the
-  // registered 4-link relation is squared twice more, which reaches 16.
+  // links in 32 columns. Each link of a shortest chain is a different group of
+  // this row that two entries touch, and so holds hits of two previous-row
+  // groups, which the run finder's links show without the owner sets. One
+  // squaring reaches 2 links, which covers every chain while fewer than three
+  // such groups are in the row. A row with three or more waits one cycle, and
+  // in its second cycle the registered 2-link relation is squared twice more,
+  // which reaches 8.
   logic [D-1:0][D-1:0] direct;
-  logic [D-1:0][D-1:0] relation [3];
+  logic [D-1:0][D-1:0] first;
+  logic [D-1:0][D-1:0] again [3];
+  logic [D-1:0][D-1:0] relation;
   logic [D-1:0][D-1:0] relation_copy;
-  logic [D-1:0] merging;
-  logic [D:0][D:0] merging_below;
+  logic [G-1:0] shared_group;
+  logic [G:0][G:0] shared_below;
   logic long_class;
+
+  // At least two bits set, as a tree of (any, two) pairs
+  function automatic logic at_least_two(logic [G-1:0] bits);
+    logic [G-1:0] any;
+    logic [G-1:0] two;
+    any = bits;
+    two = '0;
+    for (int span = 1; span < G; span *= 2) begin
+      for (int i = 0; i + span < G; i += 2 * span) begin
+        two[i] = two[i] || two[i+span] || (any[i] && any[i+span]);
+        any[i] = any[i] || any[i+span];
+      end
+    end
+    return two[0];
+  endfunction
+
+  for (genvar k = 0; k < G; k++) begin : g_shared
+    assign shared_group[k] = at_least_two(link_into[k]);
+  end
+
+  clu_strip_prefix_count #(.N(G)) u_shared_count (
+    .bits (shared_group),
+    .below(shared_below)
+  );
+
+  assign long_class = |(shared_below[G] >> 3);
 
   for (genvar i = 0; i < D; i++) begin : g_direct
     for (genvar j = 0; j < D; j++) begin : g_pair
@@ -393,46 +430,49 @@ module clu_strip_merge
         assign direct[i][j] = direct[j][i];
       end
     end
-
-    assign merging[i] = |(direct[i] & ~D'(1 << i));
   end
 
-  clu_strip_prefix_count #(.N(D)) u_merging_count (
-    .bits (merging),
-    .below(merging_below)
-  );
+  // A held row squares its registered relation twice, whatever held it. The
+  // row, the links and the owner sets are those of the cycle before, and
+  // squaring only adds pairs, so the copy holds every pair of the row's own
+  // squaring. The two are ORed, which keeps a select off the loop.
+  assign again[0] = relation_copy;
 
-  assign long_class = |(merging_below[D] >> 6);
-  // A held row squares its registered relation again, whatever held it,
-  // so the select is a register
-  assign relation[0] = copy_ready ? relation_copy : direct;
-
-  for (genvar s = 1; s < 3; s++) begin : g_square
-    for (genvar i = 0; i < D; i++) begin : g_row
-      for (genvar j = 0; j < D; j++) begin : g_pair
-        if (i == j) begin : g_self
-          assign relation[s][i][j] = 1'b1;
-        end else if (i < j) begin : g_upper
-          assign relation[s][i][j] = |(relation[s-1][i] & relation[s-1][j]);
-        end else begin : g_lower
-          assign relation[s][i][j] = relation[s][j][i];
-        end
+  for (genvar i = 0; i < D; i++) begin : g_square
+    for (genvar j = 0; j < D; j++) begin : g_pair
+      if (i == j) begin : g_self
+        assign first[i][j] = 1'b1;
+        assign again[1][i][j] = 1'b1;
+        assign again[2][i][j] = 1'b1;
+      end else if (i < j) begin : g_upper
+        assign first[i][j] = |(direct[i] & direct[j]);
+        assign again[1][i][j] = |(again[0][i] & again[0][j]);
+        assign again[2][i][j] = |(again[1][i] & again[1][j]);
+      end else begin : g_lower
+        assign first[i][j] = first[j][i];
+        assign again[1][i][j] = again[1][j][i];
+        assign again[2][i][j] = again[2][j][i];
       end
+      assign relation[i][j] = first[i][j] || (copy_ready && again[2][i][j]);
     end
   end
 
   always_ff @(posedge clk) begin
-    relation_copy <= relation[2];
+    relation_copy <= relation;
   end
 
-  // An applied row's relation is closed
+  // An applied row's relation is closed, and a held row's copy covers the
+  // row's own squaring
   always_ff @(posedge clk) begin
     for (int i = 0; i < D; i++) begin
       for (int j = 0; j < D; j++) begin
         if (rst_n && apply) begin
-          closure_complete: assert (relation[2][i][j] == |(relation[2][i] & relation[2][j]));
+          closure_complete: assert (relation[i][j] == |(relation[i] & relation[j]));
         end
       end
+    end
+    if (rst_n && copy_ready) begin
+      copy_covers_first: assert ((first & ~again[2]) == '0);
     end
   end
 
@@ -443,7 +483,7 @@ module clu_strip_merge
   logic [D-1:0] merged;
 
   for (genvar e = 0; e < D; e++) begin : g_class
-    assign class_of[e] = relation[2][e];
+    assign class_of[e] = relation[e];
     assign lower[e] = |(class_of[e] & D'((1 << e) - 1));
     assign survivor[e] = cont[e] && !lower[e];
     assign merged[e] = cont[e] && lower[e];

@@ -373,6 +373,26 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - 0 router after each round; signoff DRC and LVS clean (5_5, 5_6)
      - 48,481
      - see the record
+   * - R31
+     - 4663005 with the R31 RTL
+     - strip
+     - detailed placement (one squaring, kept; hold rule at five groups; no or4 cells)
+     - -1.625 (kept); -2.028; -1.959
+     - -0.556
+     - 2,624 (66.9%)
+     - not run
+     - 45,967
+     - 390,368
+   * - R31
+     - 4663005 with the R31 RTL
+     - top
+     - detailed placement against R30's strip views
+     - -0.772
+     - -0.588
+     - 0 (21.3%)
+     - not run
+     - 49,147
+     - 1,497,136
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement
@@ -392,7 +412,8 @@ the top around it (``r27_square_strip.rst``), R28 detailed routes to the
 end, the top's layout and sign-off (``r28_routes.rst``), R29 the top's
 tree with clock gate copies and the strip's kept clean route
 (``r29_top_tree.rst``), R30 ECO rounds on the routed layouts of both
-levels and a timing study of the RTL (``r30_eco_rounds.rst``).
+levels and a timing study of the RTL (``r30_eco_rounds.rst``), R31 RTL
+changes for placed timing (``r31_rtl_timing.rst``).
 
 WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
 uncertainty. The R01 depth-16 run was placed by a timing-driven global

@@ -1,0 +1,94 @@
+R31: RTL changes for placed timing
+==================================
+
+R30's sign-off left setup at -4.317 ns in the strip and -4.385 ns at the
+top, and the placed figures of R27 (strip -1.929 ns, top -1.061 ns) missed
+the specification's bar of -0.67 ns. R30's timing study measured RTL
+changes for the worst families on unplaced netlists. R31 takes them into
+the RTL and places both levels with the flow of 4663005, so the changes
+are judged on placed slack. The RTL freeze of a14be98 allows a change for
+a report, and these reports are the reason.
+
+Changes
+-------
+
+Strip, merge stage (``clu_strip_merge.sv``). The closure squares the entry
+relation once in an apply cycle instead of twice. A row waits one cycle
+when three or more of its groups each hold hits of two or more groups of
+the previous row, counted from the run finder's registered links, so the
+owner sets no longer reach the hold. The held row's second cycle squares
+the registered relation twice more and ORs it into the row's own
+squaring, which reaches 8 links. The count of exact new groups that the
+hold uses on a held row is registered with the copy. The specification's
+hold rules and the review table's R4 line give the new rule.
+
+Top, link queues and join engine (``clu_join_link_queue.sv``,
+``clu_join_engine.sv``). A slot gate opens on ``link_valid`` and the write
+pointer, and only the pointer waits for the engine's pop. The head gate
+opens whenever a word is on offer, and the pop selects on the data side.
+The engine's item gates open on closes, room and the write pointer. No
+cycle at the ports changes.
+
+Placed results
+--------------
+
+Each version was synthesized and placed with the committed flow (strip:
+``make place``, 5 threads; top: ``make top-place``, 4 threads, against
+R30's routed strip views, since the strip's interface timing does not
+change with these edits).
+
+::
+
+  version                         cells    flops  area um2  placed WNS  overflow
+  strip R27 (a23843d)             44,947   5,419  386,324   -1.929 ns   3,393
+  strip, one squaring (kept)      45,967   5,436  390,368   -1.625 ns   2,624
+  strip, hold rule at five groups 45,544   5,436  not read  -2.028 ns   not read
+  strip, one squaring, no or4     45,992   5,436  390,869   -1.959 ns   2,367
+  top R27                         48,481  15,311            -1.061 ns
+  top, link gates (kept)          49,147  15,311 1,497,136  -0.772 ns   0
+
+The third row is R30's other candidate, which keeps two squarings
+and holds rows with five such groups. It takes the owner sets off the hold
+as well, but leaves the merge loop where it was, and its worst endpoints
+are the owner sets (-1.91 ns, 160 endpoints). The fourth keeps the kept
+version and bars the ``or4`` cells from technology mapping, since the worst
+path spends 3.5 ns in three of them (1.1 to 1.27 ns each at this corner).
+ABC then built slower logic elsewhere, and it is not kept.
+
+Endpoint families of the kept strip, worst slack and endpoint count:
+
+::
+
+  -1.620     1 find_valid/D
+  -1.620     3 u_skid.read_slot[]/D
+  -1.310     9 find_carry[]/D
+  -1.130     5 clo_data[]/D
+  -1.090     9 u_merge.u_free_rank (count registers)
+  -1.040     2 u_skid.count[]/D
+  -1.030     1 slice_hold/D
+  -1.020     1 u_merge.all_owned/D
+  -0.930    35 acc_own[]/D
+  -0.920    34 u_merge.own_state[]/D
+  -0.790     9 u_merge.owned_state[]/D
+  -0.770    12 find_link[]/D
+  -0.490     1 u_find.u_gate.u_cell/GATE
+
+The merge loop (``own_state``, ``acc_own``) moved from -1.91 to -0.93 ns
+and the run finder's gate from the worst path to -0.49 ns. The worst path
+now runs from ``find_link`` through the long-chain count into the hold,
+and from the merge stage to the skid under the north-edge pins, where
+``read_slot`` and ``find_valid`` take the run finder's load. The top's
+worst path is the join engine's tag update from a link queue's head
+(``head_core`` into ``u_join.u_engine.tag``, -0.772 ns, five endpoints
+beyond -0.67 ns).
+
+Checks
+------
+
+``tests/run_bench.sh`` passes all 12 runs with the same figures (row
+rate 100%, record rate 100%, latency 26 cycles). ``make signoff-design``
+(lock, design, bench, coverage and mutants at both levels) passes.
+
+Not done in this record: the clock tree, routing and sign-off of the new
+RTL. The routed layouts and sign-off figures in the README remain R30's,
+on the RTL of a23843d.
