@@ -72,6 +72,14 @@ module clu_join
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] merged;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0][ENTRY_W-1:0] target;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] closed;
+  logic [STRIPS-1:0] west_hit;
+  logic [STRIPS-1:0] west_prev;
+  logic [STRIPS-1:0] east_hit;
+  logic [STRIPS-1:0] east_prev;
+  logic [STRIPS-1:0] west_reused;
+  logic [STRIPS-1:0] east_reused;
+  logic [STRIPS-1:0][3:0] shared_entry;
+  logic [STRIPS-1:0] any_closed;
   logic link_pop;
 
   for (genvar s = 0; s < STRIPS; s++) begin : g_link
@@ -102,6 +110,14 @@ module clu_join
       .head_merged         (merged[s]),
       .head_target         (target[s]),
       .head_closed         (closed[s]),
+      .head_west_hit       (west_hit[s]),
+      .head_west_prev      (west_prev[s]),
+      .head_east_hit       (east_hit[s]),
+      .head_east_prev      (east_prev[s]),
+      .head_west_reused    (west_reused[s]),
+      .head_east_reused    (east_reused[s]),
+      .head_shared         (shared_entry[s]),
+      .head_any_closed     (any_closed[s]),
       .head_pop            (link_pop)
     );
   end
@@ -114,6 +130,7 @@ module clu_join
   logic job_push;
   logic [GROUP_W-1:0] job_keep;
   logic [GROUP_W-1:0] job_drop;
+  logic [JOIN_GROUPS-1:0] job_drop_hot;
   logic [STRIPS-1:0] ticket_valid;
   logic [STRIPS-1:0] ticket_grouped;
   logic [STRIPS-1:0][GROUP_W-1:0] ticket_gid;
@@ -134,6 +151,14 @@ module clu_join
     .merged         (merged),
     .target         (target),
     .closed         (closed),
+    .west_hit       (west_hit),
+    .west_prev      (west_prev),
+    .east_hit       (east_hit),
+    .east_prev      (east_prev),
+    .west_reused    (west_reused),
+    .east_reused    (east_reused),
+    .shared_entry   (shared_entry),
+    .any_closed     (any_closed),
     .head_pop       (link_pop),
     .row_retired    (row_retired),
     .spare_count    (spare_count),
@@ -143,6 +168,7 @@ module clu_join
     .job_push       (job_push),
     .job_keep       (job_keep),
     .job_drop       (job_drop),
+    .job_drop_hot   (job_drop_hot),
     .ticket_valid   (ticket_valid),
     .ticket_grouped (ticket_grouped),
     .ticket_gid     (ticket_gid),
@@ -217,6 +243,7 @@ module clu_join
     .job_push     (job_push),
     .job_keep     (job_keep),
     .job_drop     (job_drop),
+    .job_drop_hot (job_drop_hot),
     .job_free     (job_free),
     .spare_count  (spare_count),
     .spare_gid    (spare_gid),

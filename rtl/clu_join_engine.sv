@@ -22,6 +22,14 @@ module clu_join_engine
   input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] merged,
   input  logic [STRIPS-1:0][OPEN_DEPTH-1:0][ENTRY_W-1:0] target,
   input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] closed,
+  input  logic [STRIPS-1:0] west_hit,
+  input  logic [STRIPS-1:0] west_prev,
+  input  logic [STRIPS-1:0] east_hit,
+  input  logic [STRIPS-1:0] east_prev,
+  input  logic [STRIPS-1:0] west_reused,
+  input  logic [STRIPS-1:0] east_reused,
+  input  logic [STRIPS-1:0][3:0] shared_entry,
+  input  logic [STRIPS-1:0] any_closed,
   output logic head_pop,
   output logic row_retired,
 
@@ -33,6 +41,7 @@ module clu_join_engine
   output logic job_push,
   output logic [GROUP_W-1:0] job_keep,
   output logic [GROUP_W-1:0] job_drop,
+  output logic [JOIN_GROUPS-1:0] job_drop_hot,
 
   output logic [STRIPS-1:0] ticket_valid,
   output logic [STRIPS-1:0] ticket_grouped,
@@ -122,7 +131,10 @@ module clu_join_engine
   // Step 1: grouped merges inside each strip
   // These rows leave the one-cycle path. Each extra cycle moves the group of
   // the lowest grouped merged entry of every strip to its target, and at most
-  // one of these moves may be a union.
+  // one of these moves may be a union. The union test is made for every
+  // entry and its own target, and the lowest grouped merge selects one.
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] target_tag;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] merge_unites;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] grouped_merge;
   logic [STRIPS-1:0] move_any;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] low_merge;
@@ -141,11 +153,15 @@ module clu_join_engine
       grouped_merge[s] = merged[s] & tag_valid[s];
       move_any[s] = |grouped_merge[s];
       low_merge[s] = grouped_merge[s] & (~grouped_merge[s] + 1'b1);
+      for (int e = 0; e < OPEN_DEPTH; e++) begin
+        target_tag[s][e] = pick_tag(tag[s], decode(1'b1, target[s][e]));
+        merge_unites[s][e] = target_tag[s][e].valid && target_tag[s][e].gid != tag[s][e].gid;
+      end
       low_source_gid[s] = pick_tag(tag[s], low_merge[s]).gid;
       low_target_hit[s] = decode(move_any[s], pick_target(target[s], low_merge[s]));
-      low_target_tag[s] = pick_tag(tag[s], low_target_hit[s]);
+      low_target_tag[s] = pick_tag(target_tag[s], low_merge[s]);
       low_moved_tag[s] = low_target_tag[s].valid ? low_target_tag[s] : {1'b1, low_source_gid[s]};
-      low_union[s] = move_any[s] && low_target_tag[s].valid && low_target_tag[s].gid != low_source_gid[s];
+      low_union[s] = |(low_merge[s] & merge_unites[s]);
     end
 
     any_move = |move_any;
@@ -169,32 +185,24 @@ module clu_join_engine
   logic [BOUNDS-1:0] local_union;
   logic [BOUNDS-1:0] local_third;
   group_tag_t [BOUNDS-1:0] local_base;
+  logic [BOUNDS-1:0][REFS-1:0] base_hit;
   logic [BOUNDS-1:0][GROUP_W-1:0] local_other;
 
   always_comb begin
     for (int k = 0; k < BOUNDS; k++) begin
-      logic east_hit;
-      logic east_prev;
-      logic west_hit;
-      logic west_prev;
       logic [REFS-1:0] other_hit;
       logic [REFS-1:0] ref_valid;
-      logic [REFS-1:0] base_hit;
       logic [REFS-1:0][REFS-1:0] same;
 
-      ref_tag[k][REF_EAST] = |(east_current[k] & gone[k]) ? '0 : pick_tag(tag[k], east_current[k]);
+      ref_tag[k][REF_EAST] = east_reused[k] ? '0 : pick_tag(tag[k], east_current[k]);
       ref_tag[k][REF_EAST_PREV] = pick_tag(tag[k], east_old[k]);
-      ref_tag[k][REF_WEST] = |(west_current[k+1] & gone[k+1]) ? '0 : pick_tag(tag[k+1], west_current[k+1]);
+      ref_tag[k][REF_WEST] = west_reused[k+1] ? '0 : pick_tag(tag[k+1], west_current[k+1]);
       ref_tag[k][REF_WEST_PREV] = pick_tag(tag[k+1], west_old[k+1]);
 
-      east_hit = |east_current[k];
-      east_prev = |east_old[k];
-      west_hit = |west_current[k+1];
-      west_prev = |west_old[k+1];
-      ref_active[k][REF_EAST] = east_hit && (west_hit || west_prev);
-      ref_active[k][REF_EAST_PREV] = east_prev && west_hit;
-      ref_active[k][REF_WEST] = west_hit && (east_hit || east_prev);
-      ref_active[k][REF_WEST_PREV] = west_prev && east_hit;
+      ref_active[k][REF_EAST] = east_hit[k] && (west_hit[k+1] || west_prev[k+1]);
+      ref_active[k][REF_EAST_PREV] = east_prev[k] && west_hit[k+1];
+      ref_active[k][REF_WEST] = west_hit[k+1] && (east_hit[k] || east_prev[k]);
+      ref_active[k][REF_WEST_PREV] = west_prev[k+1] && east_hit[k];
       pair_any[k] = ref_active[k][REF_WEST] || ref_active[k][REF_WEST_PREV];
 
       // Pairwise compares keep the base, the second group and a third one apart
@@ -204,11 +212,11 @@ module clu_join_engine
           same[r][q] = ref_tag[k][r].gid == ref_tag[k][q].gid;
         end
       end
-      base_hit = ref_valid & (~ref_valid + 1'b1);
+      base_hit[k] = ref_valid & (~ref_valid + 1'b1);
       local_base[k] = '0;
       for (int r = 0; r < REFS; r++) begin
-        local_base[k] |= ref_tag[k][r] & {($bits(group_tag_t)){base_hit[r]}};
-        ref_differs[k][r] = ref_valid[r] && !(|(base_hit & same[r]));
+        local_base[k] |= ref_tag[k][r] & {($bits(group_tag_t)){base_hit[k][r]}};
+        ref_differs[k][r] = ref_valid[r] && !(|(base_hit[k] & same[r]));
       end
       local_third[k] = 1'b0;
       for (int r = 0; r < REFS; r++) begin
@@ -227,9 +235,32 @@ module clu_join_engine
     end
   end
 
+  // Bases compared across boundaries
+  // A chain link compares a forward base with the next local base. Every
+  // reference pair of the two boundaries is compared on the picked tags, and
+  // the base picks only select the result, so that the compare runs in
+  // parallel with the base selects.
+  logic [BOUNDS-1:0][BOUNDS-1:0] base_same;
+
+  always_comb begin
+    base_same = '0;
+    for (int j = 0; j < BOUNDS; j++) begin
+      for (int k = j + 1; k < BOUNDS; k++) begin
+        for (int r = 0; r < REFS; r++) begin
+          for (int q = 0; q < REFS; q++) begin
+            if (base_hit[j][r] && base_hit[k][q] && ref_tag[j][r].gid == ref_tag[k][q].gid) begin
+              base_same[j][k] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
   // Components chained through a shared node in a middle strip
   logic [BOUNDS-1:0] link;
   group_tag_t [BOUNDS-1:0] forward_base;
+  logic [BOUNDS-1:0][BOUNDS-1:0] forward_hot;
   group_tag_t [BOUNDS-1:0] chain_base;
   logic [BOUNDS-1:0] new_here;
   logic [BOUNDS-1:0][SPARE_W-1:0] new_rank;
@@ -239,21 +270,19 @@ module clu_join_engine
   always_comb begin
     link[0] = 1'b0;
     for (int k = 1; k < BOUNDS; k++) begin
-      link[k] = (ref_active[k-1][REF_WEST] && ref_active[k][REF_EAST]
-                 && |(west_current[k] & east_current[k]))
-             || (ref_active[k-1][REF_WEST] && ref_active[k][REF_EAST_PREV]
-                 && |(west_current[k] & east_old[k] & ~gone[k]))
-             || (ref_active[k-1][REF_WEST_PREV] && ref_active[k][REF_EAST]
-                 && |(west_old[k] & east_current[k] & ~gone[k]))
-             || (ref_active[k-1][REF_WEST_PREV] && ref_active[k][REF_EAST_PREV]
-                 && |(west_old[k] & east_old[k]));
+      link[k] = (ref_active[k-1][REF_WEST] && ref_active[k][REF_EAST] && shared_entry[k][0])
+             || (ref_active[k-1][REF_WEST] && ref_active[k][REF_EAST_PREV] && shared_entry[k][1])
+             || (ref_active[k-1][REF_WEST_PREV] && ref_active[k][REF_EAST] && shared_entry[k][2])
+             || (ref_active[k-1][REF_WEST_PREV] && ref_active[k][REF_EAST_PREV] && shared_entry[k][3]);
     end
 
     for (int k = 0; k < BOUNDS; k++) begin
       if (k > 0 && link[k] && forward_base[(k+BOUNDS-1) % BOUNDS].valid) begin
         forward_base[k] = forward_base[(k+BOUNDS-1) % BOUNDS];
+        forward_hot[k] = forward_hot[(k+BOUNDS-1) % BOUNDS];
       end else begin
         forward_base[k] = local_base[k];
+        forward_hot[k] = BOUNDS'(1) << k;
       end
     end
 
@@ -291,8 +320,14 @@ module clu_join_engine
       cand_drop[k] = local_other[k];
     end
     for (int k = 1; k < BOUNDS; k++) begin
+      logic forward_same;
+
+      forward_same = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        forward_same |= forward_hot[k-1][j] && base_same[j][k];
+      end
       cand_valid[BOUNDS + k - 1] = link[k] && forward_base[k-1].valid && local_base[k].valid
-                                && forward_base[k-1].gid != local_base[k].gid;
+                                && !forward_same;
       cand_keep[BOUNDS + k - 1] = forward_base[k-1].gid;
       cand_drop[BOUNDS + k - 1] = local_base[k].gid;
     end
@@ -312,6 +347,34 @@ module clu_join_engine
     for (int i = 0; i < CANDIDATES; i++) begin
       keep |= cand_keep[i] & {GROUP_W{cand_first[i]}};
       drop |= cand_drop[i] & {GROUP_W{cand_first[i]}};
+    end
+  end
+
+  // The early compares must agree with direct compares of the selected tags
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n) begin
+      for (int s = 0; s < STRIPS; s++) begin
+        if (head_valid[s]) begin
+          assert (west_hit[s] == |west_current[s] && west_prev[s] == |west_old[s]);
+          assert (east_hit[s] == |east_current[s] && east_prev[s] == |east_old[s]);
+          assert (west_reused[s] == |(west_current[s] & gone[s]) && east_reused[s] == |(east_current[s] & gone[s]));
+          assert (any_closed[s] == |closed[s]);
+          assert (shared_entry[s] == (s > 0 && s < BOUNDS ?
+                                      {|(west_old[s] & east_old[s]), |(west_old[s] & east_current[s] & ~gone[s]),
+                                       |(west_current[s] & east_old[s] & ~gone[s]), |(west_current[s] & east_current[s])}
+                                      : 4'b0000));
+        end
+      end
+      for (int s = 0; s < STRIPS; s++) begin
+        assert (low_union[s] == (move_any[s] && pick_tag(tag[s], low_target_hit[s]).valid
+                                 && pick_tag(tag[s], low_target_hit[s]).gid != low_source_gid[s]));
+        assert (low_target_tag[s] == pick_tag(tag[s], low_target_hit[s]));
+      end
+      assert (job_drop_hot == group_hot(job_drop));
+      for (int k = 1; k < BOUNDS; k++) begin
+        assert (cand_valid[BOUNDS + k - 1] == (link[k] && forward_base[k-1].valid && local_base[k].valid
+                                               && forward_base[k-1].gid != local_base[k].gid));
+      end
     end
   end
 
@@ -405,7 +468,7 @@ module clu_join_engine
         pending[s][e] = close_tag[s][e].valid;
       end
 
-      item_room[s] = closed[s] == '0 || item_count[s] != (ITEM_PTR_W + 1)'(ITEM_DEPTH);
+      item_room[s] = !any_closed[s] || item_count[s] != (ITEM_PTR_W + 1)'(ITEM_DEPTH);
       collide[s] = |(grouped_close[s] & pending[s]);
     end
   end
@@ -430,6 +493,32 @@ module clu_join_engine
       move_commit[s] = partial_commit && any_move && move_any[s] && (!low_union[s] || low_chosen[s]);
     end
   end
+
+  // Dropped group, decoded before the late selects
+  // The group accumulators take the dropped group as a one-hot word, so every
+  // candidate is decoded first and the commit logic selects the decoded word.
+  function automatic logic [JOIN_GROUPS-1:0] group_hot(input logic [GROUP_W-1:0] gid);
+    logic [JOIN_GROUPS-1:0] decoded;
+    decoded = '0;
+    decoded[gid] = 1'b1;
+    return decoded;
+  endfunction
+
+  logic [JOIN_GROUPS-1:0] low_drop_hot;
+  logic [JOIN_GROUPS-1:0] drop_hot;
+
+  always_comb begin
+    low_drop_hot = low_chosen == '0 ? group_hot('0) : '0;
+    for (int s = 0; s < STRIPS; s++) begin
+      low_drop_hot |= group_hot(low_source_gid[s]) & {JOIN_GROUPS{low_chosen[s]}};
+    end
+    drop_hot = cand_first == '0 ? group_hot('0) : '0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      drop_hot |= group_hot(cand_drop[i]) & {JOIN_GROUPS{cand_first[i]}};
+    end
+  end
+
+  assign job_drop_hot = any_move ? low_drop_hot : drop_hot;
 
   assign head_pop = full_commit;
   assign spare_take = full_commit ? new_count : '0;
@@ -485,7 +574,7 @@ module clu_join_engine
     logic [OPEN_DEPTH-1:0] next_grouped;
     logic [OPEN_DEPTH-1:0] rest;
 
-    assign item_push = full_commit && closed[s] != '0;
+    assign item_push = full_commit && any_closed[s];
     assign item_pop = ticket_take[s] && ticket_last[s];
 
     // A row with closes writes its item at the write pointer whenever there
@@ -496,7 +585,7 @@ module clu_join_engine
 
       clu_clock_gate u_gate (
         .clk      (clk_core),
-        .enable   (closed[s] != '0 && item_room[s] && item_write_ptr[s] == ITEM_PTR_W'(i)),
+        .enable   (any_closed[s] && item_room[s] && item_write_ptr[s] == ITEM_PTR_W'(i)),
         .scan_en  (scan_en),
         .gated_clk(slot_clk)
       );
@@ -549,18 +638,20 @@ module clu_join_engine
 
   // Completion check
   // A group is complete when no open entry and no pending close tag names it.
+  // The matches are ORed as one vector. Written as a sequential loop, they
+  // were mapped by one of the ABC scripts as a chain through all 80 compares.
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] open_match;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] close_match;
+
   always_comb begin
-    check_busy = 1'b0;
     for (int s = 0; s < STRIPS; s++) begin
       for (int e = 0; e < OPEN_DEPTH; e++) begin
-        if (live_tag[s][e].valid && live_tag[s][e].gid == check_gid) begin
-          check_busy = 1'b1;
-        end
-        if (live_close[s][e].valid && live_close[s][e].gid == check_gid) begin
-          check_busy = 1'b1;
-        end
+        open_match[s][e] = live_tag[s][e].valid && live_tag[s][e].gid == check_gid;
+        close_match[s][e] = live_close[s][e].valid && live_close[s][e].gid == check_gid;
       end
     end
   end
+
+  assign check_busy = |{open_match, close_match};
 
 endmodule

@@ -21,6 +21,7 @@ module clu_join_groups
   input  logic job_push,
   input  logic [GROUP_W-1:0] job_keep,
   input  logic [GROUP_W-1:0] job_drop,
+  input  logic [JOIN_GROUPS-1:0] job_drop_hot,
   output logic job_free,
 
   output logic [$clog2(STRIPS)-1:0] spare_count,
@@ -155,7 +156,10 @@ module clu_join_groups
   logic [JOIN_GROUPS-1:0] job_hot;
   logic [JOIN_GROUPS-1:0] op_hot;
   join_acc_t stored;
+  join_acc_t stored_job;
+  join_acc_t stored_staged;
   logic stored_empty;
+  logic op_job;
   join_acc_t operand;
   logic operand_empty;
   join_acc_t sum_out;
@@ -176,16 +180,22 @@ module clu_join_groups
     end
   end
 
-  assign op_hot = merge_read || merge_write ? job_hot : staged_hot;
+  assign op_job = merge_read || merge_write;
+  assign op_hot = op_job ? job_hot : staged_hot;
 
+  // Both group selects come straight from registered one-hot words, and the
+  // operation picks one of them late
   always_comb begin
-    stored = '0;
+    stored_job = '0;
+    stored_staged = '0;
     for (int g = 0; g < JOIN_GROUPS; g++) begin
-      stored |= acc[g] & {($bits(join_acc_t)){op_hot[g]}};
+      stored_job |= acc[g] & {($bits(join_acc_t)){job_hot[g]}};
+      stored_staged |= acc[g] & {($bits(join_acc_t)){staged_hot[g]}};
     end
   end
 
-  assign stored_empty = |(empty & op_hot);
+  assign stored = op_job ? stored_job : stored_staged;
+  assign stored_empty = op_job ? |(empty & job_hot) : |(empty & staged_hot);
   assign operand = acc_fire ? staged_record : result;
   assign operand_empty = !acc_fire && result_empty;
 
@@ -244,7 +254,7 @@ module clu_join_groups
       end
 
       if (!job_valid) begin
-        job_hot <= group_hot(job_drop);
+        job_hot <= job_drop_hot;
       end else if (merge_read) begin
         job_hot <= group_hot(keep_gid);
       end

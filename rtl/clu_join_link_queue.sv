@@ -30,6 +30,14 @@ module clu_join_link_queue
   output logic [OPEN_DEPTH-1:0] head_merged,
   output logic [OPEN_DEPTH-1:0][ENTRY_W-1:0] head_target,
   output logic [OPEN_DEPTH-1:0] head_closed,
+  output logic head_west_hit,
+  output logic head_west_prev,
+  output logic head_east_hit,
+  output logic head_east_prev,
+  output logic head_west_reused,
+  output logic head_east_reused,
+  output logic [3:0] head_shared,
+  output logic head_any_closed,
   input  logic head_pop
 );
 
@@ -81,6 +89,10 @@ module clu_join_link_queue
   logic [EDGE_W-1:0] next_east;
   logic [SLOTS-1:0][CORE_W-1:0] core_slot;
   logic [CORE_W-1:0] head_core;
+  logic [OPEN_DEPTH-1:0] load_west_current;
+  logic [OPEN_DEPTH-1:0] load_west_old;
+  logic [OPEN_DEPTH-1:0] load_east_current;
+  logic [OPEN_DEPTH-1:0] load_east_old;
 
   // Target packing
   for (genvar e = 1; e < OPEN_DEPTH; e++) begin : g_pack
@@ -193,19 +205,26 @@ module clu_join_link_queue
 
     assign next_west = west_slot[read_ptr];
 
+    always_comb begin
+      if (stored != '0) begin
+        load_west_current = entry_hit(next_west[EDGE_W-1], next_west[EDGE_W-2 -: ENTRY_W]);
+        load_west_old = entry_hit(next_west[ENTRY_W], next_west[ENTRY_W-1:0]);
+      end else begin
+        load_west_current = entry_hit(link_west_hit, link_west_entry);
+        load_west_old = entry_hit(link_west_prev, link_west_prev_entry);
+      end
+    end
+
     always_ff @(posedge head_clk) begin
       if (head_load) begin
-        if (stored != '0) begin
-          head_west_current <= entry_hit(next_west[EDGE_W-1], next_west[EDGE_W-2 -: ENTRY_W]);
-          head_west_old <= entry_hit(next_west[ENTRY_W], next_west[ENTRY_W-1:0]);
-        end else begin
-          head_west_current <= entry_hit(link_west_hit, link_west_entry);
-          head_west_old <= entry_hit(link_west_prev, link_west_prev_entry);
-        end
+        head_west_current <= load_west_current;
+        head_west_old <= load_west_old;
       end
     end
   end else begin : g_no_west
     assign next_west = '0;
+    assign load_west_current = '0;
+    assign load_west_old = '0;
     assign head_west_current = '0;
     assign head_west_old = '0;
   end
@@ -221,21 +240,54 @@ module clu_join_link_queue
 
     assign next_east = east_slot[read_ptr];
 
+    always_comb begin
+      if (stored != '0) begin
+        load_east_current = entry_hit(next_east[EDGE_W-1], next_east[EDGE_W-2 -: ENTRY_W]);
+        load_east_old = entry_hit(next_east[ENTRY_W], next_east[ENTRY_W-1:0]);
+      end else begin
+        load_east_current = entry_hit(link_east_hit, link_east_entry);
+        load_east_old = entry_hit(link_east_prev, link_east_prev_entry);
+      end
+    end
+
     always_ff @(posedge head_clk) begin
       if (head_load) begin
-        if (stored != '0) begin
-          head_east_current <= entry_hit(next_east[EDGE_W-1], next_east[EDGE_W-2 -: ENTRY_W]);
-          head_east_old <= entry_hit(next_east[ENTRY_W], next_east[ENTRY_W-1:0]);
-        end else begin
-          head_east_current <= entry_hit(link_east_hit, link_east_entry);
-          head_east_old <= entry_hit(link_east_prev, link_east_prev_entry);
-        end
+        head_east_current <= load_east_current;
+        head_east_old <= load_east_old;
       end
     end
   end else begin : g_no_east
     assign next_east = '0;
+    assign load_east_current = '0;
+    assign load_east_old = '0;
     assign head_east_current = '0;
     assign head_east_old = '0;
+  end
+
+  // Head flags
+  // The engine's first decisions are ORs over the head's entry masks. They
+  // are formed from the word on its way into the head and kept in their own
+  // registers, so the engine reads them straight from flops.
+  logic [OPEN_DEPTH-1:0] load_gone;
+  logic [3:0] load_link;
+
+  assign load_gone = next_core[CORE_W-1 -: OPEN_DEPTH] | {next_core[TARGET_BITS +: OPEN_DEPTH-1], 1'b0};
+  assign load_link[0] = |(load_west_current & load_east_current);
+  assign load_link[1] = |(load_west_current & load_east_old & ~load_gone);
+  assign load_link[2] = |(load_west_old & load_east_current & ~load_gone);
+  assign load_link[3] = |(load_west_old & load_east_old);
+
+  always_ff @(posedge head_clk) begin
+    if (head_load) begin
+      head_west_hit <= |load_west_current;
+      head_west_prev <= |load_west_old;
+      head_east_hit <= |load_east_current;
+      head_east_prev <= |load_east_old;
+      head_west_reused <= |(load_west_current & load_gone);
+      head_east_reused <= |(load_east_current & load_gone);
+      head_shared <= load_link;
+      head_any_closed <= |next_core[CORE_W-1 -: OPEN_DEPTH];
+    end
   end
 
   // Strip contract checks

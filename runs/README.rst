@@ -393,6 +393,16 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - not run
      - 49,147
      - 1,497,136
+   * - R31
+     - join engine and group changes
+     - top
+     - detailed placement against R30's strip views
+     - -0.682
+     - -0.592
+     - not read
+     - not run
+     - 52,989
+     - 1,525,841
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement

@@ -82,12 +82,51 @@ worst path is the join engine's tag update from a link queue's head
 (``head_core`` into ``u_join.u_engine.tag``, -0.772 ns, five endpoints
 beyond -0.67 ns).
 
+Join engine and group accumulators
+----------------------------------
+
+The top's next changes keep every cycle at the ports as well, and take the
+engine's first decisions off its late selects:
+
+- Each link queue forms the engine's head flags from the word on its way
+  into the head and keeps them in registers of their own: the edge hit
+  bits, whether an edge owner closed or merged away, the four shared-entry
+  terms of a chain link, and whether any entry closes.
+- The engine compares every pair of boundary references before the base
+  picks, which then only select the result, and makes the union test of a
+  grouped merge for every entry against its own target, so that the
+  lowest merge selects one result.
+- The dropped group is decoded to one-hot before the commit's selects, and
+  the group accumulators select their stored word from both registered
+  one-hot words in parallel, with the operation choosing one late.
+
+Simulation assertions in the engine compare each early form with the
+direct one in every cycle. On unplaced netlists (three mappings, median,
+as in R30's study) the link queue heads went from 11.52 to 10.04 ns of
+arrival, the group state from 11.93 to 9.71 ns and the accumulators from
+10.22 to 9.45 ns, for 1.9% more top area. Placed with the same flow and
+views as above:
+
+::
+
+  top, link gates                 49,147  15,311 1,497,136  -0.772 ns
+  top, with these changes         52,989  15,341 1,525,841  -0.682 ns
+
+The top's worst path is now a lane's ``out_valid`` into the data pins of
+the record buffer's SRAM (``u_buf_hi``, two endpoints), through a chain of
+twenty ``clkbuf_1`` that the resizer put on the long net (5 ns); the
+engine's tags follow at -0.354 ns. The placed top holds 702 ``clkbuf_1``
+and 306 ``clkbuf_2`` from the resizer's long-wire repair.
+
 Checks
 ------
 
 ``tests/run_bench.sh`` passes all 12 runs with the same figures (row
-rate 100%, record rate 100%, latency 26 cycles). ``make signoff-design``
-(lock, design, bench, coverage and mutants at both levels) passes.
+rate 100%, record rate 100%, latency 26 cycles) for each version, and the
+join changes leave every port trace of the 12 runs and every line of the
+join unit test's 15 runs as they were. ``make signoff-design`` (lock,
+design, bench, coverage and mutants at both levels) passes on each kept
+version.
 
 Not done in this record: the clock tree, routing and sign-off of the new
 RTL. The routed layouts and sign-off figures in the README remain R30's,
