@@ -80,30 +80,33 @@ $(STRIP_DIR)/1_synth.v: $(STAMP_DIR)/strip_synth.sha
 synth: $(STRIP_DIR)/1_synth.v
 
 # Strip layout stages
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_floorplan.sha,$(STRIP_DIR)/1_synth.v constraints/clu_strip.sdc $(wildcard flow/common/*.tcl) flow/clu_strip/setup.tcl flow/clu_strip/config.tcl flow/clu_strip/floorplan.tcl flow/clu_strip/pdn.tcl))
+# Every stage also reads the shared scripts and the strip's setup, so a
+# change there redoes it even where the database before it is unchanged.
+STRIP_STAGE_TCL := flow/common/platform.tcl flow/clu_strip/setup.tcl flow/clu_strip/config.tcl
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_floorplan.sha,$(STRIP_DIR)/1_synth.v constraints/clu_strip.sdc $(wildcard flow/common/*.tcl) $(STRIP_STAGE_TCL) flow/clu_strip/floorplan.tcl flow/clu_strip/pdn.tcl))
 $(STRIP_DIR)/2_floorplan.odb: $(STAMP_DIR)/strip_floorplan.sha
 	$(call openroad_stage,clu_strip,floorplan)
 
 # CI places without timing (see global_place.tcl)
 GPL_TIMING_DRIVEN ?= 1
 export GPL_TIMING_DRIVEN
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_global_place.sha,$(STRIP_DIR)/2_floorplan.odb flow/clu_strip/config.tcl flow/clu_strip/global_place.tcl flow/clu_strip/congestion_relief.tcl flow/clu_strip/grt_layers.tcl flow/common/routing.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_global_place.sha,$(STRIP_DIR)/2_floorplan.odb $(STRIP_STAGE_TCL) flow/clu_strip/config.tcl flow/clu_strip/global_place.tcl flow/clu_strip/congestion_relief.tcl flow/clu_strip/grt_layers.tcl flow/common/routing.tcl))
 $(STRIP_DIR)/3_1_gpl.odb: $(STAMP_DIR)/strip_global_place.sha
 	$(call openroad_stage,clu_strip,global_place)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_place.sha,$(STRIP_DIR)/3_1_gpl.odb flow/clu_strip/place.tcl flow/clu_strip/grt_layers.tcl flow/common/routing.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_place.sha,$(STRIP_DIR)/3_1_gpl.odb $(STRIP_STAGE_TCL) flow/clu_strip/place.tcl flow/clu_strip/grt_layers.tcl flow/common/routing.tcl))
 $(STRIP_DIR)/3_place.odb: $(STAMP_DIR)/strip_place.sha
 	$(call openroad_stage,clu_strip,place)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_cts.sha,$(STRIP_DIR)/3_place.odb flow/clu_strip/cts.tcl flow/common/clock_gate_clone.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_cts.sha,$(STRIP_DIR)/3_place.odb $(STRIP_STAGE_TCL) flow/clu_strip/cts.tcl flow/common/clock_gate_clone.tcl))
 $(STRIP_DIR)/4_cts.odb: $(STAMP_DIR)/strip_cts.sha
 	$(call openroad_stage,clu_strip,cts)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_global_route.sha,$(STRIP_DIR)/4_cts.odb flow/clu_strip/global_route.tcl flow/clu_strip/grt_layers.tcl flow/common/routing.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_global_route.sha,$(STRIP_DIR)/4_cts.odb $(STRIP_STAGE_TCL) flow/clu_strip/global_route.tcl flow/clu_strip/grt_layers.tcl flow/common/routing.tcl))
 $(STRIP_DIR)/5_1_grt.odb: $(STAMP_DIR)/strip_global_route.sha
 	$(call openroad_stage,clu_strip,global_route)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_route.sha,$(STRIP_DIR)/5_1_grt.odb flow/clu_strip/route.tcl flow/common/routing.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_route.sha,$(STRIP_DIR)/5_1_grt.odb $(STRIP_STAGE_TCL) flow/clu_strip/route.tcl flow/common/routing.tcl))
 $(STRIP_DIR)/5_route.odb: $(STAMP_DIR)/strip_route.sha
 	$(call openroad_stage,clu_strip,route)
 
@@ -119,7 +122,7 @@ define strip_eco_round
 	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) THREADS=$(THREADS) ECO_SOURCE=$(1).odb ECO_TARGET=$(2).odb ECO_STEPS='$(3)' \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_strip/eco.tcl 2>&1 | tee $(STRIP_DIR)/logs/eco_$(2).log
 endef
-STRIP_ECO_TCL := flow/clu_strip/finish.tcl flow/clu_strip/eco.tcl flow/common/eco.tcl
+STRIP_ECO_TCL := $(STRIP_STAGE_TCL) flow/clu_strip/finish.tcl flow/clu_strip/eco.tcl flow/common/eco.tcl
 
 $(eval $(call stamp_rule,$(STAMP_DIR)/strip_eco.sha,$(STRIP_DIR)/5_route.odb $(STRIP_ECO_TCL)))
 $(STRIP_DIR)/5_3_eco.odb: $(STAMP_DIR)/strip_eco.sha
@@ -129,7 +132,7 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/strip_eco_4.sha,$(STRIP_DIR)/5_3_eco.odb $
 $(STRIP_DIR)/5_4_eco.odb: $(STAMP_DIR)/strip_eco_4.sha
 	$(call strip_eco_round,5_3_eco,5_4_eco,design hold)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_finish.sha,$(STRIP_DIR)/5_4_eco.odb flow/clu_strip/finish.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_finish.sha,$(STRIP_DIR)/5_4_eco.odb $(STRIP_STAGE_TCL) flow/clu_strip/finish.tcl))
 # Parasitics and final timing one corner a session (see finish.tcl)
 $(STRIP_DIR)/6_final.odb: $(STAMP_DIR)/strip_finish.sha
 	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) THREADS=$(THREADS) FINISH_SOURCE=5_4_eco.odb \
@@ -154,11 +157,11 @@ $(STRIP_DIR)/6_final.gds: $(STAMP_DIR)/strip_gds.sha
 # ABSTRACT_SOURCE=4_cts (or 3_place) gives the top views before routing.
 ABSTRACT_SOURCE ?= 6_final
 export ABSTRACT_SOURCE
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_abstract.sha,$(STRIP_DIR)/$(ABSTRACT_SOURCE).odb flow/clu_strip/abstract.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_abstract.sha,$(STRIP_DIR)/$(ABSTRACT_SOURCE).odb $(STRIP_STAGE_TCL) flow/clu_strip/abstract.tcl))
 $(STRIP_DIR)/clu_strip.lef: $(STAMP_DIR)/strip_abstract.sha
 	$(call openroad_stage,clu_strip,abstract)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_views.sha,$(STRIP_DIR)/$(ABSTRACT_SOURCE).odb flow/clu_strip/timing_view.tcl constraints/clu_strip.sdc))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_views.sha,$(STRIP_DIR)/$(ABSTRACT_SOURCE).odb $(STRIP_STAGE_TCL) flow/clu_strip/timing_view.tcl constraints/clu_strip.sdc))
 $(STRIP_DIR)/clu_strip_%.lib: $(STAMP_DIR)/strip_views.sha
 	@mkdir -p $(STRIP_DIR)/logs
 	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) THREADS=$(THREADS) VIEW_CORNER=$* \

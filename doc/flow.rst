@@ -221,7 +221,21 @@ placement the relief took the placement stage's congestion estimate from
 -2.757 ns.
 
 The placement stage fans out the tie cells, repairs slew and capacitance,
-legalizes and checks the supplies. It also runs a global route as a
+legalizes, repairs setup and checks the supplies. The setup repair sizes
+first and then buffers, ten passes each (the top buffers in one repair of
+ten passes). With three buffered passes R31's strip placed at -1.625 ns,
+with ten at -1.357 ns from the same global placement, and thirty gained
+0.03 ns more. The resizer may not use ``clkbuf_1`` and ``clkbuf_2`` at any
+stage: it took them for long data wires, and R31's top held 702 and 306 of
+them, one chain of twenty adding 5 ns to a lane's path into the record
+buffer. The clock tree names its own buffers (``clkbuf_4`` to
+``clkbuf_16``).
+
+A stage's stamp also covers the shared scripts that its session reads
+(``flow/common/platform.tcl`` and the level's setup), so that a change
+there redoes the stage even when the database before it is unchanged.
+
+The placement stage also runs a global route as a
 congestion estimate, with the routing stage's layer adjustments (0.5, 0.3,
 0.1 and 0.1 on met1 to met4), which are never given to the placer.
 

@@ -2,6 +2,9 @@
 
 TOP_DIR := build/clu_top
 TOP_STAGE_TCL := flow/clu_top/setup.tcl $(wildcard flow/common/*.tcl)
+# The shared scripts that every later stage reads, so that a change there
+# redoes the stage even where the database before it is unchanged
+TOP_SESSION_TCL := flow/clu_top/setup.tcl flow/common/platform.tcl flow/common/checks.tcl
 STRIP_VIEWS := $(STRIP_DIR)/clu_strip.lef $(STRIP_DIR)/clu_strip_slow.lib $(STRIP_DIR)/clu_strip_fast.lib
 SRAM_LIBS := $(foreach name,$(SRAMS),$(PLATFORM_DIR)/$(name)_TT_1p8V_25C.lib)
 
@@ -21,25 +24,25 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/top_floorplan.sha,$(TOP_DIR)/1_synth.v $(S
 $(TOP_DIR)/2_floorplan.odb: $(STAMP_DIR)/top_floorplan.sha
 	$(call openroad_stage,clu_top,floorplan)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_global_place.sha,$(TOP_DIR)/2_floorplan.odb constraints/clu_top_func.sdc flow/clu_top/global_place.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_global_place.sha,$(TOP_DIR)/2_floorplan.odb $(TOP_SESSION_TCL) constraints/clu_top_func.sdc flow/clu_top/global_place.tcl))
 $(TOP_DIR)/3_1_gpl.odb: $(STAMP_DIR)/top_global_place.sha
 	$(call openroad_stage,clu_top,global_place)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_place.sha,$(TOP_DIR)/3_1_gpl.odb flow/clu_top/place.tcl flow/clu_top/grt_layers.tcl flow/common/routing.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_place.sha,$(TOP_DIR)/3_1_gpl.odb $(TOP_SESSION_TCL) flow/clu_top/place.tcl flow/clu_top/grt_layers.tcl flow/common/routing.tcl))
 $(TOP_DIR)/3_place.odb: $(STAMP_DIR)/top_place.sha
 	$(call openroad_stage,clu_top,place)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_cts.sha,$(TOP_DIR)/3_place.odb flow/clu_top/cts.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_cts.sha,$(TOP_DIR)/3_place.odb $(TOP_SESSION_TCL) flow/clu_top/cts.tcl))
 # Hold is repaired one corner a session (see cts.tcl)
 $(TOP_DIR)/4_cts.odb: $(STAMP_DIR)/top_cts.sha
 	$(call openroad_stage,clu_top,cts)
 	$(call corner_sessions,clu_top,cts,HOLD_CORNER,fast slow,cts_hold)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_global_route.sha,$(TOP_DIR)/4_cts.odb flow/clu_top/global_route.tcl flow/clu_top/grt_layers.tcl flow/common/routing.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_global_route.sha,$(TOP_DIR)/4_cts.odb $(TOP_SESSION_TCL) flow/clu_top/global_route.tcl flow/clu_top/grt_layers.tcl flow/common/routing.tcl))
 $(TOP_DIR)/5_1_grt.odb: $(STAMP_DIR)/top_global_route.sha
 	$(call openroad_stage,clu_top,global_route)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_route.sha,$(TOP_DIR)/5_1_grt.odb flow/clu_top/route.tcl flow/common/routing.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_route.sha,$(TOP_DIR)/5_1_grt.odb $(TOP_SESSION_TCL) flow/clu_top/route.tcl flow/common/routing.tcl))
 $(TOP_DIR)/5_route.odb: $(STAMP_DIR)/top_route.sha
 	$(call openroad_stage,clu_top,route)
 
@@ -55,7 +58,7 @@ $(TOP_DIR)/5_route.odb: $(STAMP_DIR)/top_route.sha
 # (tag[11]), DRT-1231, so the nets round every tag register are rerouted
 # too.
 TOP_ECO_EXTRA_PREFIXES := u_join.u_engine.tag\[
-TOP_ECO_TCL := flow/clu_top/finish.tcl flow/clu_top/eco.tcl flow/common/eco.tcl
+TOP_ECO_TCL := $(TOP_SESSION_TCL) flow/clu_top/finish.tcl flow/clu_top/eco.tcl flow/common/eco.tcl
 
 # $(1) source stage, $(2) target stage, $(3) corners, $(4) steps
 define top_eco_round
@@ -83,7 +86,7 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/top_eco_6.sha,$(TOP_DIR)/5_5_eco.odb $(TOP
 $(TOP_DIR)/5_6_eco.odb: $(STAMP_DIR)/top_eco_6.sha
 	$(call top_eco_round,5_5_eco,5_6_eco,slow fast,design hold)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_finish.sha,$(TOP_DIR)/5_6_eco.odb flow/clu_top/finish.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_finish.sha,$(TOP_DIR)/5_6_eco.odb $(TOP_SESSION_TCL) flow/clu_top/finish.tcl))
 # Parasitics and final timing one corner a session (see finish.tcl)
 $(TOP_DIR)/6_final.odb: $(STAMP_DIR)/top_finish.sha
 	BLOCK=clu_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) FINISH_SOURCE=5_6_eco.odb \

@@ -118,6 +118,38 @@ twenty ``clkbuf_1`` that the resizer put on the long net (5 ns); the
 engine's tags follow at -0.354 ns. The placed top holds 702 ``clkbuf_1``
 and 306 ``clkbuf_2`` from the resizer's long-wire repair.
 
+Flow changes
+------------
+
+The strip's setup repair at placement sized first (ten passes) and then
+buffered in three passes, and the sizing alone moved the worst slack only
+from -5.27 to -5.09 ns. The same global placement of the kept strip,
+repaired again with more buffered passes:
+
+::
+
+  buffered passes   placed WNS   buffers inserted
+  3                 -1.625 ns    217
+  10                -1.357 ns    301
+  30                -1.325 ns    242
+
+Ten passes are kept at both levels (the top had six). No chain of the kind
+R09 saw appeared.
+
+The top's long-wire repair used the weakest buffers: the placed top held
+702 ``clkbuf_1`` and 306 ``clkbuf_2`` named ``wire*``, and a chain of
+twenty of them made the worst path above. With both cells barred from
+the resizer (the clock tree names its own), the same top placed at
+-0.727 ns, with the lane path gone and the join's link counts and tags
+worst (-0.727 and -0.654 ns). Placements of one netlist move by 0.3 ns
+with such changes: the kept strip with the same bar placed at -1.882 ns
+against -1.625 ns, with the same families in another order.
+
+The stage stamps did not cover the shared setup scripts, so a change in
+``flow/common/platform.tcl`` redid the top's floorplan and then stopped,
+because the floorplan came out unchanged. The stamps of every later stage
+now list those scripts.
+
 Checks
 ------
 

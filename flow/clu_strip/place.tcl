@@ -22,9 +22,11 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -max_passes 10 -skip_buffering
 detailed_placement
 
-# A short buffered pass after the sizing gained 0.2 ns without the chains
+# A buffered pass after the sizing, without the chains. On R31's netlist
+# ten passes placed at -1.357 ns against -1.625 ns with three, and thirty
+# gained 0.03 ns more.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -max_passes 3
+repair_timing -setup -setup_margin 0.05 -max_passes 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name [stage_report 3_place.check_placement.txt]

@@ -16,7 +16,7 @@ detailed_placement
 # Placed timing is judged after this step, so that the slack of the
 # stage shows the depth of the logic rather than missing buffers.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -max_passes 6
+repair_timing -setup -setup_margin 0.05 -max_passes 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name [stage_report 3_place.check_placement.txt]

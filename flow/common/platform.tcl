@@ -44,9 +44,14 @@ foreach name $::sram_names {
 array set ::corner_lib {slow ss typical tt fast ff}
 array set ::corner_rc {slow max typical nom fast min}
 set ::rcx_rules_dir $::kit_dir/libs.tech/openlane
+# The resizer buffers long data wires with the weakest buffers it may use:
+# R31's top placed 702 clkbuf_1 and 306 clkbuf_2 on long nets, one chain of
+# 20 of them costing 5 ns on a lane's path into the record buffer. The
+# clock buffers are kept for the clock tree, which names its own.
 set ::dont_use_cells {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
   sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
 }
 
 # Routing layers and sites
