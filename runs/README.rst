@@ -403,6 +403,16 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - not run
      - 52,989
      - 1,525,841
+   * - R31
+     - fcaad57 RTL, 1e28309 flow
+     - top
+     - detailed placement against R30's strip views
+     - -0.085
+     - -0.586
+     - not read
+     - not run
+     - 52,989
+     - 1,525,841
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement

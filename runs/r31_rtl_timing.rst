@@ -145,6 +145,12 @@ worst (-0.727 and -0.654 ns). Placements of one netlist move by 0.3 ns
 with such changes: the kept strip with the same bar placed at -1.882 ns
 against -1.625 ns, with the same families in another order.
 
+With the ten passes as well, the top (RTL of fcaad57, R30's strip views)
+placed at -0.085 ns, within the bar, with three endpoints below zero: the
+engine's tags from a link queue head (-0.085 ns) and two link queue counts
+from the tags (-0.029 and -0.020 ns). Its repair ended at -0.120 ns
+before the last legalization.
+
 The stage stamps did not cover the shared setup scripts, so a change in
 ``flow/common/platform.tcl`` redid the top's floorplan and then stopped,
 because the floorplan came out unchanged. The stamps of every later stage
