@@ -63,7 +63,7 @@ First review
    * - R9
      - The one-cycle merge loop needs about 13 ns of slow-corner delay against 11.0 ns.
      - serious
-     - Hit-only work is in the run finder, a cycle ahead of the loop: the links from last row's groups to this row's, the carried and the new groups. Entries keep owned group sets rather than column masks, the hold comes from registered bounds and the run finder's links, and the closure squares once in a cycle, with a second cycle for rows with long chains.
+     - Hit-only work is in the run finder, a cycle ahead of the loop: the links from last row's groups to this row's, the carried and the new groups. Entries keep owned group sets rather than column masks, the hold comes from registered bounds and marks that the run finder registers with the row, and the closure squares once in a cycle, with a second cycle for rows with long chains.
      - ``merge`` (a chain through all entries), placed strip timing in ``runs/``. Still open: the placed loop reads -0.93 ns at the owner sets (R31) against the -0.67 ns allowed, and the hold into the skid -1.625 ns.
    * - R10
      - The accumulate stage is a second one-cycle loop of up to 32 operands.

@@ -281,10 +281,11 @@ never waits for the entry matrices.
   Each link of a shortest chain is a different group of the row that two
   entries touch, and since entries own different groups of the previous
   row, that group holds hits of two of them. A row with at most two such
-  groups therefore has no longer chain, and the run finder's links give the
-  count without the entry matrices. The row waits one cycle, and its
-  second cycle squares the registered relation twice more, which reaches
-  8 links. The longest shortest chain that 32 columns allow has 8 links,
+  groups therefore has no longer chain. The run finder marks such groups
+  from the hit columns and registers the marks with the row, so the count
+  needs neither the entry matrices nor the links. The row waits one cycle,
+  and its second cycle squares the registered relation twice more, which
+  reaches 8 links. The longest shortest chain that 32 columns allow has 8 links,
   since it passes distinct groups of at least three columns each, one gap
   apart.
 
@@ -578,19 +579,24 @@ The RTL is frozen at a14be98. Its strip synthesizes to 385,785 um2 of
 cells with 5,419 flops, and the scan twins add 33,906 um2. The strip
 outline is derived from that netlist by the floorplan script.
 
-One RTL change came after the freeze, for a failing four-state test: the
-run finder's carried groups (``out_carry``) have a reset. The strip then
-synthesizes to 386,324 um2 (44,947 cells, 5,419 flops).
+Two RTL changes came after the freeze. The first, for a failing
+four-state test, gave the run finder's carried groups (``out_carry``) a
+reset, and the strip then synthesized to 386,324 um2 (44,947 cells, 5,419
+flops). The second, for the placed timing reports (run R31), changed the
+merge stage's closure and hold, the run finder's registered marks and
+carry count, and the close queue's head registers. The strip now
+synthesizes to 392,799 um2 (45,920 cells, 5,500 flops), the scan twins
+add 34,414 um2, and the floorplan script derives this outline from it:
 
 =============================  ===============================
 figure                         value
 =============================  ===============================
-strip die                      1,280.64 x 1,283.84 um
-strip die area                 1.644 mm2
-strip core                     1,269.60 x 1,272.96 um
-utilization after placement    36% (R27)
-utilization after the tree     38% (R27)
-top die                        5,203.52 x 2,502.40 um (R27)
+strip die                      1,289.84 x 1,294.72 um
+strip die area                 1.670 mm2
+strip core                     1,278.80 x 1,283.84 um
+utilization after placement    36% (R31)
+utilization after the tree     39% (R31)
+top die                        5,240.32 x 2,513.28 um (R31)
 =============================  ===============================
 
 The plan sizes the strip 1.5 times taller than wide for 50% after the

@@ -569,6 +569,63 @@ added them. The numbers are those of the draw.
        first edge after the release, so it can only differ during the reset
        and in the first cycle after it. The control draw is within its bar.
 
+The strip's draw on the RTL of R31 first caught 24 of 30 (80%, against
+85%). Four survivors were in the new logic: three in the run finder's marks
+for the long-chain rule and one in the ranking of closing entries. The
+strip bench now models the rule (the groups of a row that each hold hits of
+two or more groups of the previous row, three or more hold the row) and
+fails on any row under the rule that is applied in the cycle after the row
+before it, and on a marked row that comes later than the rule allows.
+Directed rows make each faulty term change the cadence or a record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - rows (columns with hits)
+     - what the fault does
+   * - 9, ``clu_strip_run_finder.sv:98``, a ``slot_found`` term of the
+       ``west_hit`` scan inverted
+     - {9}, then {8,10,14,16,20,22}, then {9,15,21}
+     - columns 8 and 10 are one group through column 9 of the row above;
+       the fault marks column 10 as a new group, so the last row counts
+       three shared groups and waits a cycle it must not
+   * - 10, ``clu_strip_run_finder.sv:98``, a ``west_hit`` bit inverted
+     - {17}, then {15,18,20,22,25,27}, then {16,17,21,26}
+     - the fault loses the mark on column 18, so the last row counts two
+       shared groups and is applied at once
+   * - 11, ``clu_strip_run_finder.sv:267``, ``window`` inverted in the
+       join column
+     - {14,16,20,22,25,27}, then {15,21,26}; and {13,16,20,22,25,27},
+       then {13,16,21,26}
+     - column 15 bridges 14 and 16, and the fault drops that mark; in the
+       second block it marks the lone run at column 16, so a row is held
+       that must not be
+   * - 29, ``clu_strip_prefix_count.sv:35``, a term of the closing rank
+       count
+     - {0,2,...,18}, then {6,...,18}, a drain, a frame jump, 13 runs
+       {0,2,...,24}, an empty row
+     - entries 0 to 2 are free and 3 to 9 close; the fault gives entry 5 a
+       second rank, so it also takes the 13th run and its record spans
+       columns 10 to 24 (also added at the end of the top's merge run)
+
+Mutant 29 is not where its label puts it: in the netlist the fault is on
+level 1, node 4, count 9 of the closing count. Hand-made copies of the four
+mutants are in ``tests/cases/strip_bad`` (``west_hit_segment.diff``,
+``west_hit_inverted.diff``, ``join_window.diff``,
+``close_rank_count.diff``), and ``make strip-bench-bad`` rejects each. The
+draw then caught 28 of 30 (93.3%) and 19 of 20 in control logic. Through
+the top's bench alone it catches 24 of 30 (80%), below the bar: mutant 9
+changes only when a row is applied, which the top's bench does not time,
+and 10 and 11 would need rows whose chain of merges is longer than two
+links. The survivors are 16 and the known 18 (and 92 in control logic).
+Mutant 16 makes a row with 13 new groups fit with six free entries and
+seven places of room. We argue that no input reaches it at depth 10:
+such a row always spills and so waits a cycle, and with every free entry
+taken, the second and third hold rules and the 13 busy overflow slots
+already hold the row whenever free entries and room fall short of 13. The
+draw's equivalence proof did not finish on it.
+
 The rows of the merge run are built in strip 0 from an empty table, with a
 ToT of 1 to 15 on every pixel so that a record that takes in a wrong pixel
 changes its sum. The strip bench (``tests/unit/strip/strip_tb.sv``) is also
@@ -576,7 +633,9 @@ an extra bench of the strip's sign-off, with two runs of 2,000 random rows
 (seeds 1 and 2) after the same allocation rows, the spilling rows and a
 phase with ``clo_ready`` low. Its two new checks are shown to fail by
 ``tests/unit/strip/bad_rtl.sh`` on the damaged merge stages in
-``tests/cases/strip_bad``. With ``queue_room.diff`` 17 records wait, and
+``tests/cases/strip_bad``. With ``queue_room.diff`` 17 records wait (since
+R31 it moves the room's thermometer code 16 places up, as mutant 19 moved
+the room), and
 with ``spill_reserve.diff`` the row after a spilling row is applied two
 cycles after it. A run of the top's bench now also stops after 200 errors,
 because the fault of mutant 25 repeats a record forever and would otherwise

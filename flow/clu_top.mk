@@ -2,8 +2,9 @@
 
 TOP_DIR := build/clu_top
 TOP_STAGE_TCL := flow/clu_top/setup.tcl $(wildcard flow/common/*.tcl)
-# The shared scripts that every later stage reads, so that a change there
-# redoes the stage even where the database before it is unchanged
+# The shared scripts and the strip's views that every later stage reads,
+# so that a change there redoes the stage even where the database before it
+# is unchanged (the floorplan comes out the same with new strip timing)
 TOP_SESSION_TCL := flow/clu_top/setup.tcl flow/common/platform.tcl flow/common/checks.tcl
 STRIP_VIEWS := $(STRIP_DIR)/clu_strip.lef $(STRIP_DIR)/clu_strip_slow.lib $(STRIP_DIR)/clu_strip_fast.lib
 SRAM_LIBS := $(foreach name,$(SRAMS),$(PLATFORM_DIR)/$(name)_TT_1p8V_25C.lib)
@@ -24,25 +25,25 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/top_floorplan.sha,$(TOP_DIR)/1_synth.v $(S
 $(TOP_DIR)/2_floorplan.odb: $(STAMP_DIR)/top_floorplan.sha
 	$(call openroad_stage,clu_top,floorplan)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_global_place.sha,$(TOP_DIR)/2_floorplan.odb $(TOP_SESSION_TCL) constraints/clu_top_func.sdc flow/clu_top/global_place.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_global_place.sha,$(TOP_DIR)/2_floorplan.odb $(TOP_SESSION_TCL) $(STRIP_VIEWS) constraints/clu_top_func.sdc flow/clu_top/global_place.tcl))
 $(TOP_DIR)/3_1_gpl.odb: $(STAMP_DIR)/top_global_place.sha
 	$(call openroad_stage,clu_top,global_place)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_place.sha,$(TOP_DIR)/3_1_gpl.odb $(TOP_SESSION_TCL) flow/clu_top/place.tcl flow/clu_top/grt_layers.tcl flow/common/routing.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_place.sha,$(TOP_DIR)/3_1_gpl.odb $(TOP_SESSION_TCL) $(STRIP_VIEWS) flow/clu_top/place.tcl flow/clu_top/grt_layers.tcl flow/common/routing.tcl))
 $(TOP_DIR)/3_place.odb: $(STAMP_DIR)/top_place.sha
 	$(call openroad_stage,clu_top,place)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_cts.sha,$(TOP_DIR)/3_place.odb $(TOP_SESSION_TCL) flow/clu_top/cts.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_cts.sha,$(TOP_DIR)/3_place.odb $(TOP_SESSION_TCL) $(STRIP_VIEWS) flow/clu_top/cts.tcl))
 # Hold is repaired one corner a session (see cts.tcl)
 $(TOP_DIR)/4_cts.odb: $(STAMP_DIR)/top_cts.sha
 	$(call openroad_stage,clu_top,cts)
 	$(call corner_sessions,clu_top,cts,HOLD_CORNER,fast slow,cts_hold)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_global_route.sha,$(TOP_DIR)/4_cts.odb $(TOP_SESSION_TCL) flow/clu_top/global_route.tcl flow/clu_top/grt_layers.tcl flow/common/routing.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_global_route.sha,$(TOP_DIR)/4_cts.odb $(TOP_SESSION_TCL) $(STRIP_VIEWS) flow/clu_top/global_route.tcl flow/clu_top/grt_layers.tcl flow/common/routing.tcl))
 $(TOP_DIR)/5_1_grt.odb: $(STAMP_DIR)/top_global_route.sha
 	$(call openroad_stage,clu_top,global_route)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_route.sha,$(TOP_DIR)/5_1_grt.odb $(TOP_SESSION_TCL) flow/clu_top/route.tcl flow/common/routing.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_route.sha,$(TOP_DIR)/5_1_grt.odb $(TOP_SESSION_TCL) $(STRIP_VIEWS) flow/clu_top/route.tcl flow/common/routing.tcl))
 $(TOP_DIR)/5_route.odb: $(STAMP_DIR)/top_route.sha
 	$(call openroad_stage,clu_top,route)
 

@@ -79,8 +79,10 @@ module clu_strip
   logic [STRIP_COLS-1:0][SLOT_W-1:0] find_slot;
   logic [MAX_RUNS-1:0][MAX_RUNS-1:0] find_link;
   logic [MAX_RUNS-1:0] find_carry;
+  logic [MAX_RUNS:0] find_carry_count;
   logic [MAX_RUNS-1:0] find_active;
   logic [MAX_RUNS-1:0] find_fresh;
+  logic [MAX_RUNS-1:0] find_shared;
   logic [MAX_RUNS-1:0][GSUM_W-1:0] find_sum;
   logic [MAX_RUNS-1:0][LCOL_W-1:0] find_first_col;
   logic [MAX_RUNS-1:0][TOT_W-1:0] find_first_tot;
@@ -91,30 +93,32 @@ module clu_strip
     .SLOT_W(SLOT_W),
     .GSUM_W(GSUM_W)
   ) u_find (
-    .clk          (clk_core),
-    .rst_n        (rst_core_n),
-    .scan_en      (scan_en),
-    .in_valid     (skid_valid),
-    .in_adjacent  (skid_adjacent),
-    .in_row       (skid_row),
-    .in_hit       (skid_hit),
-    .in_tot       (skid_tot),
-    .in_ready     (skid_ready),
-    .out_valid    (find_valid),
-    .out_row      (find_row),
-    .out_adjacent (find_adjacent),
-    .out_hit      (find_hit),
-    .out_slot     (find_slot),
-    .out_link     (find_link),
-    .out_carry    (find_carry),
-    .out_active   (find_active),
-    .out_fresh    (find_fresh),
-    .out_sum      (find_sum),
-    .out_first_col(find_first_col),
-    .out_first_tot(find_first_tot),
-    .out_last_col (find_last_col),
-    .out_last_tot (find_last_tot),
-    .out_ready    (find_ready)
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
+    .in_valid       (skid_valid),
+    .in_adjacent    (skid_adjacent),
+    .in_row         (skid_row),
+    .in_hit         (skid_hit),
+    .in_tot         (skid_tot),
+    .in_ready       (skid_ready),
+    .out_valid      (find_valid),
+    .out_row        (find_row),
+    .out_adjacent   (find_adjacent),
+    .out_hit        (find_hit),
+    .out_slot       (find_slot),
+    .out_link       (find_link),
+    .out_carry      (find_carry),
+    .out_carry_count(find_carry_count),
+    .out_active     (find_active),
+    .out_fresh      (find_fresh),
+    .out_shared     (find_shared),
+    .out_sum        (find_sum),
+    .out_first_col  (find_first_col),
+    .out_first_tot  (find_first_tot),
+    .out_last_col   (find_last_col),
+    .out_last_tot   (find_last_tot),
+    .out_ready      (find_ready)
   );
 
   // Merge and close
@@ -147,8 +151,10 @@ module clu_strip
     .find_slot           (find_slot),
     .find_link           (find_link),
     .find_carry          (find_carry),
+    .find_carry_count    (find_carry_count),
     .find_active         (find_active),
     .find_fresh          (find_fresh),
+    .find_shared         (find_shared),
     .find_ready          (find_ready),
     .apply               (apply),
     .queue_pending       (queue_pending),
@@ -235,7 +241,7 @@ module clu_strip
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .scan_en        (scan_en),
-    .push_valid     (acc_valid && acc_records != '0),
+    .push_valid     (acc_valid && (acc_close != '0 || acc_overflow != '0)),
     .push_records   (acc_records),
     .push_close     (acc_close),
     .push_overflow  (acc_overflow),

@@ -88,30 +88,32 @@ module clu_strip_close_queue
   end
 
   // Head line
-  logic [D-1:0] head_close;
-  logic [G-1:0] head_overflow;
+  // The entries and overflow slots of the head line that are still to be
+  // sent are kept in registers of their own and reloaded when the head line
+  // changes. The record select then starts from a register rather than from
+  // the line store's read mux.
   logic [ROW_W-1:0] head_row;
   logic [ROW_W-1:0] head_last_row;
+  logic [D-1:0] left_close;
+  logic [G-1:0] left_overflow;
+  logic [D-1:0] left_close_next;
+  logic [G-1:0] left_overflow_next;
+  logic [PTR_W-1:0] read_next;
+  logic pop_line;
+  logic head_from_push;
 
-  assign head_close = line_close[read_ptr];
-  assign head_overflow = line_overflow[read_ptr];
   assign head_row = line_row[read_ptr];
   assign head_last_row = line_last_row[read_ptr];
+  assign read_next = read_ptr + 1'b1;
 
   // Next record of the head line
   logic clo_ready_q;
-  logic [D-1:0] done_close;
-  logic [G-1:0] done_overflow;
-  logic [D-1:0] left_close;
-  logic [G-1:0] left_overflow;
   logic [D-1:0] next_entry;
   logic [G-1:0] next_overflow;
   logic entry_turn;
   logic send;
   logic line_done;
 
-  assign left_close = head_close & ~done_close;
-  assign left_overflow = head_overflow & ~done_overflow;
   assign next_entry = left_close & (~left_close + 1'b1);
   assign next_overflow = left_overflow & (~left_overflow + 1'b1);
   assign entry_turn = left_close != '0;
@@ -120,6 +122,24 @@ module clu_strip_close_queue
                                 : (left_overflow & ~next_overflow) == '0;
   assign send_entry = send ? next_entry : '0;
   assign send_overflow = send && !entry_turn ? next_overflow : '0;
+
+  // A pushed line becomes the head at once when the queue is empty, or
+  // when the only line leaves in the same cycle
+  assign pop_line = send && line_done;
+  assign head_from_push = push_valid && (lines == '0 || (lines == (PTR_W+1)'(1) && pop_line));
+
+  always_comb begin
+    if (head_from_push) begin
+      left_close_next = push_close;
+      left_overflow_next = SPARE ? push_overflow : '0;
+    end else if (pop_line) begin
+      left_close_next = line_close[read_next];
+      left_overflow_next = line_overflow[read_next];
+    end else begin
+      left_close_next = left_close & ~send_entry;
+      left_overflow_next = left_overflow & ~send_overflow;
+    end
+  end
 
   // Record select
   strip_record_t entry_record;
@@ -189,8 +209,8 @@ module clu_strip_close_queue
       read_ptr <= '0;
       lines <= '0;
       pending <= '0;
-      done_close <= '0;
-      done_overflow <= '0;
+      left_close <= '0;
+      left_overflow <= '0;
       clo_ready_q <= 1'b0;
       clo_valid <= 1'b0;
     end else begin
@@ -199,15 +219,12 @@ module clu_strip_close_queue
       if (push_valid) begin
         write_ptr <= write_ptr + 1'b1;
       end
-      if (send && line_done) begin
-        read_ptr <= read_ptr + 1'b1;
-        done_close <= '0;
-        done_overflow <= '0;
-      end else if (send) begin
-        done_close <= done_close | send_entry;
-        done_overflow <= done_overflow | send_overflow;
+      if (pop_line) begin
+        read_ptr <= read_next;
       end
-      lines <= lines + (PTR_W+1)'(push_valid) - (PTR_W+1)'(send && line_done);
+      left_close <= left_close_next;
+      left_overflow <= left_overflow_next;
+      lines <= lines + (PTR_W+1)'(push_valid) - (PTR_W+1)'(pop_line);
       pending <= pending + (push_valid ? CNT_W'(push_records) : '0) - CNT_W'(send);
     end
   end
@@ -221,6 +238,9 @@ module clu_strip_close_queue
   always_ff @(posedge clk) begin
     if (rst_n && push_valid) begin
       no_overrun: assert (int'(pending) + int'(push_records) - int'(send) <= CLOSE_DEPTH);
+    end
+    if (rst_n && lines != '0) begin
+      head_left: assert ((left_close & ~line_close[read_ptr]) == '0 && (left_overflow & ~line_overflow[read_ptr]) == '0);
     end
   end
 

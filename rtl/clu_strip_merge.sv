@@ -25,8 +25,10 @@ module clu_strip_merge
   input  logic [STRIP_COLS-1:0][$clog2(MAX_RUNS)-1:0] find_slot,
   input  logic [MAX_RUNS-1:0][MAX_RUNS-1:0] find_link,
   input  logic [MAX_RUNS-1:0] find_carry,
+  input  logic [MAX_RUNS:0] find_carry_count,
   input  logic [MAX_RUNS-1:0] find_active,
   input  logic [MAX_RUNS-1:0] find_fresh,
+  input  logic [MAX_RUNS-1:0] find_shared,
   output logic find_ready,
   output logic apply,
 
@@ -224,45 +226,6 @@ module clu_strip_merge
     end
   end
 
-  // Every allocating entry gets a one-hot position: free entries first, then
-  // closing entries, then the merged-away entries of the registered copy.
-  // The copy is only trusted when the row spills past the free and closing
-  // entries, and such a row is held until the copy is ready.
-  logic [D-1:0] merged_copy;
-  logic copy_ready;
-  logic [D:0][D:0] merged_below;
-  logic [RANK_W-1:0] new_below;
-  logic [D-1:0][RANK_W-1:0] position;
-  logic [D-1:0][G-1:0] take;
-  logic [D-1:0] early_alloc;
-  logic [D-1:0] late_alloc;
-
-  clu_strip_prefix_count #(.N(D)) u_merged_rank (
-    .bits (merged_copy),
-    .below(merged_below)
-  );
-
-  for (genvar x = 0; x < RANK_W; x++) begin : g_new_below
-    assign new_below[x] = |(new_count >> (x + 1));
-  end
-
-  for (genvar e = 0; e < D; e++) begin : g_position
-    logic spare_entry;
-
-    assign spare_entry = SPARE && merged_copy[e];
-    assign position[e] = free[e] ? RANK_W'(free_below[e])
-                       : closing[e] ? add_onehot(free_count, RANK_W'(close_below[e]))
-                       : spare_entry ? add_onehot(offer_count, RANK_W'(merged_below[e]))
-                       : '0;
-    for (genvar k = 0; k < G; k++) begin : g_group
-      assign take[e][k] = new_group[k] && |(position[e] & rank[k]);
-    end
-
-    // A position below the number of new groups always finds its group
-    assign early_alloc[e] = (free[e] || closing[e]) && |(position[e] & new_below);
-    assign late_alloc[e] = !free[e] && !closing[e] && spare_entry && |(position[e] & new_below);
-  end
-
   // The hold counts the new groups of both candidates and selects the count,
   // so the count does not wait for the select. The copy's count is registered
   // with the copy.
@@ -290,6 +253,42 @@ module clu_strip_merge
 
   for (genvar x = 0; x < RANK_W; x++) begin : g_hold_below
     assign hold_below[x] = |(hold_count >> (x + 1));
+  end
+
+  // Every allocating entry gets a one-hot position: free entries first, then
+  // closing entries, then the merged-away entries of the registered copy.
+  // The copy is only trusted when the row spills past the free and closing
+  // entries, and such a row is held until the copy is ready.
+  logic [D-1:0] merged_copy;
+  logic copy_ready;
+  logic [D:0][D:0] merged_below;
+  logic [D-1:0][RANK_W-1:0] position;
+  logic [D-1:0][G-1:0] take;
+  logic [D-1:0] early_alloc;
+  logic [D-1:0] late_alloc;
+
+  clu_strip_prefix_count #(.N(D)) u_merged_rank (
+    .bits (merged_copy),
+    .below(merged_below)
+  );
+
+  for (genvar e = 0; e < D; e++) begin : g_position
+    logic spare_entry;
+
+    assign spare_entry = SPARE && merged_copy[e];
+    assign position[e] = free[e] ? RANK_W'(free_below[e])
+                       : closing[e] ? add_onehot(free_count, RANK_W'(close_below[e]))
+                       : spare_entry ? add_onehot(offer_count, RANK_W'(merged_below[e]))
+                       : '0;
+    for (genvar k = 0; k < G; k++) begin : g_group
+      assign take[e][k] = new_group[k] && |(position[e] & rank[k]);
+    end
+
+    // A position below the number of new groups always finds its group. The
+    // number is the hold's count, which counts both candidates ahead of the
+    // select.
+    assign early_alloc[e] = (free[e] || closing[e]) && |(position[e] & hold_below);
+    assign late_alloc[e] = !free[e] && !closing[e] && spare_entry && |(position[e] & hold_below);
   end
 
   // Entries on offer, merged-away ones included, is D less the continuing
@@ -357,21 +356,13 @@ module clu_strip_merge
   // the continuing entries together outnumber the entries. The hold bounds
   // the continuing entries from registers, by the carried groups (each
   // continuing entry owns one at least) and by the valid entries, so a row
-  // may wait that would not have needed to.
-  logic [G:0][G:0] carry_below;
-  logic [G:0] carry_count;
+  // may wait that would not have needed to. The run finder registers the
+  // count of the carried groups.
   logic [G:0] spill_pair;
   logic free_exceeded_any;
 
-  clu_strip_prefix_count #(.N(G)) u_carry_count (
-    .bits (find_carry),
-    .below(carry_below)
-  );
-
-  assign carry_count = carry_below[G];
-
   for (genvar x = 0; x <= G; x++) begin : g_spill
-    assign spill_pair[x] = hold_count[x] && |(carry_count >> (x > D ? 0 : D - x + 1));
+    assign spill_pair[x] = hold_count[x] && |(find_carry_count >> (x > D ? 0 : D - x + 1));
   end
 
   assign spill_row = SPARE && |spill_pair && free_exceeded_any;
@@ -380,7 +371,7 @@ module clu_strip_merge
   // groups of at least three columns each, one gap apart, so it has at most 8
   // links in 32 columns. Each link of a shortest chain is a different group of
   // this row that two entries touch, and so holds hits of two previous-row
-  // groups, which the run finder's links show without the owner sets. One
+  // groups, which the run finder marks without the owner sets. One
   // squaring reaches 2 links, which covers every chain while fewer than three
   // such groups are in the row. A row with three or more waits one cycle, and
   // in its second cycle the registered 2-link relation is squared twice more,
@@ -391,7 +382,6 @@ module clu_strip_merge
   logic [D-1:0][D-1:0] relation;
   logic [D-1:0][D-1:0] relation_copy;
   logic [G-1:0] shared_group;
-  logic [G:0][G:0] shared_below;
   logic long_class;
 
   // At least two bits set, as a tree of (any, two) pairs
@@ -409,16 +399,36 @@ module clu_strip_merge
     return two[0];
   endfunction
 
+  // At least three bits set, as a tree of counts that stop at three
+  function automatic logic at_least_three(logic [G-1:0] bits);
+    logic [G-1:0][1:0] count;
+    logic [2:0] total;
+    for (int i = 0; i < G; i++) begin
+      count[i] = {1'b0, bits[i]};
+    end
+    for (int span = 1; span < G; span *= 2) begin
+      for (int i = 0; i + span < G; i += 2 * span) begin
+        total = 3'(count[i]) + 3'(count[i+span]);
+        count[i] = total > 3'd3 ? 2'd3 : total[1:0];
+      end
+    end
+    return count[0] == 2'd3;
+  endfunction
+
+  // The run finder marks the shared groups, so the rule reads registers
+  assign long_class = at_least_three(find_shared);
+
+  // Same groups from the links, for the check below
   for (genvar k = 0; k < G; k++) begin : g_shared
     assign shared_group[k] = at_least_two(link_into[k]);
   end
 
-  clu_strip_prefix_count #(.N(G)) u_shared_count (
-    .bits (shared_group),
-    .below(shared_below)
-  );
-
-  assign long_class = |(shared_below[G] >> 3);
+  always_ff @(posedge clk) begin
+    if (rst_n && find_valid) begin
+      shared_exact: assert (find_shared == shared_group);
+      carry_count_exact: assert (find_carry_count == (G+1)'(1) << $countones(find_carry));
+    end
+  end
 
   for (genvar i = 0; i < D; i++) begin : g_direct
     for (genvar j = 0; j < D; j++) begin : g_pair
@@ -529,15 +539,10 @@ module clu_strip_merge
     assign overflow[k] = SPARE && new_group[k] && !granted[k];
   end
 
-  logic [4:0] free_total;
-
-  assign free_total = onehot_value(free_count);
-
   // Hold when the close queue cannot be sure to take the row's records, or
   // when a record still waiting in an entry would be overwritten. The count
   // takes every new group beyond the free and closing entries as an
   // overflow record, so it never needs the closure.
-  logic [CNT_W:0] room;
   logic too_many;
   logic conflict;
   logic hold;
@@ -559,28 +564,65 @@ module clu_strip_merge
     end
   end
 
-  // The bound can pass the room that the row had, so the room stops at zero
+  // The bound can pass the room that the row had, so the room stops at zero.
+  // The free entries and the room are compared with the new groups as two
+  // thermometer codes rather than through an adder: x new groups fit when
+  // for some f there are f free entries and x - f places of room.
   logic [CNT_W+1:0] taken;
-
-  assign taken = (CNT_W+2)'(queue_pending) + (CNT_W+2)'(reserved);
-  assign room = taken >= (CNT_W+2)'(CLOSE_DEPTH) ? '0 : (CNT_W+1)'((CNT_W+2)'(CLOSE_DEPTH) - taken);
+  logic [CLOSE_DEPTH:0] room_reach;
+  logic [D:0] free_reach;
   logic [RANK_W-1:0] new_over;
 
-  // Thresholds from registers, compared with the one-hot counts
+  assign taken = (CNT_W+2)'(queue_pending) + (CNT_W+2)'(reserved);
+
+  for (genvar r = 0; r <= CLOSE_DEPTH; r++) begin : g_room_reach
+    if (r == 0) begin : g_zero
+      assign room_reach[r] = 1'b1;
+    end else begin : g_some
+      assign room_reach[r] = taken <= (CNT_W+2)'(CLOSE_DEPTH - r);
+    end
+  end
+
+  for (genvar f = 0; f <= D; f++) begin : g_free_reach
+    assign free_reach[f] = |(free_count >> f);
+  end
+
   for (genvar x = 0; x < RANK_W; x++) begin : g_over
-    assign new_over[x] = (CNT_W+1)'(x) > (CNT_W+1)'(free_total) + room;
+    logic [D:0] fit;
+
+    for (genvar f = 0; f <= D; f++) begin : g_split
+      if (f <= x) begin : g_term
+        assign fit[f] = free_reach[f] && room_reach[x-f];
+      end else begin : g_none
+        assign fit[f] = 1'b0;
+      end
+    end
+
+    assign new_over[x] = !(|fit);
   end
 
   // The conflict rules are taken wider than needed, to keep the closure and
   // the closing ranks out of the hold. Any valid entry counts as closing and
   // taken whenever the row has more new groups than free entries, and on a
   // row that spills every busy overflow slot of a new group counts.
-  logic [D-1:0] free_taken;
+  //
+  // A free entry conflicts when the row takes it, which is when its rank
+  // among the free entries is below the count of new groups. The ranks come
+  // from registers, so we form, for every count x, whether a busy free entry
+  // ranks below x, and the count then meets that vector in one AND-OR.
+  logic [RANK_W-1:0] busy_over;
   logic [RANK_W-1:0] free_exceeded;
   logic closing_taken;
 
-  for (genvar e = 0; e < D; e++) begin : g_free_taken
-    assign free_taken[e] = free[e] && |(RANK_W'(free_below[e]) & hold_below);
+  for (genvar x = 0; x < RANK_W; x++) begin : g_busy_over
+    logic [D-1:0] taken_busy;
+
+    for (genvar e = 0; e < D; e++) begin : g_entry
+      assign taken_busy[e] = free[e] && shadow_busy[e] && live_busy[e]
+                             && |(RANK_W'(free_below[e]) & RANK_W'((1 << x) - 1));
+    end
+
+    assign busy_over[x] = |taken_busy;
   end
 
   for (genvar x = 0; x < RANK_W; x++) begin : g_free_exceeded
@@ -590,13 +632,14 @@ module clu_strip_merge
   assign closing_taken = |(hold_count & free_exceeded);
   assign free_exceeded_any = closing_taken;
 
-  // The closing count is taken as the valid count, which it never exceeds
+  // The closing count is taken as the valid count, which it never exceeds,
+  // so the closes overrun when D new groups would
   logic close_over;
 
-  assign close_over = (CNT_W+2)'(D) - (CNT_W+2)'(free_total) > (CNT_W+2)'(room);
+  assign close_over = new_over[D];
 
   assign too_many = close_over || |(hold_count & new_over);
-  assign conflict = |(free_taken & shadow_busy & live_busy)
+  assign conflict = |(hold_count & busy_over)
                     || (closing_taken && |(valid & shadow_busy))
                     || (spill_row && |(new_group & overflow_busy));
   assign hold = find_valid && (too_many || conflict || ((spill_row || !all_owned || long_class) && !copy_ready));

@@ -28,8 +28,10 @@ module clu_strip_run_finder
   output logic [STRIP_COLS-1:0][SLOT_W-1:0] out_slot,
   output logic [MAX_RUNS-1:0][MAX_RUNS-1:0] out_link,
   output logic [MAX_RUNS-1:0] out_carry,
+  output logic [MAX_RUNS:0] out_carry_count,
   output logic [MAX_RUNS-1:0] out_active,
   output logic [MAX_RUNS-1:0] out_fresh,
+  output logic [MAX_RUNS-1:0] out_shared,
   output logic [MAX_RUNS-1:0][GSUM_W-1:0] out_sum,
   output logic [MAX_RUNS-1:0][LCOL_W-1:0] out_first_col,
   output logic [MAX_RUNS-1:0][TOT_W-1:0] out_first_tot,
@@ -79,11 +81,13 @@ module clu_strip_run_finder
   logic [C-1:0] slot_found [STEPS+1];
   logic [C-1:0][SLOT_W-1:0] slot_value [STEPS+1];
   logic [C-1:0] west_hit [STEPS+1];
+  logic [C-1:0] west_prev [STEPS+1];
 
   for (genvar c = 0; c < C; c++) begin : g_slot_leaf
     assign slot_found[0][c] = run_start[c];
     assign slot_value[0][c] = SLOT_W'(c / 2);
     assign west_hit[0][c] = in_hit[c];
+    assign west_prev[0][c] = adjacent && prev_hit[c];
   end
 
   for (genvar s = 0; s < STEPS; s++) begin : g_slot_step
@@ -92,10 +96,12 @@ module clu_strip_run_finder
         assign slot_found[s+1][c] = slot_found[s][c] || slot_found[s][c-(1<<s)];
         assign slot_value[s+1][c] = slot_found[s][c] ? slot_value[s][c] : slot_value[s][c-(1<<s)];
         assign west_hit[s+1][c] = west_hit[s][c] || (!slot_found[s][c] && west_hit[s][c-(1<<s)]);
+        assign west_prev[s+1][c] = west_prev[s][c] || (!slot_found[s][c] && west_prev[s][c-(1<<s)]);
       end else begin : g_keep
         assign slot_found[s+1][c] = slot_found[s][c];
         assign slot_value[s+1][c] = slot_value[s][c];
         assign west_hit[s+1][c] = west_hit[s][c];
+        assign west_prev[s+1][c] = west_prev[s][c];
       end
     end
   end
@@ -211,19 +217,11 @@ module clu_strip_run_finder
     end
   end
 
-  // Columns whose run holds a current hit, west or east of them. Every hit
-  // of the previous row lies in the window, so this is the union of the
-  // active groups there, without waiting for the slots.
-  logic [C-1:0] covered;
-
-  for (genvar c = 0; c < C; c++) begin : g_covered
-    assign covered[c] = west_hit[STEPS][c] || span_first_valid[STEPS][c];
-  end
-
   // Links from the groups of the previous row, as the output register holds
   // it, to the groups of this row. Group j of the previous row links to group
   // k when one of its hits lies in k. Only adjacent rows link.
   logic [G-1:0][C-1:0] prev_group_hit;
+  logic [G-1:0][C-1:0] prev_group_reach;
   logic [G-1:0][G-1:0] link;
   logic [G-1:0] carry;
 
@@ -240,7 +238,38 @@ module clu_strip_run_finder
       assign link[j][k] = adjacent && |(prev_group_hit[j] & member[k]);
     end
 
-    assign carry[j] = adjacent && |(prev_group_hit[j] & covered);
+    // A group carries on when a hit of this row shares a window run with one
+    // of its hits. That run extends past a run of previous-row hits only
+    // through a hit of this row beside it, so we test this row's hits
+    // against the group's hits widened by one column, which the registers
+    // give before the row arrives.
+    assign prev_group_reach[j] = prev_group_hit[j] | (prev_group_hit[j] << 1) | (prev_group_hit[j] >> 1);
+    assign carry[j] = adjacent && |(prev_group_reach[j] & in_hit);
+  end
+
+  // Groups that hold hits of two or more groups of the previous row, for the
+  // merge stage's long-chain rule. Two neighbouring previous-row hits in one
+  // group belong to different groups exactly when the east one was the first
+  // hit of its group with a hit west of it. We register that mark with the
+  // row, so the test is a scan beside the slot scan instead of a count of
+  // links.
+  logic [C-1:0] prev_join;
+  logic [C-1:0] group_first;
+  logic [C-1:0] join_column;
+  logic [G-1:0] shared;
+
+  for (genvar c = 0; c < C; c++) begin : g_join
+    if (c == 0) begin : g_first
+      assign group_first[c] = 1'b0;
+      assign join_column[c] = 1'b0;
+    end else begin : g_inner
+      assign group_first[c] = in_hit[c] && !(window[c-1] && west_hit[STEPS][c-1]) && |in_hit[c-1:0];
+      assign join_column[c] = prev_join[c] && window[c-1] && west_prev[STEPS][c-1];
+    end
+  end
+
+  for (genvar k = 0; k < G; k++) begin : g_shared
+    assign shared[k] = |(join_column & member[k]);
   end
 
   // The carried groups are the groups with a link
@@ -251,6 +280,14 @@ module clu_strip_run_finder
       end
     end
   end
+
+  // One-hot count of the carried groups for the merge stage's hold
+  logic [G:0][G:0] carry_below;
+
+  clu_strip_prefix_count #(.N(G)) u_carry_count (
+    .bits (carry),
+    .below(carry_below)
+  );
 
   // Output register
   logic out_clk;
@@ -273,6 +310,7 @@ module clu_strip_run_finder
     out_link <= link;
     out_active <= active;
     out_fresh <= fresh;
+    out_shared <= shared;
     sum_partial <= span_sum[SPLIT];
     closed_partial <= span_closed[SPLIT];
     odd_partial <= group_odd;
@@ -281,6 +319,7 @@ module clu_strip_run_finder
     out_last_col <= last_col;
     out_last_tot <= last_tot;
     prev_hit <= in_hit;
+    prev_join <= group_first;
   end
 
   // The carried groups are cleared by reset. The merge stage forms its
@@ -289,8 +328,10 @@ module clu_strip_run_finder
   always_ff @(posedge out_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_carry <= '0;
+      out_carry_count <= (G+1)'(1);
     end else begin
       out_carry <= carry;
+      out_carry_count <= carry_below[G];
     end
   end
 

@@ -413,6 +413,16 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - not run
      - 52,989
      - 1,525,841
+   * - R31
+     - RTL and flow of the commit that records it
+     - strip
+     - detailed placement, clock tree (run finder marks and carry count, close queue head registers)
+     - -0.827 placed; -1.370 after the tree
+     - -0.503 placed; 0.260 slow, 0.050 fast after the tree
+     - 8,062 (70.9%)
+     - not run
+     - 45,920
+     - 392,799
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement

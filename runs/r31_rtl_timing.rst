@@ -156,6 +156,88 @@ The stage stamps did not cover the shared setup scripts, so a change in
 because the floorplan came out unchanged. The stamps of every later stage
 now list those scripts.
 
+Strip hold, carry, close queue and allocation
+---------------------------------------------
+
+The kept strip's families beyond the bar were then measured on unplaced
+netlists in the same way, and four exact changes took them in:
+
+- The run finder marks the groups of a row that hold hits of two or more
+  groups of the previous row and registers the marks with the row
+  (``find_shared``). Two neighbouring previous-row hits in one group of the
+  row belong to different groups exactly when the east one was the first
+  hit of its own group with a hit of the row west of it, which a second
+  segmented scan beside the slot scan tells. The long-chain rule is then a
+  count of three over 16 registered bits, and ``find_link`` leaves the hold.
+  The room test compares the free entries and the room with the new groups
+  as two thermometer codes instead of adding them, and the conflict on busy
+  free entries is formed from registers.
+- A group of the previous row carries on exactly when a hit of this row
+  lies on one of its hits or one column beside one, so ``carry`` is one
+  AND-OR after the skid's select, and the run finder registers the one-hot
+  count of the carried groups.
+- The close queue keeps the head line's unsent entries and overflow slots
+  in registers of their own, reloaded when a line leaves, so the record
+  select starts from a register instead of the line store's read mux.
+- Allocation compares positions with the hold's count of new groups, which
+  is taken before the ``all_owned`` select.
+
+Assertions compare each new term with the old one in every cycle
+(``shared_exact``, ``carry_count_exact``, the existing ``carry_link`` and
+``hold_exact``), and ``head_left`` holds the close queue's head registers
+to the head line. The thermometer room test and the busy vector have no
+assertion of their own. The port traces of the 12 bench runs are those of
+the version before. The strip bench's damaged room (``queue_room.diff``)
+now moves the thermometer code up by 16 places and is still rejected (17
+records wait).
+
+Unplaced medians went from 10.66 to 9.59 ns for the hold, 9.73 to 6.23 ns
+for ``find_carry``, 10.55 to 7.29 ns for ``clo_data`` and 11.71 to 9.94 ns
+for ``valid``. Placed with the flow of 1e28309:
+
+::
+
+  version                         cells    flops  area um2  placed WNS  overflow
+  strip, one squaring             45,967   5,436  390,368   -1.625 ns   2,624
+  strip, these changes           45,920   5,500  392,799   -0.827 ns   8,062
+
+Endpoint families now beyond -0.3 ns:
+
+::
+
+  -0.830    35 live_record[]/D        accumulate loop (carry-save tree)
+  -0.820     8 find_link[]/D
+  -0.810     4 u_merge valid (free rank count)
+  -0.760    25 acc_own[]/D
+  -0.750    21 u_merge.own_state[]/D
+  -0.650     2 u_merge.owned_state[]/D
+  -0.620     1 acc_alloc[]/D
+  -0.550     3 u_skid.read_slot[]/D
+  -0.480     1 find_carry_count[]/D
+
+Four families lie within 0.1 ns of each other, so no single change reaches
+the bar. The placement estimate's overflow rose from 2,624 to 8,062 (70.9%
+of the tracks against 66.9%), and the relief blocked 219 tiles against 171.
+The new registers and scans are in the run finder, whose outputs sat in
+R27's crowded north-west corner, but where the new overflow lies has not
+been read. The global route after the tree will tell whether the strip
+still routes.
+
+The strip's clock tree stage (``make cts``, 6 threads) then read -1.370 ns
+at the slow corner (TNS -202.8 ns) with hold met at both corners (0.260 ns
+slow, 0.050 ns fast), 823 tree buffers and 39% utilization, against
+-2.865 ns for the one-squaring strip alone and -3.415 ns in R27. Its
+global route (``make global_route``, 50 overflow iterations) did not
+confirm the strip's routability: it ended at 77.4% of the tracks with a
+total overflow of 11,158 (met1 2,164, met2 3,629, met3 3,202, met4
+2,163) over 128 tiles of 100 um, against 72.1% and 3,096 over 61 tiles for
+the one-squaring strip and 74.7% and 4,033 in R27. In all three the
+overflow sits in the north-west corner (x 0 to 400 um, y 900 to 1,300 um)
+under the slice pins, where the skid and the run finder lie, and here it
+is about twice as deep there and spreads further. Slack on the global
+routes before repair read -9.113 ns (-10.222 ns for the one-squaring
+strip).
+
 Checks
 ------
 
@@ -163,8 +245,15 @@ Checks
 rate 100%, record rate 100%, latency 26 cycles) for each version, and the
 join changes leave every port trace of the 12 runs and every line of the
 join unit test's 15 runs as they were. ``make signoff-design`` (lock,
-design, bench, coverage and mutants at both levels) passes on each kept
-version.
+design, bench, coverage and mutants at both levels) passed on the one-squaring
+strip with the link gates and on the join changes. On the strip's second
+set of changes the strip's draw first caught 24 of 30 (80%, against 85%),
+with four survivors in the new logic. The strip bench now models the
+long-chain rule and times every row against it, with directed rows for
+each survivor (``doc/verification.rst``, mutant survivors), and the draw
+(``signoff run signoff/clu_strip.toml --only lock,design,bench,mutants``)
+then caught 28 of 30 and 19 of 20 in control logic. Through the top's
+bench alone it catches 24 of 30.
 
 Not done in this record: the clock tree, routing and sign-off of the new
 RTL. The routed layouts and sign-off figures in the README remain R30's,

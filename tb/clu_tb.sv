@@ -1402,6 +1402,17 @@ module clu_tb;
     random_fill(300, 0, 127, 45);
     queue_close();
     random_fill(200, 0, 127, 30);
+    queue_close();
+
+    // Thirteen new runs in strip 0 after a frame jump, with entries 0 to 2
+    // free and entries 3 to 9 closing. Entry 5 takes the sixth run, and the
+    // last three runs overflow. These rows come after the random fill, so
+    // that the fill stays as it was.
+    queue_lines('{"#.#.#.#.#.#.#.#.#.#.............",
+                  "......#.#.#.#.#.#.#............."}, 0);
+    last_number = (last_number + 5) & 1023;
+    queue_lines('{"#.#.#.#.#.#.#.#.#.#.#.#.#......."}, 0);
+    queue_close();
     finish_phase("merge");
     $display("most open fragments in one strip: %0d, overflow records %0d", model.max_open, model.overflows);
   endtask

@@ -98,8 +98,10 @@ module strip_tb;
   bit [C-1:0] model_mask [D];
   strip_record_t model_entry [D];
   bit [C-1:0] model_prev_hit;
+  int model_prev_group [C];
   int model_prev_row;
   bit model_have_prev;
+  bit model_long_chain;
 
   strip_record_t expected_records [$];
   link_t expected_links [$];
@@ -142,6 +144,7 @@ module strip_tb;
     strip_record_t next_entry [D];
     bit next_valid [D];
     bit [C-1:0] next_mask [D];
+    int shared_groups;
     link_t link;
     strip_record_t rec;
 
@@ -164,6 +167,24 @@ module strip_tb;
         end
       end
     end
+
+    // Long-chain rule: groups that hold hits of two or more groups of the
+    // previous row
+    shared_groups = 0;
+    for (int g = 0; g < group_count && adjacent; g++) begin
+      int seen;
+      bit two;
+      seen = -1;
+      two = 1'b0;
+      for (int c = group_start[g]; c <= group_end[g]; c++) begin
+        if (model_prev_hit[c]) begin
+          if (seen < 0) seen = model_prev_group[c];
+          else if (model_prev_group[c] != seen) two = 1'b1;
+        end
+      end
+      if (two) shared_groups++;
+    end
+    model_long_chain = shared_groups >= 3;
 
     for (int e = 0; e < D; e++) begin
       cont[e] = 1'b0;
@@ -382,6 +403,10 @@ module strip_tb;
       model_mask[e] = next_mask[e];
     end
     model_prev_hit = r.hit;
+    for (int c = 0; c < C; c++) model_prev_group[c] = -1;
+    for (int g = 0; g < group_count; g++) begin
+      for (int c = group_start[g]; c <= group_end[g]; c++) model_prev_group[c] = g;
+    end
     model_prev_row = r.row;
     model_have_prev = 1'b1;
   endfunction
@@ -410,13 +435,15 @@ module strip_tb;
   endfunction
 
   // Rows drawn as text, column 0 first
+  function automatic bit [C-1:0] hits_of(string line);
+    bit [C-1:0] hit;
+    hit = '0;
+    for (int c = 0; c < C && c < line.len(); c++) hit[c] = line[c] == "#";
+    return hit;
+  endfunction
+
   function automatic void add_lines(string lines[$]);
-    foreach (lines[r]) begin
-      bit [C-1:0] hit;
-      hit = '0;
-      for (int c = 0; c < C && c < lines[r].len(); c++) hit[c] = lines[r][c] == "#";
-      add_row(hit);
-    end
+    foreach (lines[r]) add_row(hits_of(lines[r]));
   endfunction
 
   function automatic bit [C-1:0] random_hits(int percent);
@@ -559,6 +586,7 @@ module strip_tb;
   // Send cycle of every row, for the link cadence
   longint sent_cycle [$];
   bit sent_follows [$];
+  bit sent_long_chain [$];
   longint last_sent = -10;
   longint last_link = -10;
 
@@ -576,6 +604,7 @@ module strip_tb;
       model_row(r);
       sent_cycle.push_back(cycles);
       sent_follows.push_back(r.follows);
+      sent_long_chain.push_back(model_long_chain);
       slice_valid <= 1'b1;
       slice_row <= ROW_W'(r.row);
       slice_hit <= r.hit;
@@ -623,17 +652,30 @@ module strip_tb;
         errors++;
       end
     end
+    // A row under the long-chain rule is applied in its second cycle at the
+    // earliest. A row marked to follow meets no other hold rule, so it is
+    // applied in the next cycle, or in the one after under that rule.
     if (rst_n && link_valid) begin
       longint sent;
       bit follows;
+      bit long_chain;
       sent = sent_cycle.size() != 0 ? sent_cycle.pop_front() : -1;
       follows = sent_follows.size() != 0 ? sent_follows.pop_front() : 1'b0;
-      if (follows) begin
+      long_chain = sent_long_chain.size() != 0 ? sent_long_chain.pop_front() : 1'b0;
+      if (long_chain && cycles < last_link + 2) begin
+        $display("ERROR row %0d applied in the cycle after the row before it, though it meets the long-chain rule",
+                 link_row);
+        errors++;
+      end else if (follows) begin
         if (sent != last_sent + 1) begin
           $display("ERROR row %0d was not sent right after the row before it", link_row);
           errors++;
-        end else if (cycles != last_link + 1) begin
+        end else if (!long_chain && cycles != last_link + 1) begin
           $display("ERROR row %0d applied %0d cycles after the row before it, which meets no hold rule",
+                   link_row, cycles - last_link);
+          errors++;
+        end else if (long_chain && cycles != last_link + 2) begin
+          $display("ERROR row %0d applied %0d cycles after the row before it, which meets only the long-chain rule",
                    link_row, cycles - last_link);
           errors++;
         end
@@ -725,6 +767,50 @@ module strip_tb;
     end
   endtask
 
+  // Rows for the long-chain marks. Each block starts from an empty table and
+  // queue, and its last row is sent right after the row before it, so its
+  // cadence shows the count of shared groups exactly.
+  task automatic long_chain_rows();
+    string blocks[$][$] = '{
+      // Columns 8 and 10 are one group through column 9 of the row above,
+      // so only two groups of the last row are shared
+      '{".........#......................",
+        "........#.#...#.#...#.#.........",
+        ".........#.....#.....#.........."},
+      // Column 18 is the first hit of a group that begins with column 17 of
+      // the row above, so the run from 15 to 18 is a third shared group
+      '{".................#..............",
+        "...............#..#.#.#..#.#....",
+        "................##...#....#....."},
+      // Column 15 joins the groups in columns 14 and 16, a third shared group
+      '{"..............#.#...#.#..#.#....",
+        "...............#.....#....#....."},
+      // Column 16 continues alone beside column 13, which leaves two shared
+      // groups
+      '{".............#..#...#.#..#.#....",
+        ".............#..#....#....#....."}};
+    foreach (blocks[b]) begin
+      add_gap(3);
+      foreach (blocks[b][r]) add_row(hits_of(blocks[b][r]), r == blocks[b].size() - 1);
+      add_row('0);
+      run_until_empty(1000);
+    end
+  endtask
+
+  // Thirteen new runs after a frame gap, with entries 0 to 2 free and
+  // entries 3 to 9 closing. Entry 5 takes the sixth run, and the last three
+  // runs overflow.
+  task automatic close_rank_rows();
+    add_gap(3);
+    add_lines('{"#.#.#.#.#.#.#.#.#.#.............",
+                "......#.#.#.#.#.#.#............."});
+    run_until_empty(1000);
+    add_gap(3);
+    add_lines('{"#.#.#.#.#.#.#.#.#.#.#.#.#......."});
+    add_row('0);
+    run_until_empty(1000);
+  endtask
+
   int random_rows = 20000;
   int seed = 1;
   longint watchdog_cycles = 2_000_000;
@@ -741,6 +827,8 @@ module strip_tb;
     corner_rows();
     run_until_empty(10000);
     spill_cadence();
+    long_chain_rows();
+    close_rank_rows();
 
     // Dense rows while clo_ready stays low, so the close queue fills up
     ready_percent = 0;
