@@ -423,6 +423,16 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - not run
      - 45,920
      - 392,799
+   * - R31
+     - 428470b
+     - top
+     - detailed placement against the new strip's tree views
+     - -0.057
+     - -0.984
+     - not read
+     - not run
+     - 52,989
+     - 1,525,841
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement

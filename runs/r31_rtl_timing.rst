@@ -238,6 +238,34 @@ is about twice as deep there and spreads further. Slack on the global
 routes before repair read -9.113 ns (-10.222 ns for the one-squaring
 strip).
 
+The top against the new strip
+-----------------------------
+
+The new strip's outline grew with its netlist (1,289.84 x 1,294.72 um), and
+the top's die with it (5,240.32 x 2,513.28 um). The strip's abstract and
+its three timing views were written from its tree stage (``make
+ABSTRACT_SOURCE=4_cts abstract``, one corner a session; clock tree paths
+2.33 to 3.44 ns slow, 0.83 to 1.22 ns fast), and the top was floorplanned
+and placed against them (``make ABSTRACT_SOURCE=4_cts top-place``, 5
+threads):
+
+::
+
+  3_1_gpl  setup -5.957 ns before repair
+  3_place  setup -0.057 ns, hold -0.984 ns (before the tree), 67%
+           worst: head_core of link queue 2 into the engine's tags,
+           four endpoints below zero
+
+The top meets the placed bar on the strip it will hold. Views written from
+the strip's placement instead (``ABSTRACT_SOURCE=3_place``) give the strip's
+unbuffered clock network 5.56 ns of insertion delay at the slow corner,
+and a top placed against them read -0.468 ns; the tree stage is the
+earliest source that gives the top the right interface timing.
+
+The top's stamps after its floorplan did not cover the strip's views, and
+the floorplan comes out the same with new strip timing, so a new view
+reached only the floorplan. The later stages' stamps now list the views.
+
 Checks
 ------
 
