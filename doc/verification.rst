@@ -626,6 +626,15 @@ taken, the second and third hold rules and the 13 busy overflow slots
 already hold the row whenever free entries and room fall short of 13. The
 draw's equivalence proof did not finish on it.
 
+The top's draw on the RTL of R31 (CI at ``428470b``) caught 29 of 30 and
+18 of 20 in control logic, within both bars. Two of its survivors are new
+and not yet caught: ``acc_overflow[15]`` stuck at 0 in the push of strip
+3's close queue (``clu_strip.sv:244``), which loses the record of a row
+whose only record is an overflow in the last overflow slot, and the
+pairwise compare of two boundary bases inverted in the join engine
+(``clu_join_engine.sv:251``, control draw). The third is ``clo_ready``
+never reset, as before.
+
 The rows of the merge run are built in strip 0 from an empty table, with a
 ToT of 1 to 15 on every pixel so that a record that takes in a wrong pixel
 changes its sum. The strip bench (``tests/unit/strip/strip_tb.sv``) is also
