@@ -627,13 +627,35 @@ already hold the row whenever free entries and room fall short of 13. The
 draw's equivalence proof did not finish on it.
 
 The top's draw on the RTL of R31 (CI at ``428470b``) caught 29 of 30 and
-18 of 20 in control logic, within both bars. Two of its survivors are new
-and not yet caught: ``acc_overflow[15]`` stuck at 0 in the push of strip
-3's close queue (``clu_strip.sv:244``), which loses the record of a row
-whose only record is an overflow in the last overflow slot, and the
-pairwise compare of two boundary bases inverted in the join engine
-(``clu_join_engine.sv:251``, control draw). The third is ``clo_ready``
-never reset, as before.
+18 of 20 in control logic, within both bars. Two of its survivors were new,
+and each now has stimulus at the end of its run, after the run's random
+traffic, which stays as it was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - caught by
+   * - ``clu_strip.sv:244``, ``acc_overflow[15]`` stuck at 0 in the push
+       of strip 3's close queue
+     - frames run. From an empty table, rows with hits in local columns
+       1, 5, 9, 13 and 17, then 0, 2, ..., 28 (five U shapes and five
+       single pixels fill the ten entries), then 0, 2, ..., 30 (16 groups).
+       The ten entries continue 15 groups and nothing closes, so the row's
+       only record is the overflow in slot 15, which the fault never
+       pushes. Strip 3 alone first, then all four strips.
+   * - ``clu_join_engine.sv:251``, the pairwise compare of two boundary
+       bases inverted (control draw)
+     - join run. Chains over strips 0 to 2, 1 to 3 and 0 to 3: a pair at
+       each end boundary forms two groups, then only the outer edge pixels
+       continue, so the middle fragments close, then a new run spans the
+       middle strips. Only the chain link can unite the two end groups, and
+       the fault suppresses it, so the cluster leaves as two records. Each
+       chain is also sent with one group at both ends.
+
+With them the draw (``signoff run signoff/clu_top.toml --only
+lock,design,bench,mutants``) catches 30 of 30 and 19 of 20. The control
+survivor is ``clo_ready`` never reset, as before.
 
 The rows of the merge run are built in strip 0 from an empty table, with a
 ToT of 1 to 15 on every pixel so that a record that takes in a wrong pixel

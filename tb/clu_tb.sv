@@ -1525,6 +1525,38 @@ module clu_tb;
     wait_rows_sent();
     queue_close();
     random_clusters(600, 2, 5, 6, 0);
+    queue_close();
+
+    // Chains through new fragments across whole middle strips
+    // The middle fragments have no group yet, so when the groups at the two
+    // ends differ, only the chain link between the boundaries unites them.
+    begin
+      int chains[3][2] = '{'{0, 2}, '{1, 3}, '{0, 3}};
+      foreach (chains[i]) begin
+        int west = 32 * (chains[i][0] + 1);
+        int east = 32 * chains[i][1];
+        for (int same = 0; same < 2; same++) begin
+          item = blank_row(next_number());
+          if (same) begin
+            item.set_span(west - 1, east);
+          end else begin
+            item.set_pixel(west - 1, 3);
+            item.set_pixel(west, 5);
+            item.set_pixel(east - 1, 7);
+            item.set_pixel(east, 9);
+          end
+          queue_row(item);
+          item = blank_row(next_number());
+          item.set_pixel(west - 1, 11);
+          item.set_pixel(east, 13);
+          queue_row(item);
+          item = blank_row(next_number());
+          for (int c = west; c < east; c++) item.set_pixel(c, 1 + c % 15);
+          queue_row(item);
+          queue_close();
+        end
+      end
+    end
     finish_phase("join");
   endtask
 
@@ -1692,6 +1724,29 @@ module clu_tb;
     // Frames that wrap in the middle of random traffic
     last_number = 900;
     random_clusters(400, 2, 6, 5, 5);
+    queue_close();
+
+    // Overflow in the sixteenth group alone, strip 3 first
+    // Five U shapes own two window groups each, so ten entries continue
+    // fifteen groups and the run in local column 30 is the row's only record.
+    for (int first = STRIPS - 1; first >= 0; first -= STRIPS - 1) begin
+      for (int r = 0; r < 3; r++) begin
+        item = blank_row(next_number());
+        for (int k = first; k < STRIPS; k++) begin
+          for (int c = 0; c < 32; c++) begin
+            bit hit;
+            case (r)
+              0: hit = c < 18 && c % 4 == 1;
+              1: hit = c < 30 && c % 2 == 0;
+              default: hit = c % 2 == 0;
+            endcase
+            if (hit) item.set_pixel(32 * k + c, 1 + c % 15);
+          end
+        end
+        queue_row(item);
+      end
+      queue_close();
+    end
     finish_phase("frames");
     $display("overflow records: %0d", model.overflows);
   endtask
