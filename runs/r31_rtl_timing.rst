@@ -281,7 +281,11 @@ long-chain rule and times every row against it, with directed rows for
 each survivor (``doc/verification.rst``, mutant survivors), and the draw
 (``signoff run signoff/clu_strip.toml --only lock,design,bench,mutants``)
 then caught 28 of 30 and 19 of 20 in control logic. Through the top's
-bench alone it catches 24 of 30.
+bench alone it catches 24 of 30. The top's draw in CI at 428470b caught
+29 of 30 and 18 of 20, with two new survivors (an overflow record alone in
+strip 3's last overflow slot, and the engine's pairwise base compare);
+rows for both in the frames and join runs took it to 30 of 30 and 19 of
+20.
 
 Not done in this record: the clock tree, routing and sign-off of the new
 RTL. The routed layouts and sign-off figures in the README remain R30's,
