@@ -235,8 +235,9 @@ the one-squaring strip and 74.7% and 4,033 in R27. In all three the
 overflow sits in the north-west corner (x 0 to 400 um, y 900 to 1,300 um)
 under the slice pins, where the skid and the run finder lie, and here it
 is about twice as deep there and spreads further. Slack on the global
-routes before repair read -9.113 ns (-10.222 ns for the one-squaring
-strip).
+routes read -9.113 ns before repair (-10.222 ns for the one-squaring
+strip) and -6.076 ns after it (TNS -2,938.8 ns), with hold 0.089 ns slow
+and -0.015 ns fast and 1,360 antenna violations on the global routes.
 
 The top against the new strip
 -----------------------------
