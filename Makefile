@@ -106,7 +106,7 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/strip_global_route.sha,$(STRIP_DIR)/4_cts.
 $(STRIP_DIR)/5_1_grt.odb: $(STAMP_DIR)/strip_global_route.sha
 	$(call openroad_stage,clu_strip,global_route)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/strip_route.sha,$(STRIP_DIR)/5_1_grt.odb $(STRIP_STAGE_TCL) flow/clu_strip/route.tcl flow/common/routing.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/strip_route.sha,$(STRIP_DIR)/5_1_grt.odb $(STRIP_STAGE_TCL) flow/clu_strip/route.tcl flow/clu_strip/grt_layers.tcl flow/common/routing.tcl))
 $(STRIP_DIR)/5_route.odb: $(STAMP_DIR)/strip_route.sha
 	$(call openroad_stage,clu_strip,route)
 

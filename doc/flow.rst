@@ -107,14 +107,15 @@ bring:
   the tree),
 * the taps take 0.46 um of every 28 um of row, or 1.6% of the core.
 
-The core area is then the planned cell area divided by the 38% target
+The core area is then the planned cell area divided by the 34% target
 less the tap share, and the core is square. The width is rounded up to
 9.20 um (10 met4 pitches) and the height to 10.88 um (four rows). The die
 adds 5.52 um (12 sites) on the left and right and 5.44 um (two rows) at the
 top and bottom for pin access.
 
 The plan asks for a strip 1.5 times taller than wide at 50% after the tree.
-We size it square at 38%, because the strip did not route either way. R19
+We size it square at 34% (38% until R31), because the strip did not route
+either way. R19
 and R23 reached 57 to 58% after the tree on a die of 829.84 by 1,240.32 um,
 and their global routes stopped on overflow at 114% and 116% of the tracks.
 On R23's tree database the lowest layer reserves we tried (0.30, 0.20, 0.10
@@ -144,6 +145,8 @@ outline                 density      usage       overflow     setup (ns)
 1.2:1 at 36%            0.39         62.8%        7,421       -2.056
 1:1 at 38%              0.45         61.7%        8,655       -1.460
 1:1 at 38% (R27)        0.41         64.1%        7,554       -1.481
+1:1 at 38% (R31)        0.41         70.9%        8,062       -0.827
+1:1 at 34% (R32)        0.37         65.6%        1,753       -0.781
 ======================  ===========  ==========  ===========  ==========
 
 The first row is R25's tree database routed with these reserves and three
@@ -160,7 +163,14 @@ For the netlist with the carried-group reset (R27, a23843d) the cells take
 repair bring the total to 579,918 um2. At 38% less the tap share that
 needs 1,595,060 um2, which rounds to a core of 1,269.60 by 1,272.96 um (a
 die of 1,280.64 by 1,283.84 um, 1.644 mm2) at a planned utilization of
-37.5%. The numbers of each run are in ``reports/2_floorplan.outline.txt``.
+37.5%. The R31 netlist (392,799 um2, 5,500 flops, scan twins 34,414
+um2) at 34% needs 1,822,023 um2, a core of 1,352.40 by 1,360.00 um and a
+die of 1,363.44 by 1,370.88 um (1.869 mm2), planned at 33.7%. On that
+netlist the 38% outline's global route after the tree ended at 77.4% of
+the tracks and 11,158 overflow (R31), and the 34% outline's at 71.4% and
+2,204 (R32); the last two rows above are the placement estimates after
+the relief rounds of their runs (one and two). The numbers of each run
+are in ``reports/2_floorplan.outline.txt``.
 
 The pins are placed as follows.
 
@@ -199,26 +209,34 @@ Placement
 
 Global placement first places the cells coarsely without the pins, then
 places the pins that are not fixed, and then runs timing-driven global
-placement at a density of 0.41, a little above the utilization so that
+placement at a density of 0.37, a little above the utilization so that
 the cells spread over the whole core. ``GPL_TIMING_DRIVEN=0`` leaves out the
 timing-driven part, which CI does because it judges constraints and the
 floorplan rather than slack.
 
-The merge stage's closure and owner logic has more wires per cell than the
-rest of the strip, and at the target density it crowds a few hundred
-micrometres in the upper west of the core. After the timing-driven pass the
-stage therefore estimates congestion with a global route (five overflow
-iterations, the routing stage's reserves), and puts a partial placement
-blockage over every 50 um tile with an overflow of 10 or more. A tile keeps
-100% of its area less a quarter of its overflow, between 65% and 90%. A
-second, wirelength-driven pass from the same placement then spreads those
-cells, and the blockages are removed before the scan chains are stitched
-(``reports/3_1_gpl.relief.txt`` lists the tiles). The second pass runs
-without timing, because its virtual repair stopped in the legaliser on the
-blockages (signal 8 in ``dpl::Opendp::pointOffMacro``). On R27's first
-placement the relief took the placement stage's congestion estimate from
-7,554 to 2,582 (68.5% of the tracks), and the placed slack from -1.481 to
--2.757 ns.
+The merge stage's closure and owner logic and the run finder's links have
+more wires per cell than the rest of the strip, and at the target density
+they crowd a few hundred micrometres in the upper west of the core. After
+the timing-driven pass the stage therefore estimates congestion with a
+global route (five overflow iterations, the routing stage's reserves), and
+puts a partial placement blockage over every 50 um tile with an overflow of
+10 or more. A tile keeps 100% of its area less a quarter of its overflow,
+between 65% and 90%. A wirelength-driven pass from the same placement then
+spreads those cells. This is one round; the stage runs two, and the second
+keeps the first round's blockages, so that the crowded logic spreads where
+it is instead of moving whole into a corner. The blockages are removed
+before the scan chains are stitched (``reports/3_1_gpl.relief_1.txt`` and
+``relief_2.txt`` list the tiles). The relief passes run without timing:
+the virtual repair of a timing-driven pass stopped in the legaliser on the
+blockages (a floating-point exception, in R27 and again in R32), and once
+with RSZ-0074 after the estimate's global route. On R27's first placement
+one round took the placement stage's congestion estimate from 7,554 to
+2,582 (68.5% of the tracks), and the placed slack from -1.481 to
+-2.757 ns. On R31's netlist one round moved the run finder's link logic
+from the north middle into the north-west corner, and the global route
+after the tree ended at 11,158; with two rounds and the 34% outline the
+estimate read 1,753 and the global route 2,204 (R32,
+``runs/r32_strip_relief.rst``).
 
 The placement stage fans out the tie cells, repairs slew and capacitance,
 legalizes, repairs setup and checks the supplies. The setup repair sizes

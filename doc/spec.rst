@@ -591,13 +591,20 @@ add 34,414 um2, and the floorplan script derives this outline from it:
 =============================  ===============================
 figure                         value
 =============================  ===============================
-strip die                      1,289.84 x 1,294.72 um
-strip die area                 1.670 mm2
-strip core                     1,278.80 x 1,283.84 um
-utilization after placement    36% (R31)
-utilization after the tree     39% (R31)
-top die                        5,240.32 x 2,513.28 um (R31)
+strip die                      1,363.44 x 1,370.88 um
+strip die area                 1.869 mm2
+strip core                     1,352.40 x 1,360.00 um
+utilization after placement    33% (R32)
+utilization after the tree     36% (R32)
+top die                        5,534.72 x 2,589.44 um (R32)
 =============================  ===============================
+
+R31 derived a square outline at 38% from this netlist (1,289.84 x
+1,294.72 um), whose global route after the tree ended at 77.4% of the
+tracks with 11,158 overflow in the north-west corner, over the run
+finder's link logic. R32 sizes the strip for 34% and gives the placement
+two congestion relief rounds, and its global route ended at 71.4% with
+2,204 (see the run record of R32).
 
 The plan sizes the strip 1.5 times taller than wide for 50% after the
 tree. At that size (829.84 x 1,240.32 um, 57% after the tree) the strip
@@ -607,6 +614,6 @@ with met2 over its tracks across the middle of the strip. At 40% on the
 same aspect (1,023.04 x 1,534.08 um, R24 and R25) the vertical layers still
 overflowed while the horizontal ones had room, because the strip's wires
 run mostly from its north edge to its south edge. The outline is therefore
-square and sized for 38% after the tree. This is a deviation from the plan
-in both aspect and utilization, and it makes the top die about 2.5 times
-the planned width.
+square and sized for 38% after the tree, and from R32 for 34%. This is a
+deviation from the plan in both aspect and utilization, and it makes the
+top die about 2.7 times the planned width.

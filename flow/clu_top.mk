@@ -43,7 +43,7 @@ $(eval $(call stamp_rule,$(STAMP_DIR)/top_global_route.sha,$(TOP_DIR)/4_cts.odb 
 $(TOP_DIR)/5_1_grt.odb: $(STAMP_DIR)/top_global_route.sha
 	$(call openroad_stage,clu_top,global_route)
 
-$(eval $(call stamp_rule,$(STAMP_DIR)/top_route.sha,$(TOP_DIR)/5_1_grt.odb $(TOP_SESSION_TCL) $(STRIP_VIEWS) flow/clu_top/route.tcl flow/common/routing.tcl))
+$(eval $(call stamp_rule,$(STAMP_DIR)/top_route.sha,$(TOP_DIR)/5_1_grt.odb $(TOP_SESSION_TCL) $(STRIP_VIEWS) flow/clu_top/route.tcl flow/clu_top/grt_layers.tcl flow/common/routing.tcl))
 $(TOP_DIR)/5_route.odb: $(STAMP_DIR)/top_route.sha
 	$(call openroad_stage,clu_top,route)
 

@@ -4,9 +4,9 @@ set repo_root [file normalize [file join [file dirname [info script]] ..]]
 source $repo_root/flow/clu_strip/config.tcl
 
 # Targets
-# The strip's outline is square at 38%, see the strip's config.tcl
+# The strip's outline is square at 34%, see the strip's config.tcl
 array set target {
-  utilization 0.38
+  utilization 0.34
   utilization_low 0.25
   utilization_high 0.55
   aspect 1.0

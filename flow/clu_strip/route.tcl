@@ -4,4 +4,5 @@ source $::repo_root/flow/common/checks.tcl
 source $::repo_root/flow/common/routing.tcl
 
 open_strip 5_1_grt.odb
+source [file join [file dirname [info script]] grt_layers.tcl]
 route_stage

@@ -4,4 +4,5 @@ source $::repo_root/flow/common/routing.tcl
 
 set ::clock_tree_built 1
 open_top 5_1_grt.odb
+source [file join [file dirname [info script]] grt_layers.tcl]
 route_stage

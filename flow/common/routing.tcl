@@ -82,20 +82,28 @@ proc route_in_detail {} {
 
 proc route_stage {} {
   set global_antennas [check_antennas]
+  # Antenna repair on the global routes, before the detailed route. On
+  # R31's strip global route it took 190 s on two threads and left one
+  # net of 1,360 (7,054 diodes and 895 jumpers in five iterations), where
+  # a repair after the detailed route costs another route (R28, R30).
+  repair_antennas $::diode_cell -iterations 5 -ratio_margin 30 -allow_congestion
+  check_placement -verbose -report_file_name [stage_report 5_route.check_placement.txt]
+  set repaired_antennas [check_antennas]
   route_in_detail
-  # Antennas are repaired by the ECO stage on the routed design (eco.tcl
-  # of each level), with every other cell held. Here the repair unrouted
-  # the nets it repaired, and the route after it rerouted them among the
-  # routed ones: at the top 243 nets and 1,647 diodes left 33,677
-  # violations after its first pass (R28), and on the strip it took hours
-  # more. The first clean route is therefore the route stage's result.
+  # What the detailed route leaves is repaired by the ECO stage on the
+  # routed design (eco.tcl of each level), with every other cell held. A
+  # repair here would unroute the nets it repaired, and the route after it
+  # rerouted them among the routed ones: at the top 243 nets and 1,647
+  # diodes left 33,677 violations after its first pass (R28), and on the
+  # strip it took hours more. The first clean route is therefore the route
+  # stage's result.
   set antennas [check_antennas -report_file [stage_report 5_route.antenna.rpt]]
   # The router's own count, since its report lists at most 10,000 markers
   # of each type
   set drc [detailed_route_num_drvs]
   write_stage 5_route.odb
 
-  set summary "5_route: $drc routing violations, $antennas antenna violations ($global_antennas at global route)"
+  set summary "5_route: $drc routing violations, $antennas antenna violations ($global_antennas at global route, $repaired_antennas after its repair)"
   set handle [open [stage_report 5_route.summary.txt] w]
   puts $handle $summary
   close $handle
