@@ -7,7 +7,7 @@ source $repo_root/flow/clu_strip/config.tcl
 # The strip's outline is square at 34%, see the strip's config.tcl
 array set target {
   utilization 0.34
-  utilization_low 0.25
+  utilization_low 0.20
   utilization_high 0.55
   aspect 1.0
   aspect_tolerance 0.05
@@ -410,9 +410,12 @@ result $verdict outline [format "core %.2f x %.2f um, height %.3f times the widt
   $core_width $core_height $aspect $target(aspect)]
 
 # Utilization, with the scan twins that are still to come
-# The outline is sized for 50% after scan, tree and repair. A placed strip
-# may run above that while timing is missed, and the ceiling keeps room for
-# the tree below the 68% at which a met1 to met4 block still routed.
+# The outline is sized for 34% after scan, tree and repair, which leaves
+# the synthesized cells with their scan twins and the taps at about 25%
+# (R32: 25.0%); the floor catches an outline far larger than the cells
+# need. A placed strip may run above the target while timing is missed,
+# and the ceiling keeps room for the tree below the 68% at which a met1 to
+# met4 block still routed.
 lassign [cell_areas $strip_db $block] cell_area scan_growth plain_flops scan_flops
 set core_area [box_area $core]
 set utilization [expr {$cell_area / $core_area}]

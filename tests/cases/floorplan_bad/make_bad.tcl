@@ -31,5 +31,18 @@ odb::dbSBox_create $swire $met5 [$die xMin] [expr {[$die yMax] / 2}] [$die xMax]
 # A blockage the plan does not have
 odb::dbBlockage_create $block [expr {20 * $dbu}] [expr {20 * $dbu}] [expr {60 * $dbu}] [expr {60 * $dbu}]
 
+# Four of every five logic cells gone, as from a netlist that lost most
+# of its logic, so that the outline is far too large for the cells
+set count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sky130_fd_sc_hd__* $master] && ![string match *df* $master] \
+      && ![string match *tap* $master] && ![string match *conb* $master]} {
+    if {[incr count] % 5} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 write_db $bad
 puts "bad floorplan written to $bad"
