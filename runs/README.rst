@@ -433,6 +433,26 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - not run
      - 52,989
      - 1,525,841
+   * - R32
+     - fbadd0a (RTL of 428470b)
+     - strip
+     - 34% outline, two kept relief rounds, tree, global route with repair, detailed route (running)
+     - -0.781 placed; -1.137 after the tree; -9.068 on global routes before repair, -3.550 after
+     - -0.310 placed; 0.227 slow, 0.050 fast after the tree; 0.053 and 0.050 after the global route's repair
+     - 1,753 placed (65.6%), 2,204 global route (71.4%)
+     - see the record
+     - 45,920
+     - 611,353 placed, 654,204 after the tree, scan
+   * - R32
+     - fbadd0a (RTL of 428470b)
+     - top
+     - detailed placement and tree against the 34% strip's tree views
+     - -0.458 placed; clk_core -2.668 after the tree
+     - -1.082 placed; 0.063 slow, 0.044 fast after the tree
+     - 9 (25.4%)
+     - not run
+     - 52,989
+     - 9,477,039 placed, with macros (67%)
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement
@@ -453,7 +473,8 @@ end, the top's layout and sign-off (``r28_routes.rst``), R29 the top's
 tree with clock gate copies and the strip's kept clean route
 (``r29_top_tree.rst``), R30 ECO rounds on the routed layouts of both
 levels and a timing study of the RTL (``r30_eco_rounds.rst``), R31 RTL
-changes for placed timing (``r31_rtl_timing.rst``).
+changes for placed timing (``r31_rtl_timing.rst``), R32 the strip's
+congestion, relief rounds and a 34% outline (``r32_strip_relief.rst``).
 
 WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
 uncertainty. The R01 depth-16 run was placed by a timing-driven global
