@@ -89,6 +89,15 @@ names. Flops map to plain kit flops without enable, because the scan
 swap later turns each one into its scan twin and an enable flop would
 become the slow ``sedfxtp``. For the top, ``clu_strip`` is a black box.
 
+ABC may not use ``a222oi_1``. The cell has no stronger size, so the
+resizer can only buffer after it, and R32's strip placed with three or
+four of them on its worst paths at 0.6 to 0.9 ns each (2,616 in the
+strip). Mapped without it, the strip had 1.1% more cell area (47,482
+cells, 397,132 um2) and placed at -0.530 ns against -0.781 ns, with a
+placement estimate of 41 overflow at 60.5% of the tracks against 1,753
+at 65.6%. A delay target of 9 ns instead of the clock period left the
+netlist unchanged: ABC's own view of the logic is already within it.
+
 The cell count (``reports/synth_cells.txt``) gives the total, the
 buffers and ties, and the count without them, which is what the size
 check compares with the planned 32,000 cells.
@@ -147,6 +156,7 @@ outline                 density      usage       overflow     setup (ns)
 1:1 at 38% (R27)        0.41         64.1%        7,554       -1.481
 1:1 at 38% (R31)        0.41         70.9%        8,062       -0.827
 1:1 at 34% (R32)        0.37         65.6%        1,753       -0.781
+1:1 at 34%, see below   0.37         60.5%           41       -0.530
 ======================  ===========  ==========  ===========  ==========
 
 The first row is R25's tree database routed with these reserves and three
@@ -169,8 +179,10 @@ die of 1,363.44 by 1,370.88 um (1.869 mm2), planned at 33.7%. On that
 netlist the 38% outline's global route after the tree ended at 77.4% of
 the tracks and 11,158 overflow (R31), and the 34% outline's at 71.4% and
 2,204 (R32); the last two rows above are the placement estimates after
-the relief rounds of their runs (one and two). The numbers of each run
-are in ``reports/2_floorplan.outline.txt``.
+the relief rounds of their runs (one and two), and the last row is the
+strip synthesized without ``a222oi_1`` (see Synthesis), whose outline
+comes to a die of 1,372.64 by 1,381.76 um. The numbers of each run are in
+``reports/2_floorplan.outline.txt``.
 
 The pins are placed as follows.
 

@@ -584,27 +584,30 @@ four-state test, gave the run finder's carried groups (``out_carry``) a
 reset, and the strip then synthesized to 386,324 um2 (44,947 cells, 5,419
 flops). The second, for the placed timing reports (run R31), changed the
 merge stage's closure and hold, the run finder's registered marks and
-carry count, and the close queue's head registers. The strip now
-synthesizes to 392,799 um2 (45,920 cells, 5,500 flops), the scan twins
-add 34,414 um2, and the floorplan script derives this outline from it:
+carry count, and the close queue's head registers. The strip then
+synthesized to 392,799 um2 (45,920 cells, 5,500 flops). From R32 the
+synthesis bars ``a222oi_1``, and the strip synthesizes to 397,132 um2
+(47,482 cells, 5,500 flops); the scan twins add 34,414 um2, and the
+floorplan script derives this outline from it:
 
 =============================  ===============================
 figure                         value
 =============================  ===============================
-strip die                      1,363.44 x 1,370.88 um
-strip die area                 1.869 mm2
-strip core                     1,352.40 x 1,360.00 um
-utilization after placement    33% (R32)
-utilization after the tree     36% (R32)
-top die                        5,534.72 x 2,589.44 um (R32)
+strip die                      1,372.64 x 1,381.76 um
+strip die area                 1.897 mm2
+strip core                     1,361.60 x 1,370.88 um
+utilization after placement    32% (R32)
+utilization after the tree     34% (R32)
+top die                        5,571.52 x 2,600.32 um (R32)
 =============================  ===============================
 
-R31 derived a square outline at 38% from this netlist (1,289.84 x
-1,294.72 um), whose global route after the tree ended at 77.4% of the
-tracks with 11,158 overflow in the north-west corner, over the run
-finder's link logic. R32 sizes the strip for 34% and gives the placement
-two congestion relief rounds, and its global route ended at 71.4% with
-2,204 (see the run record of R32).
+R31 derived a square outline at 38% from the netlist with ``a222oi_1``
+(1,289.84 x 1,294.72 um), whose global route after the tree ended at
+77.4% of the tracks with 11,158 overflow in the north-west corner, over
+the run finder's link logic. R32 sized the strip for 34% and gave the
+placement two congestion relief rounds (global route 71.4% and 2,204),
+and then barred ``a222oi_1`` from mapping, after which the global route
+ended at 62.6% with no overflow (see the run record of R32).
 
 The plan sizes the strip 1.5 times taller than wide for 50% after the
 tree. At that size (829.84 x 1,240.32 um, 57% after the tree) the strip

@@ -436,23 +436,43 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
    * - R32
      - fbadd0a (RTL of 428470b)
      - strip
-     - 34% outline, two kept relief rounds, tree, global route with repair, detailed route (running)
+     - 34% outline, two kept relief rounds, tree, global route with repair, detailed route (stopped in its second pass)
      - -0.781 placed; -1.137 after the tree; -9.068 on global routes before repair, -3.550 after
      - -0.310 placed; 0.227 slow, 0.050 fast after the tree; 0.053 and 0.050 after the global route's repair
      - 1,753 placed (65.6%), 2,204 global route (71.4%)
-     - see the record
+     - 120,606 after the router's first pass
      - 45,920
      - 611,353 placed, 654,204 after the tree, scan
    * - R32
      - fbadd0a (RTL of 428470b)
      - top
-     - detailed placement and tree against the 34% strip's tree views
-     - -0.458 placed; clk_core -2.668 after the tree
-     - -1.082 placed; 0.063 slow, 0.044 fast after the tree
+     - detailed placement against the strip above
+     - -0.458 placed
+     - -1.082 placed
      - 9 (25.4%)
      - not run
      - 52,989
      - 9,477,039 placed, with macros (67%)
+   * - R32
+     - RTL of 428470b, flow of the commit that records it (a222oi_1 barred in the strip)
+     - strip
+     - detailed placement, tree, global route with repair, detailed route (running)
+     - -0.530 placed; -0.734 after the tree; -3.100 on global routes before repair, -2.070 after
+     - -0.410 placed; 0.175 slow, 0.050 fast after the tree; 0.157 and 0.040 after the global route's repair
+     - 41 placed (60.5%), 0 global route (62.6%)
+     - see the record
+     - 47,482
+     - 590,469 placed, 635,637 after the tree, scan
+   * - R32
+     - as above
+     - top
+     - detailed placement against the strip above (with the bar: -0.740)
+     - -0.229 placed
+     - -1.197 placed
+     - 0 (23.5%)
+     - not run
+     - 52,989
+     - 9,587,259 placed, with macros (67%)
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement

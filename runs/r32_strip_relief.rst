@@ -6,7 +6,7 @@ after the tree ended at 77.4% of the tracks with an overflow of 11,158
 in the north-west corner, which the detailed router would have to clear
 (R27's 4,033 took 43 passes and almost four hours). R32 reads where that
 overflow comes from and changes the strip's outline and its congestion
-relief. No RTL changed.
+relief, and then the strip's synthesis. No RTL changed.
 
 Where the overflow came from
 ----------------------------
@@ -142,13 +142,76 @@ endpoints), the engine's item count (-0.405 ns, 7), link queue heads
 (-0.386 ns, 66), ``east_old`` (-0.298 ns, 6) and the engine's tags
 (-0.269 ns, 68). The top meets the placed bar on the strip it now holds.
 
+The first detailed route
+------------------------
+
+The route stage (8 threads) started from this global route at 09:03. Its
+first pass ended with 120,606 violations (R28's strip: 80,547) and the
+second was at 108,369 when the run was stopped at 09:35 for the netlist
+below.
+
+Barring a222oi_1
+----------------
+
+The worst placed paths of the 34% strip pass three or four ``a222oi_1``
+cells at 0.6 to 0.9 ns each, with repair buffers after them: the cell has
+no stronger size, so the resizer can only isolate its load. The mapped
+strip holds 2,616 of them. Synthesized again with the cell barred from
+ABC (``-dont_use sky130_fd_sc_hd__a222oi_1``), the strip took 47,482
+cells and 397,132 um2 (1.1% more), and its outline grew to a die of
+1,372.64 x 1,381.76 um. With the flow of 598e1b2 (4 and 2 threads):
+
+::
+
+  3_place  setup -0.530 ns, hold -0.410 ns, 32%
+           estimate 60.5% of the tracks, overflow 41 (1,753 with a222oi_1)
+  4_cts    slow setup -0.734 ns (TNS -24.9 ns), hold 0.175 ns;
+           fast hold 0.050 ns; 826 tree buffers
+
+Placed families beyond -0.2 ns: ``find_valid`` (-0.530 ns, one endpoint),
+the skid's ``read_slot`` (-0.359 ns), ``acc_own`` and ``own_state``
+(-0.313 and -0.310 ns, ten each), ``owned_state``, the free ranking and
+the carry count (-0.23 to -0.21 ns). The strip meets the placed bar, and
+the link logic that crowded the north-west corner no longer overflows in
+the estimate.
+
+The global route stage (8 threads) then ended with no overflow at 62.6%
+of the tracks (met1 69.3%, met2 70.3%, met3 55.3%, met4 53.5%), against
+2,204 at 71.4% with ``a222oi_1``. Setup on the global routes read
+-3.100 ns before repair and -2.070 ns after it (TNS -699.9 ns), hold
+0.157 ns slow and 0.040 ns fast, and 1,273 antenna violations, which the
+route stage's repair took to two nets (33 minutes for the stage).
+
+The top was synthesized with the same bar (54,269 cells, 1,532,223 um2)
+and placed against this strip's tree views: -0.740 ns, in the group
+accumulators (``u_groups.free``, ``result`` and ``empty``, and
+``joined_record``, from the engine's ``rename_from``), against -0.458 ns
+for the top with ``a222oi_1`` on the strip before. The bar is therefore
+kept for the strip alone. The top's netlist without it (52,989 cells, as
+in R31) placed against the same views:
+
+::
+
+  2_floorplan  die 5,571.52 x 2,600.32 um
+  3_place      setup -0.229 ns, hold -1.197 ns (before the tree), 67%;
+               estimate 23.5% of the tracks, no overflow
+               worst: the engine's item count and close tags, the group
+               accumulators' staged word, link queue heads (-0.23 to
+               -0.20 ns)
+
+Both levels now meet the placed bar of -0.67 ns: the strip at -0.530 ns
+and the top at -0.229 ns.
+
+A second synthesis of the strip with the committed script gave the same
+cells and connections as the netlist placed here, but wrote 359 of the
+``buf_4`` cells that synthesis inserts on assigned nets in another order
+in the netlist file; whether that order changes the placement has not
+been checked.
+
 Also tried
 ----------
 
 The strip was synthesized again with ABC's delay target at 9,000 ps
 instead of the clock period: the netlist came out the same (45,920
 cells, 392,799 um2), so ABC's own delay view of the logic is already
-below 9 ns and the target does not bind. The mapped strip holds 2,616
-``a222oi_1`` cells, which have no stronger size; the worst placed paths
-pass three or four of them at 0.6 to 0.9 ns each. Barring them from
-mapping has not been tried.
+below 9 ns and the target does not bind.

@@ -50,8 +50,19 @@ opt
 # The stock delay script spends over a quarter of an hour on the strip in
 # its fraig and scorr steps. This one keeps the delay-driven mapping and
 # gave the same area within 3% in a few minutes.
+# In the strip a222oi_1 is barred: the cell has no stronger size, so the
+# resizer can only buffer after it, and the strip's worst placed paths of
+# R32 passed three or four of them at 0.6 to 0.9 ns each (2,616 in the
+# strip). Mapped without it, the same strip placed at -0.530 ns against
+# -0.781 ns, and its placement estimate fell from 1,753 to 41 overflow.
+# The top keeps it: barred there too, the top placed at -0.740 ns in its
+# group accumulators, against -0.458 ns with it (R32).
+set abc_dont_use {-dont_use *lpflow* -dont_use *probe*}
+if {$block eq "clu_strip"} {
+  lappend abc_dont_use -dont_use sky130_fd_sc_hd__a222oi_1
+}
 set abc_script "+strash;dc2;&get,-n;&dch,-f;&nf,-D,$clock_period_ps;&put"
-abc -D $clock_period_ps -liberty $slow_lib -dont_use *lpflow* -dont_use *probe* -script $abc_script
+abc -D $clock_period_ps -liberty $slow_lib {*}$abc_dont_use -script $abc_script
 opt_clean -purge
 
 # Ties, undriven nets and port buffers
