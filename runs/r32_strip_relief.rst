@@ -208,6 +208,48 @@ cells and connections as the netlist placed here, but wrote 359 of the
 in the netlist file; whether that order changes the placement has not
 been checked.
 
+Routing the strip without a222oi_1, and the top
+-----------------------------------------------
+
+The strip's route stage (8 threads, flow of 880f104) started at 10:21:
+the antenna repair on the global routes left two nets of 1,273, and the
+detailed router's passes read
+
+::
+
+  93,216 63,797 60,469 16,352 5,464 2,902 1,621 1,146 983 691 372
+  210 197
+
+violations after passes 0 to 12 (12:30), against R28's 80,547 to 1,100
+in passes 0 to 10 and 658 and 399 after them. The route was still
+running when this record was written, and its result is not part of it.
+
+The top (52,989 cells, against the strip's tree views, 6 threads) took
+its tree and global route beside it:
+
+::
+
+  4_cts    clk_core setup -2.898 ns (strip 3 into a north-band skid gate
+           copy), hold 0.082 ns slow and 0.048 ns fast, 2,667 tree
+           buffers; the AXI inputs read -7.25 ns against clk_ctrl_out
+           with both corners loaded, as in R29
+  5_1_grt  28.1% of the tracks, total overflow 3,067 (met1 792, met2 396,
+           met3 1,075, met4 646, met5 158), at most 104 in a 100 um tile,
+           in the middle of the join band and round the record buffer
+           (x 2,300 to 2,700 um, y 0 to 800 um)
+
+R27 and R29's tops routed globally without overflow at 23% of the tracks.
+The first R32 top (on the strip with ``a222oi_1``) ended at 3,246 in the
+same place. The tree database holds the low half of the record buffer at
+x 2,072.76 to 2,755.86 um, y 67.26 to 483.80 um, and 40,285 um2 of the
+group accumulators (``u_join.u_groups``) and 82,238 um2 of flat top
+cells between x 2,200 and 2,800 um below y 900 um, so the crowded tiles
+lie over the macro and above it; the cause has not been read further.
+The stage's antenna repair on these global routes (without
+``-allow_congestion``) inserted 4,376 diodes in its first iteration and
+was rerouting 3,718 nets at 12:30; it had not ended when this record was
+written.
+
 Also tried
 ----------
 
