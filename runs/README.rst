@@ -466,10 +466,10 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
    * - R32
      - as above
      - top
-     - detailed placement against the strip above (with the bar: -0.740)
-     - -0.229 placed
-     - -1.197 placed
-     - 0 (23.5%)
+     - detailed placement against the strip above (with the bar: -0.740), tree, global route (antenna repair running)
+     - -0.229 placed; clk_core -2.898 after the tree
+     - -1.197 placed; 0.082 slow, 0.048 fast after the tree
+     - 0 placed (23.5%), 3,067 global route (28.1%)
      - not run
      - 52,989
      - 9,587,259 placed, with macros (67%)
