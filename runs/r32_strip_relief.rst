@@ -218,9 +218,9 @@ detailed router's passes read
 ::
 
   93,216 63,797 60,469 16,352 5,464 2,902 1,621 1,146 983 691 372
-  210 197
+  210 197 110
 
-violations after passes 0 to 12 (12:30), against R28's 80,547 to 1,100
+violations after passes 0 to 13 (12:45), against R28's 80,547 to 1,100
 in passes 0 to 10 and 658 and 399 after them. The route was still
 running when this record was written, and its result is not part of it.
 
