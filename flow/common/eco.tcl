@@ -159,7 +159,8 @@ proc eco_extra_insts {} {
 }
 
 # Destroys the wires of the nets of the changed cells and of every cell
-# within margin_um of one, ends the incremental global route and routes in
+# within margin_um of one (clock nets only where a changed cell is on
+# them), ends the incremental global route and routes in
 # detail. A second route in the same session, after a first one stopped,
 # started over on the whole design (R29, 85,646 violations after its first
 # pass), so there is no retry: the router's error is named and the stage
@@ -167,7 +168,16 @@ proc eco_extra_insts {} {
 # the number of nets rerouted.
 proc eco_reroute {changed margin_um {grt_args {}}} {
   set around [concat $changed [eco_extra_insts]]
-  set nets [eco_net_set [eco_neighbours $around $margin_um]]
+  # Clock nets are rerouted only where a changed cell sits on them: R30's
+  # top rounds rerouted the clock nets of every cell near a change and
+  # moved the latest capture register's clock by up to 0.17 ns.
+  set own [eco_net_set $around]
+  set nets $own
+  dict for {name net} [eco_net_set [eco_neighbours $around $margin_um]] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $own $name]} {
+      dict set nets $name $net
+    }
+  }
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL" && $wire ne ""} {

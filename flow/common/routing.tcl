@@ -54,12 +54,23 @@ proc route_globally {stage args} {
 
   # The router lists at most 10,000 congested edges in each direction, so
   # the tiles can add up to less than the table's total.
+  # The router's region report can list edges although its last overflow
+  # iteration left none (102 tiles on R32's strip at a total of 0), so
+  # the tiles are listed only when the table's total overflow is not 0.
+  set total_overflow -1
+  foreach line $table {
+    regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)} $line -> total_overflow
+  }
   set handle [open [stage_report $stage.congestion.txt] w]
   puts $handle [join $table \n]
-  puts $handle "\nOverflow by 100 um tile (x and y of the lower left corner in um), worst 20 of [llength $hotspots]:"
-  foreach entry [lrange $hotspots 0 19] {
-    lassign $entry key count
-    puts $handle [format "  %s  %6d" $key $count]
+  if {$total_overflow == 0} {
+    puts $handle "\nNo overflow at the end of the route; the router's region report still named [llength $hotspots] tiles, not listed."
+  } else {
+    puts $handle "\nOverflow by 100 um tile (x and y of the lower left corner in um), worst 20 of [llength $hotspots]:"
+    foreach entry [lrange $hotspots 0 19] {
+      lassign $entry key count
+      puts $handle [format "  %s  %6d" $key $count]
+    }
   }
   close $handle
 
