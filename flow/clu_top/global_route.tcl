@@ -30,9 +30,10 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s*\d+ /\s*(\d+)} $conge
   error "5_1_grt: no total overflow in the congestion report"
 }
 
-# Antennas, repaired while the wires are global
-repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
-check_placement -verbose -report_file_name [stage_report 5_1_grt.check_placement.txt]
+# Antennas are repaired by the route stage (routing.tcl, route_stage), on
+# these global routes and with -allow_congestion. A repair here as well,
+# without that option, was still rerouting 3,718 nets round 4,376 new
+# diodes on R32's overflowing global route after an hour, and was stopped.
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt
 set global_antennas [check_antennas -report_file [stage_report 5_1_grt.antenna.rpt]]
