@@ -115,6 +115,10 @@ $(STRIP_DIR)/5_route.odb: $(STAMP_DIR)/strip_route.sha
 # parasitics the round reads.
 #   5_3_eco  port buffers, slew and hold
 #   5_4_eco  slew and hold again, now that the new port nets have parasitics
+# eco.tcl's setup step is not in the rounds: in R33's first round it took
+# the round's own reading from -0.659 to -0.299 ns, but the 4,036 nets
+# rerouted round its 438 cells came back with detours, and the extracted
+# strip read -3.512 ns (a 0.223 pF net with 3.7 ns of slew).
 define strip_eco_round
 	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) THREADS=$(THREADS) FINISH_SOURCE=$(1).odb \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_strip/finish.tcl 2>&1 | tee $(STRIP_DIR)/logs/finish_$(1).log
@@ -122,7 +126,8 @@ define strip_eco_round
 	BLOCK=clu_strip BUILD_DIR=$(STRIP_DIR) THREADS=$(THREADS) ECO_SOURCE=$(1).odb ECO_TARGET=$(2).odb ECO_STEPS='$(3)' \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/clu_strip/eco.tcl 2>&1 | tee $(STRIP_DIR)/logs/eco_$(2).log
 endef
-STRIP_ECO_TCL := $(STRIP_STAGE_TCL) flow/clu_strip/finish.tcl flow/clu_strip/eco.tcl flow/common/eco.tcl
+# The rounds' steps stand in this Makefile, so it is an input of theirs too.
+STRIP_ECO_TCL := $(STRIP_STAGE_TCL) flow/clu_strip/finish.tcl flow/clu_strip/eco.tcl flow/common/eco.tcl Makefile
 
 $(eval $(call stamp_rule,$(STAMP_DIR)/strip_eco.sha,$(STRIP_DIR)/5_route.odb $(STRIP_ECO_TCL)))
 $(STRIP_DIR)/5_3_eco.odb: $(STAMP_DIR)/strip_eco.sha

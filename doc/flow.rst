@@ -381,11 +381,13 @@ repair_design had not ended after 10 minutes, and detailed placement in
 incremental routing mode stopped with a segmentation fault. The slew margin
 is 20%. A margin of 50%, which would leave room for the antenna diodes
 (they have broken the slew limit at a top on this kit with 30%), had not
-ended after 8 minutes at the top. At the top, antennas are then repaired
-on the global routes (five iterations, 30% ratio margin). The strip does
-not repair them on its global routes yet, because on R25's global routes
-the repair inserted 5,143 diodes and its incremental reroute of 4,534 nets
-had not ended after 40 minutes. The detailed router works on met1 to met4
+ended after 8 minutes at the top. At both levels the route stage repairs
+antennas on the global routes before the detailed route (five iterations,
+30% ratio margin, congestion allowed in its reroute; fbadd0a). The top's
+global route stage repaired them itself before, without allowing
+congestion, and on R32's overflowing top that repair was still rerouting
+3,718 nets after an hour, so it was left to the route stage (fcb75f7).
+The detailed router works on met1 to met4
 in the strip and met1 to met5 at the top. The route stage ends with the
 first clean detailed route and lists its antennas. Repairs after it run as
 ECO rounds (see ECO rounds on the routed design).
@@ -432,7 +434,8 @@ count from the register nearest the mean clock arrival, and that register
 is chosen when the SDC is read. It then records every cell, makes its
 edits inside an incremental global route, legalizes only the new and
 resized cells with a site of padding each side (every other cell locked),
-destroys the wires of every net on a cell within 3 um of a changed one,
+destroys the wires of every net on a cell within 3 um of a changed one
+(a clock net only where a changed cell sits on it, since ec7cc7c),
 ends the incremental global route and runs the detailed router, which
 leaves the other wires as they are. A router error stops the round with
 the pin it names. A second route in the same session, after such a stop,
@@ -440,16 +443,16 @@ started over on the whole design (R29, 85,646 violations after one
 pass). The cells within 3 um are found by 20 um tiles, since a plain
 search took more than 10 minutes for 3,291 changed cells in the strip.
 
-=========  ==============  ================  ===========================
+=========  ==============  ================  ===============================
 level      round           corners           steps
-=========  ==============  ================  ===========================
+=========  ==============  ================  ===============================
 strip      ``5_3_eco``     slow, fast        port buffers, slew, hold
 strip      ``5_4_eco``     slow, fast        slew, hold
 top        ``5_3_eco``     slow, fast        hold, ``clk_ctrl`` aside
 top        ``5_4_eco``     fast              antennas, ``clk_ctrl`` hold
 top        ``5_5_eco``     slow, fast        antennas, slew, hold
 top        ``5_6_eco``     slow, fast        slew, hold
-=========  ==============  ================  ===========================
+=========  ==============  ================  ===============================
 
 With both corners loaded, a divided clock gets the slow corner's latency
 up to its divider at the fast corner too, so the two-corner rounds leave
@@ -474,16 +477,26 @@ minutes.
 The strip's round does not repair antennas. On R29's route it inserted
 3,066 diodes for 1,120 nets, and the reroute round them started at
 100,133 violations and was at 37,942 after two passes (R30), as slow as
-a new route of the strip, so the round was stopped. The strip's antennas
-need the repair on its global routes before the detailed route.
+a new route of the strip, so the round was stopped. Since fbadd0a the
+route stage repairs antennas on the global routes before the detailed
+route (R33's strip: 1,273 nets to 2 there, 248 after the detailed
+route).
 
-Two limits of the rounds stand open. The slew repair judges the nets it
+The strip's ``eco.tcl`` has a setup step, which no round runs. In R33's
+first round it took the round's own reading from -0.659 ns to
+-0.299 ns, but the 4,036 nets rerouted round its 438 new and resized
+cells came back with detours, and the extracted strip read -3.512 ns (a
+0.223 pF net with 3.7 ns of slew on the worst path). In a later round it
+stopped with RSZ-0074 (a net's global route reaching one pin of two),
+since the earlier round's cells had been legalized after its guides were
+written.
+
+One limit of the rounds stands open: the slew repair judges the nets it
 makes without wires, so a round can leave a weak buffer on a long net
 (R30's 5_5 and 5_6 did, once each); the new nets need placement estimates
-before the repair, with the extracted parasitics kept for the rest. And
-the clock nets of the cells round a change are rerouted with the rest,
-which moved the top's latest capture register by 0.17 ns in R30; the
-rounds should leave clock nets alone unless a changed cell sits on them.
+before the repair, with the extracted parasitics kept for the rest. The
+clock nets of the cells round a change were rerouted with the rest until
+ec7cc7c, which moved the top's latest capture register by 0.17 ns in R30.
 
 The router stopped twice on a pin that had lost its access point
 (DRT-1231, the top's ``u_join.u_engine.tag[39]`` in R29 and ``tag[11]``

@@ -59,7 +59,8 @@ $(TOP_DIR)/5_route.odb: $(STAMP_DIR)/top_route.sha
 # (tag[11]), DRT-1231, so the nets round every tag register are rerouted
 # too.
 TOP_ECO_EXTRA_PREFIXES := u_join.u_engine.tag\[
-TOP_ECO_TCL := $(TOP_SESSION_TCL) flow/clu_top/finish.tcl flow/clu_top/eco.tcl flow/common/eco.tcl
+# The rounds' steps stand in this file, so it is an input of theirs too.
+TOP_ECO_TCL := $(TOP_SESSION_TCL) flow/clu_top/finish.tcl flow/clu_top/eco.tcl flow/common/eco.tcl flow/clu_top.mk
 
 # $(1) source stage, $(2) target stage, $(3) corners, $(4) steps
 define top_eco_round

@@ -11,6 +11,8 @@
 #              meeting logic directly
 #   design     slew and capacitance: R29 had 19 slow-corner slew and 3
 #              capacitance misses in the north-west corner
+#   setup      setup at both corners, on the extracted parasitics (in no
+#              round; see the step)
 #   hold       hold at both corners (the strip has one clock)
 #   antennas   diodes beside the gates of the nets that break an antenna
 #              rule on the routed wires, with 10% margin for the reroute.
@@ -35,7 +37,7 @@ set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "5_3_ec
 set steps [expr {[info exists ::env(ECO_STEPS)] ? $::env(ECO_STEPS) : "ports design hold"}]
 set stage [file rootname $target]
 foreach step $steps {
-  if {$step ni {ports design hold antennas}} {
+  if {$step ni {ports design setup hold antennas}} {
     error "eco: unknown step $step"
   }
 }
@@ -72,6 +74,14 @@ if {"ports" in $steps} {
 
 if {"design" in $steps} {
   repair_design -slew_margin 10 -cap_margin 10
+}
+# Setup on the extracted parasitics, before hold so that the hold repair
+# keeps what it gains. No round of the Makefile runs it: in R33's first
+# round it took the round's reading from -0.659 to -0.299 ns, but the
+# 4,036 nets rerouted round its 438 cells came back with detours and the
+# extracted strip read -3.512 ns.
+if {"setup" in $steps} {
+  repair_timing -setup -setup_margin 0.0
 }
 if {"hold" in $steps} {
   repair_timing -hold -hold_margin $::strip(hold_margin_ns) -setup_margin 0.0
