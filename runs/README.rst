@@ -473,6 +473,28 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - not run
      - 52,989
      - 9,587,259 placed, with macros (67%)
+   * - R33
+     - route stage of 598e1b2, ECO rounds of ec7cc7c
+     - strip
+     - detailed route (23 passes, clean), two ECO rounds, finish, GDS,
+       views, sign-off (OPEN, 23 passed)
+     - -0.661 extracted, -0.672 at sign-off
+     - 0.060 slow, 0.011 fast extracted
+     - 0 (62.6%, R32's global route)
+     - 0 (sign-off DRC passes)
+     - 47,482
+     - 644,842 routed (36%)
+   * - R33
+     - fcb75f7
+     - top
+     - global route again (no repair in the stage), antenna repair and
+       detailed route on it (running: 66,649 after four passes)
+     - -39.973 on the global routes (a crowded net)
+     - not run
+     - 3,067 global route (28.1%)
+     - not run
+     - 52,989
+     - as R32
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement
@@ -494,7 +516,9 @@ tree with clock gate copies and the strip's kept clean route
 (``r29_top_tree.rst``), R30 ECO rounds on the routed layouts of both
 levels and a timing study of the RTL (``r30_eco_rounds.rst``), R31 RTL
 changes for placed timing (``r31_rtl_timing.rst``), R32 the strip's
-congestion, relief rounds and a 34% outline (``r32_strip_relief.rst``).
+congestion, relief rounds and a 34% outline (``r32_strip_relief.rst``),
+R33 the R32 strip routed, extracted and signed off, and the top's route
+(``r33_routes.rst``).
 
 WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
 uncertainty. The R01 depth-16 run was placed by a timing-driven global

@@ -46,8 +46,8 @@ hold``, 8 threads, with ec7cc7c's clock-net rule):
 
 ::
 
-  5_3_eco  275 cells new or resized, 230 ports buffered (91 inputs, 156
-           outputs less the clock and supplies), 20 hold buffers, 1,339
+  5_3_eco  275 cells new or resized: 91 input and 156 output buffers
+           (230 ports had none), 20 hold buffers, slew repair; 1,339
            nets rerouted, 0 violations; antenna nets 248 to 268
   5_4_eco  16 cells, 219 nets rerouted, 0 violations; 268 to 267
   6_final  setup -0.661 ns slow (TNS -23.4 ns), hold 0.060 ns slow and
@@ -104,3 +104,117 @@ extracted parasitics, ahead of hold). Two tries:
 The rerouted nets come back with detours, so the step stays out of the
 rounds; the layout below is the committed rounds' again (rebuilt with 8
 threads, as in the first pass).
+
+The committed rounds were then run again from the route stage's database
+(8 threads, ``make -o build/clu_strip/5_route.odb finish abstract``):
+their summaries were the first pass's, and ``6_final.odb`` came out
+byte for byte the same as the one signed off above, so the GDS, abstract
+and views of the first pass stand.
+
+The slew miss
+-------------
+
+``net29428`` has two pins, ``wire29442/X`` (a ``buf_16`` that the global
+route stage's slew repair inserted, at x 1,362, y 882 um) and
+``_73186_/B`` (x 1,353, y 695 um), but its wire spans x 674 to 1,360 um
+and y 572 to 1,353 um: 2.9 mm (met1 0.48 mm, met2 1.18 mm, met3
+1.06 mm, met4 0.20 mm), already so in ``5_route.odb``. A trial round on
+``5_4_eco.odb`` in a scratch folder (``ECO_STEPS=hold``,
+``ECO_EXTRA_INSTS`` naming both cells, 4 threads) destroyed and rerouted
+the 32 nets round them, clean, and the net came back with the same
+2.9 mm (0.59 pF; 1.90 ns of slew in OpenROAD's extraction). The resizer
+judges the net by its pins, which are 190 um apart, and leaves it. Why
+the global and detailed routers take this net so far has not been read;
+the miss stands in ``signoff/pending`` with its figure.
+
+Sign-off of the strip
+---------------------
+
+With the pending rows of fbb3889 (antenna, slack and clocks with R33's
+figures, and the slew miss), the full run on the same files:
+
+::
+
+  SIGNOFF OPEN clu_strip (not signed off): 23 passed; open: antenna,
+  slack, clocks, electrical
+
+(``signoff run signoff/clu_strip.toml --record -j 8``, 22 min, on the
+working tree of fbb3889.) The open items read as in the first run:
+antenna 267 nets, setup -0.672 ns, port skew 0.447 ns, 122 clock pins
+over 150 ps at the typical corner, the one slew pin; DRC, LVS, routing,
+equivalence, crossings, parasitics, IR drop, power, bench, coverage and
+mutants pass
+
+The strip's figures are recorded in ``runs/signoff.csv`` (``--record``).
+
+The top
+-------
+
+The top's tree database of R32 (``4_cts.odb``, against the strip's tree
+views) went through the global route stage again without its own antenna
+repair (fcb75f7; 6 threads, 36 min) and ended where R32's did: 28.1% of
+the tracks and a total overflow of 3,067 (met1 792, met2 396, met3
+1,075, met4 646, met5 158). Setup on the global routes read -39.973 ns,
+through a ``mux2i_4`` with 18.5 ns of delay on a 0.023 pF load: the
+global routes' parasitics of a crowded net, not a path to judge.
+
+Where the overflow comes from (read from the router's congestion markers
+and the tree database):
+
+- The record buffer's SRAMs block met1 to met3 over their whole area and
+  met4 over x 116.6 to 597.8 um of their 682.5 um (the macro's LEF
+  obstructions), so over each half only met5 runs east to west, and
+  north to south only its 116 um and 85 um edge strips.
+- The placement stage's repair put long buffered nets straight across
+  the low half: 20 and more nets of 700 to 1,180 um with one load run
+  from buffers at its west edge (x 1,840 to 2,050 um) to the 60 um gap
+  between the two halves or beyond it, at y 280 to 540 um, inside the
+  macro's height. The router takes them round it, through the 56 um
+  channel under the buffer (tile x 2,300, y 0: 104 on horizontal edges)
+  and over its top edge.
+- The channel under the low half also carries the AXI pins, which the
+  floorplan puts on the south edge under that half (x about 2,400 to
+  2,700 um), with their port buffers: 27 input-buffer nets and the
+  ``s_axi_rdata`` nets are among those that cross its crowded edges.
+- Above the buffer (y 500 to 900 um) the group accumulators and the
+  clock trees of their gate copies (each copy of at most 40 flops gets
+  a tree of five buffers) raise the cells' share of the 100 um tiles from
+  45% at placement to 58 to 65% after the tree.
+- The placement estimate (23.5%, no overflow) already needed more wire
+  than R29's routed top (931,761 against 841,906 track units); the tree
+  and the stage's repairs add 19% more (1,111,220).
+
+Two placement trials against this (scratch copies of the global
+placement and placement stages, 3 threads each, flow of 7892d4e):
+
+::
+
+  place density 0.35   3_place -6.572 ns, estimate overflowing (stopped)
+  place density 0.31   3_place -1.834 ns, estimate overflowing (stopped)
+  0.40 with relief     relief rounds on an estimate that keeps 16% of
+                       every layer back for the tree: 727 and 747 tiles
+                       of 50 um blocked, 3_place -15.903 ns and 5,508
+                       overflow in the estimate (stopped)
+
+Spreading the join logic lengthens its wires and leaves the crossings
+over the buffer as they are, so none of the three was kept. What is left
+to try is in the floorplan: the AXI pins west of the buffer, the long
+crossings kept out of the buffer's latitude (or the halves moved apart
+or north), and more room over the buffer for met5.
+
+The top's route stage (6 threads, flow of fcb75f7: antenna repair on the
+global routes with congestion allowed, 1,682 nets before it and 6 after)
+started its detailed route on the overflowing global routes:
+
+::
+
+  pass     0        1        2        3
+           157,067  117,262  111,070  66,649
+
+(passes 0 to 3 took 2 h 15 min, from 15:38 to 17:53; the route was
+still in its fifth pass when this record was written)
+
+R27's top, on a global route without overflow, left 73,278 after its
+first pass and was clean after 17. The route had not ended when this
+record was written; no top layout of the R31 RTL is finished or signed
+off.
