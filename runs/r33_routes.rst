@@ -211,7 +211,7 @@ started its detailed route on the overflowing global routes:
   pass     0        1        2        3
            157,067  117,262  111,070  66,649
 
-(passes 0 to 3 took 2 h 15 min, from 15:38 to 17:53; the route was
+(pass 0 started at 15:38 and pass 3 had ended by 17:25; the route was
 still in its fifth pass when this record was written)
 
 R27's top, on a global route without overflow, left 73,278 after its
