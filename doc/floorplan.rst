@@ -128,6 +128,18 @@ readout pins are in the centre between the two buffer halves (``rd_data``
 ``ctrl_clk_o`` to the west and the clocks, resets and scan ports to the
 east. The clock pins stand 20 um from their neighbours.
 
+The AXI pins therefore lie under u_buf_lo, in the south band. The
+buffer's SRAMs block met1 to met3 over their whole outline and met4 over
+x 116.6 to 597.8 um of their 682.5 um (the macro's obstructions), so
+over each half only met5 runs east to west, and north to south only the
+two edge strips of met4. On the top of the R31 RTL (R32, R33) the global
+route overflowed by 3,067 over and round u_buf_lo: the south band under
+it (104 on the horizontal edges of one 100 um tile), its top edge, and
+the group accumulators above it, where long buffered nets from its west
+edge to the centre gap are taken round it. Moving the AXI pins west of
+u_buf_lo and keeping those crossings off the buffer row are open
+(see the R33 run record).
+
 Halos and blockages
 -------------------
 

@@ -488,7 +488,7 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - fcb75f7
      - top
      - global route again (no repair in the stage), antenna repair and
-       detailed route on it (running: 66,649 after four passes)
+       detailed route on it (running: 53,097 after five passes)
      - -39.973 on the global routes (a crowded net)
      - not run
      - 3,067 global route (28.1%)

@@ -208,11 +208,11 @@ started its detailed route on the overflowing global routes:
 
 ::
 
-  pass     0        1        2        3
-           157,067  117,262  111,070  66,649
+  pass     0        1        2        3       4
+           157,067  117,262  111,070  66,649  53,097
 
-(pass 0 started at 15:38 and pass 3 had ended by 17:25; the route was
-still in its fifth pass when this record was written)
+(pass 0 started at 15:38, pass 3 had ended by 17:25 and pass 4 by
+18:07; the route was still running when this record was written)
 
 R27's top, on a global route without overflow, left 73,278 after its
 first pass and was clean after 17. The route had not ended when this
