@@ -123,9 +123,18 @@ and y 572 to 1,353 um: 2.9 mm (met1 0.48 mm, met2 1.18 mm, met3
 ``ECO_EXTRA_INSTS`` naming both cells, 4 threads) destroyed and rerouted
 the 32 nets round them, clean, and the net came back with the same
 2.9 mm (0.59 pF; 1.90 ns of slew in OpenROAD's extraction). The resizer
-judges the net by its pins, which are 190 um apart, and leaves it. Why
-the global and detailed routers take this net so far has not been read;
-the miss stands in ``signoff/pending`` with its figure.
+judges the net by its pins, which are 190 um apart, and leaves it.
+
+The detour is the global route's: in ``5_1_grt.odb`` the net's guide is
+268 gcell boxes over x 669 to 1,359 um and y 566 to 1,352 um, about
+3.4 mm for pins 197 um apart, and the detailed router follows it. The
+net and its driver do not exist in ``4_cts.odb``, so they come from the
+global route stage's slew repair. Over all 62,832 guided nets, 1,409 have
+guides above five times their half-perimeter (and above 500 um of box
+edges), 61 above ten times; ``net29583`` (about 2.3 mm for 169 um) is
+the next longest. A check of new nets' guides against their pins after
+that repair, with a reroute of the outliers, is not written. The miss
+stands in ``signoff/pending`` with its figure.
 
 Sign-off of the strip
 ---------------------
