@@ -129,9 +129,10 @@ The detour is the global route's: in ``5_1_grt.odb`` the net's guide is
 268 gcell boxes over x 669 to 1,359 um and y 566 to 1,352 um, about
 3.4 mm for pins 197 um apart, and the detailed router follows it. The
 net and its driver do not exist in ``4_cts.odb``, so they come from the
-global route stage's slew repair. Over all 62,832 guided nets, 1,409 have
-guides above five times their half-perimeter (and above 500 um of box
-edges), 61 above ten times; ``net29583`` (about 2.3 mm for 169 um) is
+global route stage's slew repair. Counting each guide as the sum of its
+boxes' widths and heights (about twice a straight route's length), 1,409
+of the 62,832 guided nets have guides above five times their
+half-perimeter and above 500 um, 61 above ten times; ``net29583`` (about 2.3 mm for 169 um) is
 the next longest. A check of new nets' guides against their pins after
 that repair, with a reroute of the outliers, is not written. The miss
 stands in ``signoff/pending`` with its figure.
