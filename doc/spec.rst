@@ -598,6 +598,7 @@ strip die area                 1.897 mm2
 strip core                     1,361.60 x 1,370.88 um
 utilization after placement    32% (R32)
 utilization after the tree     34% (R32)
+utilization after routing      36% (R33, with diodes and port buffers)
 top die                        5,571.52 x 2,600.32 um (R32)
 =============================  ===============================
 
@@ -607,7 +608,8 @@ R31 derived a square outline at 38% from the netlist with ``a222oi_1``
 the run finder's link logic. R32 sized the strip for 34% and gave the
 placement two congestion relief rounds (global route 71.4% and 2,204),
 and then barred ``a222oi_1`` from mapping, after which the global route
-ended at 62.6% with no overflow (see the run record of R32).
+ended at 62.6% with no overflow (see the run record of R32). R33 routed
+that strip clean in 23 passes (see the run record of R33).
 
 The plan sizes the strip 1.5 times taller than wide for 50% after the
 tree. At that size (829.84 x 1,240.32 um, 57% after the tree) the strip
