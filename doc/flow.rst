@@ -745,8 +745,10 @@ target                   reads                                   reports, and th
 
 ``make measure`` runs all four and fails if any fails. ``make signoff``
 (outside CI) waits for the GDS of both levels, runs ``signoff run`` on the
-strip and then on the top, each with its own ``--out`` under
-``build/signoff_full``, and then ``make measure``. The inputs are the
+strip, with its output in ``build/signoff/clu_strip``, where the top's
+run reads the strip's verdict for its levels check and for the LVS of the
+strip inside, and then on the top, with its output in
+``build/signoff_full/clu_top``, and then ``make measure``. The inputs are the
 routed databases by default and are set by make variables:
 ``FLAT_TOP_DIR`` and ``FLAT_STRIP_DIR`` (folders with the netlist and
 the parasitics), ``FLAT_STAGE`` (``6_final``), ``MEASURE_STRIP_ODB`` and

@@ -105,11 +105,15 @@ measure-placed: measure-export-placed
 # Full sign-off of both levels, then the project's own measurements.
 # Not part of CI. Each step runs on its own recipe line, so that make -n
 # runs none of them but the nested make, and every step runs even when an
-# earlier one fails.
+# earlier one fails. The strip's run goes to build/signoff/clu_strip, where
+# the top's run looks for it: the top's levels check and its LVS of the
+# strip inside take that run's verdict on the same GDS (R35's top run,
+# with the strip's run elsewhere, failed LVS with "nothing shows that this
+# macro is clean").
 signoff: $(SIGNOFF_GDS) $(STRIP_DIR)/clu_strip_typical.lib
 	@mkdir -p $(SIGNOFF_FULL_DIR)
 	rm -f $(SIGNOFF_FULL_DIR)/failed
-	$(SIGNOFF) run signoff/clu_strip.toml --record --out $(SIGNOFF_FULL_DIR)/clu_strip 2>&1 | tee $(SIGNOFF_FULL_DIR)/clu_strip.log \
+	$(SIGNOFF) run signoff/clu_strip.toml --record --out build/signoff/clu_strip 2>&1 | tee $(SIGNOFF_FULL_DIR)/clu_strip.log \
 	  || touch $(SIGNOFF_FULL_DIR)/failed
 	$(SIGNOFF) run signoff/clu_top.toml --record --out $(SIGNOFF_FULL_DIR)/clu_top 2>&1 | tee $(SIGNOFF_FULL_DIR)/clu_top.log \
 	  || touch $(SIGNOFF_FULL_DIR)/failed
