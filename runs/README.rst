@@ -508,6 +508,20 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - see the record
      - 52,989
      - 9,583,954 placed, with macros (65%)
+   * - R35
+     - RTL of 428470b, flow of ee3e996
+     - top
+     - R34's bounded route finished as routed, GDS, sign-off (FAIL, 20
+       passed), scan simulation, flat timing; route continued (1,120
+       after eleven more passes); routability-driven placement trial
+       (not kept)
+     - -9.903 extracted, -10.237 at sign-off (a detoured net);
+       routability trial -0.747 placed
+     - -1.693 slow, -0.655 fast extracted (no ECO round)
+     - routability trial 702 global route (25.5%)
+     - 1,553 (sign-off reads 1,506), 1,120 continued
+     - 52,989
+     - as R34
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement
@@ -532,7 +546,8 @@ changes for placed timing (``r31_rtl_timing.rst``), R32 the strip's
 congestion, relief rounds and a 34% outline (``r32_strip_relief.rst``),
 R33 the R32 strip routed, extracted and signed off, and the top's route
 (``r33_routes.rst``), R34 the top's floorplan round the record buffer and
-the top's route (``r34_top_floorplan.rst``).
+the top's route (``r34_top_floorplan.rst``), R35 the R34 top finished and
+signed off as routed, its route continued (``r35_top_signoff.rst``).
 
 WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
 uncertainty. The R01 depth-16 run was placed by a timing-driven global

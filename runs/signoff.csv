@@ -17,16 +17,16 @@ clu_strip,wire_length_um,5.17441e+06
 clu_top,bench_latency_max_cycles,26
 clu_top,bench_record_rate_pct,100
 clu_top,bench_row_rate_pct,100
-clu_top,cell_area_um2,1.03054e+06
-clu_top,core_area_um2,1.28579e+07
-clu_top,die_area_um2,1.30213e+07
+clu_top,cell_area_um2,1.08265e+06
+clu_top,core_area_um2,1.47371e+07
+clu_top,die_area_um2,1.49121e+07
 clu_top,excepted_endpoints,138
 clu_top,exceptions,16
-clu_top,hold_slack_ns,-0.04346
+clu_top,hold_slack_ns,-1.51915
 clu_top,max_delays_ns,16
 clu_top,period_ns,13.333
-clu_top,power_mw,176.001
-clu_top,setup_slack_ns,-4.38479
-clu_top,synth_cells,48482
-clu_top,timed_endpoints,65182
-clu_top,wire_length_um,6.06011e+06
+clu_top,power_mw,103.572
+clu_top,setup_slack_ns,-10.2369
+clu_top,synth_cells,52981
+clu_top,timed_endpoints,65304
+clu_top,wire_length_um,6.95685e+06
