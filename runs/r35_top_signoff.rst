@@ -168,3 +168,13 @@ floorplan, against R34's strip views (3 threads):
 
 It spread the whole top, with 9% more wire, and the overflow rose; not
 kept.
+
+A second trial meant to lower the density in the crowded tiles alone
+padded the 2,591 cells that R34's global placement had put in x 2,550 to
+2,950, y 450 to 850 um by one site on each side
+(``set_placement_padding -instances`` before ``global_placement``, 4
+threads). The global placement came out with the same utilization in
+those tiles (within two points of R34's, 35% to 48% in 100 um tiles),
+so the padding did not reach the global placer, and the trial was
+stopped before detailed placement. A local density for the global placer
+needs another means (its own padding options apply to every cell).
