@@ -178,3 +178,21 @@ those tiles (within two points of R34's, 35% to 48% in 100 um tiles),
 so the padding did not reach the global placer, and the trial was
 stopped before detailed placement. A local density for the global placer
 needs another means (its own padding options apply to every cell).
+
+The top's size in synthesis
+---------------------------
+
+The size check's miss (52,972 cells against 49,500) was tried against
+the synthesis alone, on the same RTL (scratch worktree, the ABC script
+replaced for the trial):
+
+::
+
+  ABC script                                          cells (without buffers, ties)
+  flow's: dc2, &dch -f, &nf -D 13333                  52,980
+  &nf -a (area-oriented mapping)                      52,980, the identical netlist
+  balance, rewrite and refactor rounds before &dch    53,311
+
+15,341 of the cells are flops. The mapping gives nothing back, so the
+miss needs an RTL change: R31's timing changes added about 4,500 cells
+(48,482 before them).
