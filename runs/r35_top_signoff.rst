@@ -196,3 +196,37 @@ replaced for the trial):
 15,341 of the cells are flops. The mapping gives nothing back, so the
 miss needs an RTL change: R31's timing changes added about 4,500 cells
 (48,482 before them).
+
+Clock nets from met2: the top's overflow gone
+---------------------------------------------
+
+The global route's congestion report on R34's tree database lists its
+overflowing edges in the column x 2,600 to 2,800 um, y 400 to 800 um,
+nearly all horizontal, and among the nets through them the group
+accumulators' gated clock nets (``clknet_*_leaf_u_join.u_groups.g_acc``,
+106 entries) and registers (49), beside placement buffers' nets. Clock
+nets were held to met3 to met5, so every leaf net of the accumulators'
+gate copies climbed to met3, the layer that carried 285 of the 504
+overflow. The global route stage alone, on R34's ``4_cts.odb`` with
+R34's strip views (4 threads each, scratch builds), with the clock nets'
+lowest layer set three ways:
+
+::
+
+  lowest clock layer  overflow (met1/met2/met3/met4/met5)   usage   wire      clk_core setup on the global routes
+  met3 (R34)          504 (29/9/285/157/24)                  23.9%   9.232 m   -9.482 ns
+  met1                94 (33/15/36/5/5)                      23.9%   9.242 m   -9.090 ns
+  met2                0                                      23.7%   9.215 m   -6.963 ns
+
+The met3 run repeats R34's figures exactly with the newer strip views.
+With met2 the route ends with no overflow for the first time on the R31
+RTL's top, and the flow now routes the top's clock nets from met2
+(``flow/clu_top/setup.tcl``). The tree stage reads the same setting, so a
+rebuild's tree may differ slightly from the one these routes used. The
+setup figure on the global routes is the stage's own, with both corners
+loaded (its worst, -7.236 ns, is an AXI output against
+``clk_ctrl_out``, the two-corner effect the issue names).
+
+The detailed route on that global route started at 05:29 (10 threads,
+bounded at 14 passes, ``DROUTE_END_ITER=13``), after the route stage's
+antenna repair on the global routes.

@@ -13,7 +13,13 @@ if {[info exists ::env(STRIP_DIR)]} {
 
 set ::top(min_layer) met1
 set ::top(max_layer) met5
-set ::top(clock_min_layer) met3
+# Clock nets from met2. With met3 as their lowest layer, R34's global
+# route after the tree overflowed by 504 (285 of it on met3, 157 on met4)
+# in the column above the record buffer's gap, where the group
+# accumulators' gate copies drive their leaf nets; the same tree database
+# routed with met2 allowed for clock nets ended with no overflow (met1:
+# 94), at 23.7% of the tracks (R35).
+set ::top(clock_min_layer) met2
 # The join logic between the shape tables placed at 0.55 in a dense block
 # with free rows all round it, and met1 crowded there in the detailed
 # route of the R08 trial. R26 placed at -0.171 ns with 0.55, -0.314 ns
