@@ -367,6 +367,13 @@ across the SRAMs, and the strip's set had stopped the router with GRT-0229
 iterations can be bounded with ``DROUTE_END_ITER`` for a trial that must
 end with a layout.
 
+Clock nets route on met2 to met5 at the top and met3 to met4 in the
+strip. The top held them to met3 and up until R35: on R34's tree
+database the group accumulators' gated leaf nets then crowded met3 in the
+column above the record buffer's gap, and the global route overflowed by
+504 (285 on met3); with met2 allowed the same database routed globally
+with no overflow (with met1 allowed, 94).
+
 Global and detailed routing are separate stages (``5_1_grt.odb`` and
 ``5_route.odb``), so that a detailed route can start again from the saved
 global route. Before the global route the stage repairs slew and
