@@ -228,5 +228,46 @@ loaded (its worst, -7.236 ns, is an AXI output against
 ``clk_ctrl_out``, the two-corner effect the issue names).
 
 The detailed route on that global route started at 05:29 (10 threads,
-bounded at 14 passes, ``DROUTE_END_ITER=13``), after the route stage's
-antenna repair on the global routes.
+bounded at 14 passes, ``DROUTE_END_ITER=13``, scratch build), after the
+route stage's antenna repair on the global routes. Its passes to 07:25,
+beside R34's on the overflowing global route:
+
+::
+
+  pass       0        1       2       3       4       5       6       7      8
+  met2       117,277  84,480  79,935  33,188  18,825  13,254  10,150  8,451  6,167
+  R34, met3  113,815  78,899  74,532  28,067  14,861  9,807   7,826   6,350  5,360
+
+The route without overflow trails R34's by about a pass. Its markers
+after pass 4 (16,914) sit in the same tiles as R34's (x 2,600 to 2,900,
+y 500 to 800 um) and are met1 shorts and spacing first (7,821 and 5,410),
+then met2 (1,936 and 1,180): what stalls the detailed router there is
+the pin access of the crowded accumulator block on met1, which the
+global route's capacity does not show. The route was still running when
+this record was written; its database, when it ends, is for the next
+runs.
+
+The flow's hold round on the continued route
+--------------------------------------------
+
+Round ``5_3_eco`` (hold at both corners, as ``make top-eco`` runs it
+first; 11 threads, scratch build of 33c7a18, clock nets from met3) on
+the continued route (1,120 violations), after the finish stage's
+extraction of it:
+
+::
+
+  5_3_eco (hold; slow fast): 1439 cells new or resized (0 diodes), 18014
+  nets rerouted, 748 routing violations, antenna nets 451 before and 509
+  after
+
+  passes: 64,965 27,364 22,890 11,503 7,374 5,575 4,442 3,741 3,308
+          2,903 1,704 1,258 1,058 855 748
+
+3 h 40 min. The finish stage on it (4 threads): setup -9.923 ns slow
+(TNS -9,158.0 ns), 4.140 ns fast; hold 0.141 ns slow and 0.035 ns fast,
+met at both corners (-1.693 and -0.655 ns before). Its reroute tore up
+18,014 nets round the changed cells and the join engine's tag registers,
+and the detailed route that follows also went on repairing the old
+violations: 748 after fifteen passes, against 1,120 before the round.
+This database (met3 clock layers) was not signed off in this run.
