@@ -52,6 +52,19 @@ fourstate-arbiter-bad:
 
 CI_EXTRA += fourstate fourstate-bad fourstate-first-rows fourstate-arbiter fourstate-arbiter-bad
 
+# Full row rate at depths 10 and 16: the top bench's full_rate runs, and the
+# boundary merge's own bench with its directed row-rate patterns. On the
+# RTL of R37 the full_rate runs failed on the boundary merge's workloads
+# (34% to 81% row rate).
+.PHONY: bench-full-rate join-unit
+bench-full-rate:
+	BENCH_BUILD=build/bench_full_rate/obj tests/run_bench.sh full_rate
+
+join-unit:
+	tests/unit/join/run.sh
+
+CI_EXTRA += bench-full-rate join-unit
+
 # The strip bench's queue-depth and row-cadence checks must reject damaged RTL
 .PHONY: strip-bench-bad
 strip-bench-bad:

@@ -69,6 +69,10 @@ module clu_join
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] west_old;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] east_current;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] east_old;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] west_into;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] west_old_into;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] east_into;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] east_old_into;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] merged;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0][ENTRY_W-1:0] target;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] closed;
@@ -107,6 +111,10 @@ module clu_join
       .head_west_old       (west_old[s]),
       .head_east_current   (east_current[s]),
       .head_east_old       (east_old[s]),
+      .head_west_into      (west_into[s]),
+      .head_west_old_into  (west_old_into[s]),
+      .head_east_into      (east_into[s]),
+      .head_east_old_into  (east_old_into[s]),
       .head_merged         (merged[s]),
       .head_target         (target[s]),
       .head_closed         (closed[s]),
@@ -136,7 +144,6 @@ module clu_join
   logic [STRIPS-1:0][GROUP_W-1:0] ticket_gid;
   logic [STRIPS-1:0] ticket_take;
   logic [GROUP_W-1:0] check_gid;
-  logic [STRIPS-1:0] grant;
   logic check_busy;
 
   clu_join_engine u_engine (
@@ -148,6 +155,10 @@ module clu_join
     .west_old       (west_old),
     .east_current   (east_current),
     .east_old       (east_old),
+    .west_into      (west_into),
+    .west_old_into  (west_old_into),
+    .east_into      (east_into),
+    .east_old_into  (east_old_into),
     .merged         (merged),
     .target         (target),
     .closed         (closed),
@@ -182,10 +193,8 @@ module clu_join
   logic [STRIPS-1:0] lane_free;
   logic [STRIPS-1:0] joined_hit;
   logic [STRIPS-1:0] pass;
-  logic [STRIPS-1:0] candidate;
-  logic [STRIP_W-1:0] round;
-  logic [STRIP_W-1:0] grant_strip;
-  logic acc_ready;
+  logic [STRIPS-1:0] grouped;
+  logic [STRIPS-1:0] acc_ready;
   logic joined_valid;
   logic [STRIP_W-1:0] joined_lane;
   cluster_record_t joined_record;
@@ -197,48 +206,20 @@ module clu_join
       joined_hit[s] = joined_valid && joined_lane == STRIP_W'(s);
       pass[s] = head_valid[s] && (overflow[s] || (ticket_valid[s] && !ticket_grouped[s]))
              && lane_free[s] && !joined_hit[s];
-      candidate[s] = head_valid[s] && !overflow[s] && ticket_valid[s] && ticket_grouped[s] && acc_ready;
+      grouped[s] = head_valid[s] && !overflow[s] && ticket_valid[s] && ticket_grouped[s] && acc_ready[s];
     end
   end
 
-  // Round-robin grant to the shared datapath
-  always_comb begin
-    logic found;
-
-    found = 1'b0;
-    grant = '0;
-    grant_strip = '0;
-    for (int i = 0; i < STRIPS; i++) begin
-      logic [STRIP_W-1:0] s;
-
-      s = round + STRIP_W'(i);
-      if (!found && candidate[s]) begin
-        found = 1'b1;
-        grant[s] = 1'b1;
-        grant_strip = s;
-      end
-    end
-  end
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      round <= '0;
-    end else if (grant != '0) begin
-      round <= grant_strip + 1'b1;
-    end
-  end
-
-  assign head_pop = pass | grant;
+  assign head_pop = pass | grouped;
   assign ticket_take = head_pop & ~overflow;
 
   clu_join_groups u_groups (
     .clk_core     (clk_core),
     .rst_core_n   (rst_core_n),
     .scan_en      (scan_en),
-    .acc_valid    (grant != '0),
-    .acc_strip    (grant_strip),
-    .acc_record   (head_data[grant_strip]),
-    .acc_gid      (ticket_gid[grant_strip]),
+    .acc_valid    (grouped),
+    .acc_record   (head_data),
+    .acc_gid      (ticket_gid),
     .acc_ready    (acc_ready),
     .job_push     (job_push),
     .job_keep     (job_keep),

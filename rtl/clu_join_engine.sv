@@ -1,12 +1,12 @@
 // Row engine of the boundary merge. It takes one row from the link queue heads
 // and updates the group tag of every open entry: merges inside the strips,
-// then the boundary pairs, then closes and allocations. The one-cycle path
-// covers rows without grouped merges and with at most one union. Other rows
-// are first worked off in extra cycles, one grouped merge per strip or one
-// union per cycle, until the rest fits the one-cycle path. Each union is
-// followed by one cycle without a row, in which the stored tags are renamed.
-// Closes leave a ticket per strip, in record order, that the record path
-// follows to find the group of each record.
+// then the boundary pairs, then closes and allocations. A row with at most one
+// union and at most one grouped merge per strip is applied in one cycle. Its
+// union is held in the rename registers and reaches the stored tags at the
+// next edge, while the next row is applied. Other rows are first worked off
+// in extra cycles, one grouped merge per strip or one union per cycle. Closes
+// leave a ticket per strip, in record order, and the record path follows the
+// tickets to find the group of each record.
 module clu_join_engine
   import clu_pkg::*;
 (
@@ -19,6 +19,10 @@ module clu_join_engine
   input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] west_old,
   input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] east_current,
   input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] east_old,
+  input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] west_into,
+  input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] west_old_into,
+  input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] east_into,
+  input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] east_old_into,
   input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] merged,
   input  logic [STRIPS-1:0][OPEN_DEPTH-1:0][ENTRY_W-1:0] target,
   input  logic [STRIPS-1:0][OPEN_DEPTH-1:0] closed,
@@ -97,46 +101,57 @@ module clu_join_engine
     return decoded;
   endfunction
 
-  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] tag;
-  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] close_tag;
-
   // Union renaming
-  // The stored tags take a union in the cycle after it, and the engine holds
-  // its rows during that cycle, so the row logic reads plain stored tags.
+  // The stored tags and close tags take a union one cycle late, so that the
+  // late union of a row never reaches the tag registers' inputs. Only the
+  // tags that are written, and the completion check, read the renamed
+  // groups. The decisions compare the stored groups, which keeps the rename
+  // compares out of the commit. A row in that cycle that sees both groups of
+  // the union takes them for two, finds a union, and waits one cycle for the
+  // union job, after which the stored tags agree.
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] stored_tag;
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] stored_close;
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] stored_next;
   logic rename_pending;
   logic [GROUP_W-1:0] rename_from;
   logic [GROUP_W-1:0] rename_to;
-  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] live_tag;
-  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] live_close;
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] tag;
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] close_tag;
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] close_next;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] tag_valid;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] gone;
+
+  function automatic group_tag_t renamed(input group_tag_t stored, input logic pending,
+                                         input logic [GROUP_W-1:0] from, input logic [GROUP_W-1:0] to);
+    renamed = stored;
+    if (pending && stored.gid == from) begin
+      renamed.gid = to;
+    end
+  endfunction
 
   always_comb begin
     for (int s = 0; s < STRIPS; s++) begin
       for (int e = 0; e < OPEN_DEPTH; e++) begin
-        live_tag[s][e] = tag[s][e];
-        if (rename_pending && tag[s][e].gid == rename_from) begin
-          live_tag[s][e].gid = rename_to;
-        end
-        live_close[s][e] = close_tag[s][e];
-        if (rename_pending && close_tag[s][e].gid == rename_from) begin
-          live_close[s][e].gid = rename_to;
-        end
-        tag_valid[s][e] = tag[s][e].valid;
+        tag[s][e] = renamed(stored_tag[s][e], rename_pending, rename_from, rename_to);
+        close_tag[s][e] = renamed(stored_close[s][e], rename_pending, rename_from, rename_to);
+        close_next[s][e] = renamed(stored_next[s][e], rename_pending, rename_from, rename_to);
+        tag_valid[s][e] = stored_tag[s][e].valid;
       end
       gone[s] = merged[s] | closed[s];
     end
   end
 
   // Step 1: grouped merges inside each strip
-  // These rows leave the one-cycle path. Each extra cycle moves the group of
-  // the lowest grouped merged entry of every strip to its target, and at most
-  // one of these moves may be a union. The union test is made for every
-  // entry and its own target, and the lowest grouped merge selects one.
+  // The one-cycle path takes the lowest grouped merge of every strip, and a
+  // strip with two or more leaves it. Each extra cycle then moves the lowest
+  // grouped merge of every strip, and at most one of these moves may be a
+  // union. The union test is made for every entry and its own target, and
+  // the lowest grouped merge selects one.
   group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] target_tag;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] merge_unites;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] grouped_merge;
   logic [STRIPS-1:0] move_any;
+  logic [STRIPS-1:0] move_several;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] low_merge;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] low_target_hit;
   logic [STRIPS-1:0] low_union;
@@ -153,14 +168,16 @@ module clu_join_engine
       grouped_merge[s] = merged[s] & tag_valid[s];
       move_any[s] = |grouped_merge[s];
       low_merge[s] = grouped_merge[s] & (~grouped_merge[s] + 1'b1);
+      move_several[s] = (grouped_merge[s] & ~low_merge[s]) != '0;
       for (int e = 0; e < OPEN_DEPTH; e++) begin
-        target_tag[s][e] = pick_tag(tag[s], decode(1'b1, target[s][e]));
-        merge_unites[s][e] = target_tag[s][e].valid && target_tag[s][e].gid != tag[s][e].gid;
+        target_tag[s][e] = pick_tag(stored_tag[s], decode(1'b1, target[s][e]));
+        merge_unites[s][e] = target_tag[s][e].valid && target_tag[s][e].gid != stored_tag[s][e].gid;
       end
       low_source_gid[s] = pick_tag(tag[s], low_merge[s]).gid;
       low_target_hit[s] = decode(move_any[s], pick_target(target[s], low_merge[s]));
       low_target_tag[s] = pick_tag(target_tag[s], low_merge[s]);
-      low_moved_tag[s] = low_target_tag[s].valid ? low_target_tag[s] : {1'b1, low_source_gid[s]};
+      low_moved_tag[s] = low_target_tag[s].valid ? renamed(low_target_tag[s], rename_pending, rename_from, rename_to)
+                                                 : {1'b1, low_source_gid[s]};
       low_union[s] = |(low_merge[s] & merge_unites[s]);
     end
 
@@ -176,9 +193,57 @@ module clu_join_engine
 
   // Step 2: boundary references and pairs
   // A current-row reference to an entry that closed or merged away in this
-  // row names the entry's new fragment, which has no group yet. Each boundary
-  // finds its first group (base) and at most one other group to unite with.
+  // row names the entry's new fragment, which has no group yet. A reference
+  // to a merge target without a group reads the group moved into it. The
+  // one-cycle path has at most one grouped merge per strip, so the moved
+  // group is the strip's only one. Each boundary finds its first group (base)
+  // and at most one other group to unite with.
+  logic [STRIPS-1:0][GROUP_W-1:0] moved_stored;
+  logic [STRIPS-1:0][GROUP_W-1:0] moved_gid;
+
+  always_comb begin
+    for (int s = 0; s < STRIPS; s++) begin
+      moved_stored[s] = '0;
+      moved_gid[s] = '0;
+      for (int e = 0; e < OPEN_DEPTH; e++) begin
+        moved_stored[s] |= stored_tag[s][e].gid & {GROUP_W{grouped_merge[s][e]}};
+        moved_gid[s] |= tag[s][e].gid & {GROUP_W{grouped_merge[s][e]}};
+      end
+    end
+  end
+
+  // Reference tags, stored for the decisions and renamed for the writes
+  typedef struct packed {
+    group_tag_t stored;
+    group_tag_t value;
+  } reference_t;
+
+  function automatic reference_t read_ref(input logic reused,
+                                          input group_tag_t [OPEN_DEPTH-1:0] stored,
+                                          input group_tag_t [OPEN_DEPTH-1:0] value,
+                                          input logic [OPEN_DEPTH-1:0] grouped,
+                                          input logic [GROUP_W-1:0] moved_from_store,
+                                          input logic [GROUP_W-1:0] moved_value,
+                                          input logic [OPEN_DEPTH-1:0] hit,
+                                          input logic [OPEN_DEPTH-1:0] into);
+    reference_t found;
+    group_tag_t own;
+
+    own = pick_tag(stored, hit);
+    if (reused) begin
+      found = '0;
+    end else if (!own.valid && |(into & grouped)) begin
+      found.stored = {1'b1, moved_from_store};
+      found.value = {1'b1, moved_value};
+    end else begin
+      found.stored = own;
+      found.value = pick_tag(value, hit);
+    end
+    return found;
+  endfunction
+
   group_tag_t [BOUNDS-1:0][REFS-1:0] ref_tag;
+  group_tag_t [BOUNDS-1:0][REFS-1:0] ref_value;
   logic [BOUNDS-1:0][REFS-1:0] ref_active;
   logic [BOUNDS-1:0][REFS-1:0] ref_differs;
   logic [BOUNDS-1:0] pair_any;
@@ -193,11 +258,20 @@ module clu_join_engine
       logic [REFS-1:0] other_hit;
       logic [REFS-1:0] ref_valid;
       logic [REFS-1:0][REFS-1:0] same;
+      reference_t [REFS-1:0] found;
 
-      ref_tag[k][REF_EAST] = east_reused[k] ? '0 : pick_tag(tag[k], east_current[k]);
-      ref_tag[k][REF_EAST_PREV] = pick_tag(tag[k], east_old[k]);
-      ref_tag[k][REF_WEST] = west_reused[k+1] ? '0 : pick_tag(tag[k+1], west_current[k+1]);
-      ref_tag[k][REF_WEST_PREV] = pick_tag(tag[k+1], west_old[k+1]);
+      found[REF_EAST] = read_ref(east_reused[k], stored_tag[k], tag[k], grouped_merge[k],
+                                 moved_stored[k], moved_gid[k], east_current[k], east_into[k]);
+      found[REF_EAST_PREV] = read_ref(1'b0, stored_tag[k], tag[k], grouped_merge[k],
+                                      moved_stored[k], moved_gid[k], east_old[k], east_old_into[k]);
+      found[REF_WEST] = read_ref(west_reused[k+1], stored_tag[k+1], tag[k+1], grouped_merge[k+1],
+                                 moved_stored[k+1], moved_gid[k+1], west_current[k+1], west_into[k+1]);
+      found[REF_WEST_PREV] = read_ref(1'b0, stored_tag[k+1], tag[k+1], grouped_merge[k+1],
+                                      moved_stored[k+1], moved_gid[k+1], west_old[k+1], west_old_into[k+1]);
+      for (int r = 0; r < REFS; r++) begin
+        ref_tag[k][r] = found[r].stored;
+        ref_value[k][r] = found[r].value;
+      end
 
       ref_active[k][REF_EAST] = east_hit[k] && (west_hit[k+1] || west_prev[k+1]);
       ref_active[k][REF_EAST_PREV] = east_prev[k] && west_hit[k+1];
@@ -215,7 +289,7 @@ module clu_join_engine
       base_hit[k] = ref_valid & (~ref_valid + 1'b1);
       local_base[k] = '0;
       for (int r = 0; r < REFS; r++) begin
-        local_base[k] |= ref_tag[k][r] & {($bits(group_tag_t)){base_hit[k][r]}};
+        local_base[k] |= ref_value[k][r] & {($bits(group_tag_t)){base_hit[k][r]}};
         ref_differs[k][r] = ref_valid[r] && !(|(base_hit[k] & same[r]));
       end
       local_third[k] = 1'b0;
@@ -230,7 +304,7 @@ module clu_join_engine
       other_hit = ref_differs[k] & (~ref_differs[k] + 1'b1);
       local_other[k] = '0;
       for (int r = 0; r < REFS; r++) begin
-        local_other[k] |= ref_tag[k][r].gid & {GROUP_W{other_hit[r]}};
+        local_other[k] |= ref_value[k][r].gid & {GROUP_W{other_hit[r]}};
       end
     end
   end
@@ -350,6 +424,58 @@ module clu_join_engine
     end
   end
 
+  // One union per row
+  // A merge union and a boundary union count once when they name the same
+  // two groups, which is the usual case: the boundary still sees the merged
+  // entry's group on another member. A boundary candidate is the same union
+  // when every group that its boundaries see is one of the merge's two, which
+  // is tested on the references so that the test runs beside the candidate
+  // select. The union of the row is then the merge union.
+  logic merge_union;
+  logic merge_several;
+  logic [GROUP_W-1:0] merge_keep;
+  logic [GROUP_W-1:0] merge_drop;
+  logic [BOUNDS-1:0] seen_in_merge;
+  logic [CANDIDATES-1:0] cand_same;
+  logic need_extra;
+  logic [GROUP_W-1:0] union_keep;
+  logic [GROUP_W-1:0] union_drop;
+
+  always_comb begin
+    merge_union = |low_union;
+    merge_several = (low_union & ~low_chosen) != '0;
+    merge_keep = '0;
+    merge_drop = '0;
+    for (int s = 0; s < STRIPS; s++) begin
+      merge_keep |= low_target_tag[s].gid & {GROUP_W{low_union[s]}};
+      merge_drop |= moved_stored[s] & {GROUP_W{low_union[s]}};
+    end
+
+    for (int k = 0; k < BOUNDS; k++) begin
+      seen_in_merge[k] = 1'b1;
+      for (int r = 0; r < REFS; r++) begin
+        if (ref_active[k][r] && ref_tag[k][r].valid
+            && ref_tag[k][r].gid != merge_keep && ref_tag[k][r].gid != merge_drop) begin
+          seen_in_merge[k] = 1'b0;
+        end
+      end
+    end
+    for (int k = 0; k < BOUNDS; k++) begin
+      cand_same[k] = seen_in_merge[k];
+    end
+    for (int k = 1; k < BOUNDS; k++) begin
+      cand_same[BOUNDS + k - 1] = cand_same[k-1] && seen_in_merge[k];
+      if (k > 1) begin
+        cand_same[BOUNDS + k - 1] &= cand_same[BOUNDS + k - 2];
+      end
+    end
+
+    need_extra = |move_several || several_unions || merge_several
+              || (merge_union && |(cand_valid & ~cand_same));
+    union_keep = merge_union ? low_keep : keep;
+    union_drop = merge_union ? low_drop : drop;
+  end
+
   // The early compares must agree with direct compares of the selected tags
   always_ff @(posedge clk_core) begin
     if (rst_core_n) begin
@@ -366,14 +492,15 @@ module clu_join_engine
         end
       end
       for (int s = 0; s < STRIPS; s++) begin
-        assert (low_union[s] == (move_any[s] && pick_tag(tag[s], low_target_hit[s]).valid
-                                 && pick_tag(tag[s], low_target_hit[s]).gid != low_source_gid[s]));
-        assert (low_target_tag[s] == pick_tag(tag[s], low_target_hit[s]));
+        assert (rename_pending || low_union[s] == (move_any[s] && pick_tag(tag[s], low_target_hit[s]).valid
+                                                   && pick_tag(tag[s], low_target_hit[s]).gid != low_source_gid[s]));
+        assert (low_target_tag[s] == pick_tag(stored_tag[s], low_target_hit[s]));
       end
       assert (job_drop_hot == group_hot(job_drop));
+      assert (!rename_pending || !job_free);
       for (int k = 1; k < BOUNDS; k++) begin
-        assert (cand_valid[BOUNDS + k - 1] == (link[k] && forward_base[k-1].valid && local_base[k].valid
-                                               && forward_base[k-1].gid != local_base[k].gid));
+        assert (rename_pending || cand_valid[BOUNDS + k - 1] == (link[k] && forward_base[k-1].valid && local_base[k].valid
+                                                                 && forward_base[k-1].gid != local_base[k].gid));
       end
     end
   end
@@ -403,23 +530,26 @@ module clu_join_engine
     for (int s = 0; s < STRIPS; s++) begin
       ticket_valid[s] = item_count[s] != '0;
       ticket_grouped[s] = |(record_hit[s] & item_grouped[s]);
-      ticket_gid[s] = pick_tag(live_close[s], record_hit[s]).gid;
+      ticket_gid[s] = pick_tag(close_tag[s], record_hit[s]).gid;
     end
   end
 
   // Step 3 and 4: closes and the entries' new tags
   // Old tags follow the old fragment through the pairs, and closes take them.
-  // Partial tags carry the grouped merges of an extra cycle. A union reaches
-  // the stored tags through the renaming in the next cycle.
+  // Partial tags carry the grouped merges of an extra cycle.
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] moved_tag;
   group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] old_tag;
   group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] final_tag;
   group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] part_tag;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] grouped_close;
-  logic [STRIPS-1:0][OPEN_DEPTH-1:0] pending;
   logic [STRIPS-1:0] item_room;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] second_waiting;
   logic [STRIPS-1:0] collide;
   logic [STRIPS-1:0] move_commit;
+  logic full_union;
   logic partial_commit;
+  logic partial_union;
+  logic union_commit;
 
   always_comb begin
     for (int s = 0; s < STRIPS; s++) begin
@@ -438,12 +568,20 @@ module clu_join_engine
       east_final = {1'b1, final_gid[s % BOUNDS]};
 
       for (int e = 0; e < OPEN_DEPTH; e++) begin
+        if (tag[s][e].valid) begin
+          moved_tag[s][e] = tag[s][e];
+        end else if (low_target_hit[s][e]) begin
+          moved_tag[s][e] = {1'b1, low_source_gid[s]};
+        end else begin
+          moved_tag[s][e] = '0;
+        end
+
         if (west_keep[e]) begin
           old_tag[s][e] = west_final;
         end else if (east_keep[e]) begin
           old_tag[s][e] = east_final;
         end else begin
-          old_tag[s][e] = tag[s][e];
+          old_tag[s][e] = moved_tag[s][e];
         end
 
         if (west_write[e]) begin
@@ -461,32 +599,29 @@ module clu_join_engine
         end else if (move_commit[s] && low_target_hit[s][e]) begin
           part_tag[s][e] = low_moved_tag[s];
         end else begin
-          part_tag[s][e] = live_tag[s][e];
+          part_tag[s][e] = tag[s][e];
         end
 
         grouped_close[s][e] = closed[s][e] && (tag_valid[s][e] || west_keep[e] || east_keep[e]);
-        pending[s][e] = close_tag[s][e].valid;
+        second_waiting[s][e] = stored_next[s][e].valid;
       end
 
       item_room[s] = !any_closed[s] || item_count[s] != (ITEM_PTR_W + 1)'(ITEM_DEPTH);
-      collide[s] = |(grouped_close[s] & pending[s]);
+      collide[s] = |(grouped_close[s] & second_waiting[s]);
     end
   end
 
   // Commit
   logic heads_ready;
   logic full_commit;
-  logic union_commit;
-  logic [GROUP_W-1:0] union_keep;
-  logic [GROUP_W-1:0] union_drop;
 
-  assign heads_ready = &head_valid && !rename_pending;
-  assign full_commit = heads_ready && !any_move && !several_unions && (!any_union || job_free)
+  assign heads_ready = &head_valid;
+  assign full_union = any_union || merge_union;
+  assign full_commit = heads_ready && !need_extra && (!full_union || job_free)
                     && new_count <= spare_count && &item_room && !(|collide);
-  assign partial_commit = heads_ready && (any_move ? (!(|low_union) || job_free) : several_unions && job_free);
-  assign union_commit = full_commit ? any_union : partial_commit && (!any_move || |low_union);
-  assign union_keep = any_move ? low_keep : keep;
-  assign union_drop = any_move ? low_drop : drop;
+  assign partial_commit = heads_ready && need_extra && (any_move ? (!merge_union || job_free) : job_free);
+  assign partial_union = partial_commit && (!any_move || merge_union);
+  assign union_commit = full_commit ? full_union : partial_union;
 
   always_comb begin
     for (int s = 0; s < STRIPS; s++) begin
@@ -518,7 +653,7 @@ module clu_join_engine
     end
   end
 
-  assign job_drop_hot = any_move ? low_drop_hot : drop_hot;
+  assign job_drop_hot = merge_union ? low_drop_hot : drop_hot;
 
   assign head_pop = full_commit;
   assign spare_take = full_commit ? new_count : '0;
@@ -529,13 +664,13 @@ module clu_join_engine
   // Open tags
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      tag <= '0;
+      stored_tag <= '0;
       rename_pending <= 1'b0;
       rename_from <= '0;
       rename_to <= '0;
       row_retired <= 1'b0;
     end else begin
-      tag <= full_commit ? final_tag : part_tag;
+      stored_tag <= full_commit ? final_tag : part_tag;
       rename_pending <= union_commit;
       rename_from <= union_drop;
       rename_to <= union_keep;
@@ -543,22 +678,41 @@ module clu_join_engine
     end
   end
 
-  // Close tags, one per entry, pending until the record has been taken
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      close_tag <= '0;
-    end else begin
-      for (int s = 0; s < STRIPS; s++) begin
-        for (int e = 0; e < OPEN_DEPTH; e++) begin
-          if (full_commit && grouped_close[s][e]) begin
-            close_tag[s][e] <= old_tag[s][e];
-          end else if (ticket_take[s] && ticket_grouped[s] && record_hit[s][e]) begin
-            close_tag[s][e].valid <= 1'b0;
+  // Close tags, two per entry, pending until the record has been taken
+  // The first one belongs to the entry's oldest record that has not been
+  // taken. A grouped entry can close again while that record is still on
+  // its way, and its new close tag then waits in the second place. A third
+  // grouped close of the entry holds the row (collide).
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] close_first;
+  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] close_second;
+
+  always_comb begin
+    for (int s = 0; s < STRIPS; s++) begin
+      for (int e = 0; e < OPEN_DEPTH; e++) begin
+        close_first[s][e] = close_tag[s][e];
+        close_second[s][e] = close_next[s][e];
+        if (ticket_take[s] && ticket_grouped[s] && record_hit[s][e]) begin
+          close_first[s][e] = close_second[s][e];
+          close_second[s][e] = '0;
+        end
+        if (full_commit && grouped_close[s][e]) begin
+          if (close_first[s][e].valid) begin
+            close_second[s][e] = old_tag[s][e];
           end else begin
-            close_tag[s][e] <= live_close[s][e];
+            close_first[s][e] = old_tag[s][e];
           end
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      stored_close <= '0;
+      stored_next <= '0;
+    end else begin
+      stored_close <= close_first;
+      stored_next <= close_second;
     end
   end
 
@@ -638,20 +792,24 @@ module clu_join_engine
 
   // Completion check
   // A group is complete when no open entry and no pending close tag names it.
+  // A union job is applied in the cycle after the union, while the stored
+  // tags still name the dropped group, so the check reads the renamed tags.
   // The matches are ORed as one vector. Written as a sequential loop, they
-  // were mapped by one of the ABC scripts as a chain through all 80 compares.
+  // were mapped by one of the ABC scripts as a chain through all the compares.
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] open_match;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] close_match;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] next_match;
 
   always_comb begin
     for (int s = 0; s < STRIPS; s++) begin
       for (int e = 0; e < OPEN_DEPTH; e++) begin
-        open_match[s][e] = live_tag[s][e].valid && live_tag[s][e].gid == check_gid;
-        close_match[s][e] = live_close[s][e].valid && live_close[s][e].gid == check_gid;
+        open_match[s][e] = tag[s][e].valid && tag[s][e].gid == check_gid;
+        close_match[s][e] = close_tag[s][e].valid && close_tag[s][e].gid == check_gid;
+        next_match[s][e] = close_next[s][e].valid && close_next[s][e].gid == check_gid;
       end
     end
   end
 
-  assign check_busy = |{open_match, close_match};
+  assign check_busy = |{open_match, close_match, next_match};
 
 endmodule

@@ -27,6 +27,10 @@ module clu_join_link_queue
   output logic [OPEN_DEPTH-1:0] head_west_old,
   output logic [OPEN_DEPTH-1:0] head_east_current,
   output logic [OPEN_DEPTH-1:0] head_east_old,
+  output logic [OPEN_DEPTH-1:0] head_west_into,
+  output logic [OPEN_DEPTH-1:0] head_west_old_into,
+  output logic [OPEN_DEPTH-1:0] head_east_into,
+  output logic [OPEN_DEPTH-1:0] head_east_old_into,
   output logic [OPEN_DEPTH-1:0] head_merged,
   output logic [OPEN_DEPTH-1:0][ENTRY_W-1:0] head_target,
   output logic [OPEN_DEPTH-1:0] head_closed,
@@ -276,6 +280,45 @@ module clu_join_link_queue
   assign load_link[1] = |(load_west_current & load_east_old & ~load_gone);
   assign load_link[2] = |(load_west_old & load_east_current & ~load_gone);
   assign load_link[3] = |(load_west_old & load_east_old);
+
+  // Entries merged into each edge owner
+  // The engine reads a moved group through these, since the owner that a
+  // reference names is the merge target and has no group of its own yet.
+  logic [OPEN_DEPTH-1:0] load_merged;
+  logic [OPEN_DEPTH-1:0][ENTRY_W-1:0] load_target;
+
+  assign load_merged = {next_core[TARGET_BITS +: OPEN_DEPTH-1], 1'b0};
+  assign load_target[0] = '0;
+  for (genvar e = 1; e < OPEN_DEPTH; e++) begin : g_load_target
+    if (target_width(e) > 0) begin : g_bits
+      assign load_target[e] = ENTRY_W'(next_core[target_offset(e) +: target_width(e)]);
+    end else begin : g_zero
+      assign load_target[e] = '0;
+    end
+  end
+
+  function automatic logic [OPEN_DEPTH-1:0] merged_into(input logic hit, input logic [ENTRY_W-1:0] owner);
+    logic [OPEN_DEPTH-1:0] sources;
+    for (int e = 0; e < OPEN_DEPTH; e++) begin
+      sources[e] = hit && load_merged[e] && load_target[e] == owner;
+    end
+    return sources;
+  endfunction
+
+  logic [EDGE_W-1:0] load_west;
+  logic [EDGE_W-1:0] load_east;
+
+  assign load_west = stored != '0 ? next_west : input_west;
+  assign load_east = stored != '0 ? next_east : input_east;
+
+  always_ff @(posedge head_clk) begin
+    if (head_load) begin
+      head_west_into <= merged_into(HAS_WEST && load_west[EDGE_W-1], load_west[EDGE_W-2 -: ENTRY_W]);
+      head_west_old_into <= merged_into(HAS_WEST && load_west[ENTRY_W], load_west[ENTRY_W-1:0]);
+      head_east_into <= merged_into(HAS_EAST && load_east[EDGE_W-1], load_east[EDGE_W-2 -: ENTRY_W]);
+      head_east_old_into <= merged_into(HAS_EAST && load_east[ENTRY_W], load_east[ENTRY_W-1:0]);
+    end
+  end
 
   always_ff @(posedge head_clk) begin
     if (head_load) begin

@@ -16,6 +16,10 @@ module tb_clu_join;
   int rate_mode;
   int new_max;
   int new_pct;
+  string pattern;
+  int boundary;
+  int period;
+  int min_row_rate;
 
   logic clk_core = 1'b0;
   logic rst_core_n = 1'b0;
@@ -167,6 +171,72 @@ module tb_clu_join;
     return c;
   endfunction
 
+  // Directed patterns
+  // Each one repeats every period rows, at the boundary between strips
+  // boundary-1 and boundary:
+  //   pair    two one-pixel fragments that touch across the boundary, closed
+  //           in the next row
+  //   line    a full line, one fragment in every strip, closed in the next row
+  //   all     pairs on all three boundaries, closed in the next row
+  //   rotate  a pair on boundaries 1, 2 and 3 in turn, one per row
+  //   union   pairs on the boundary and the next one, then a run that
+  //           continues both fragments of the middle strip (one merge and one
+  //           union), closed in the row after
+  typedef struct {
+    bit close_all;
+    int merge_from;
+    int merge_to;
+    int new_count;
+    int west;
+    int east;
+  } script_t;
+
+  localparam int NEW_FRAG = 100;
+
+  function automatic script_t script_row(int i, int s);
+    script_t sc;
+    int phase;
+    int k;
+    sc = '{close_all: 0, merge_from: -1, merge_to: -1, new_count: 0, west: -1, east: -1};
+    phase = i % period;
+    k = boundary;
+    case (pattern)
+      "pair": begin
+        if (phase == 0 && s == k - 1) begin sc.new_count = 1; sc.east = NEW_FRAG; end
+        if (phase == 0 && s == k) begin sc.new_count = 1; sc.west = NEW_FRAG; end
+        sc.close_all = phase == 1;
+      end
+      "line", "all": begin
+        if (phase == 0) begin
+          sc.new_count = pattern == "line" || s == 0 || s == STRIPS - 1 ? 1 : 2;
+          sc.west = s > 0 ? NEW_FRAG : -1;
+          sc.east = s < STRIPS - 1 ? NEW_FRAG + sc.new_count - 1 : -1;
+        end
+        sc.close_all = phase == 1;
+      end
+      "rotate": begin
+        k = 1 + i % (STRIPS - 1);
+        if (s == k - 1) begin sc.new_count = 1; sc.east = NEW_FRAG; end
+        if (s == k) begin sc.new_count = 1; sc.west = NEW_FRAG; end
+        sc.close_all = 1;
+      end
+      "union": begin
+        if (phase == 0) begin
+          if (s == k - 1) begin sc.new_count = 1; sc.east = NEW_FRAG; end
+          if (s == k) begin sc.new_count = 2; sc.west = NEW_FRAG; sc.east = NEW_FRAG + 1; end
+          if (s == k + 1) begin sc.new_count = 1; sc.west = NEW_FRAG; end
+        end
+        if (phase == 1) begin
+          sc.close_all = s != k;
+          if (s == k) begin sc.merge_from = 1; sc.merge_to = 0; sc.west = 0; sc.east = 0; end
+        end
+        sc.close_all |= phase == 2;
+      end
+      default: $fatal(1, "unknown pattern %s", pattern);
+    endcase
+    return sc;
+  endfunction
+
   // Generator
   int entry_frag[STRIPS][OPEN_DEPTH];
   int west_owner[STRIPS];
@@ -205,7 +275,9 @@ module tb_clu_join;
       last = i == rows;
 
       // Row number, with an occasional frame jump
-      if (i == 0 || last || prev_row == 1023 || pick(2)) begin
+      if (pattern != "" && !last) begin
+        row_number = i % 1000;
+      end else if (i == 0 || last || prev_row == 1023 || pick(2)) begin
         do begin
           row_number = $urandom_range(1023, 0);
         end while (row_number == prev_row + 1);
@@ -226,6 +298,8 @@ module tb_clu_join;
         int last_pool[$];
         int overflow_count;
         int h;
+        int new_entries[$];
+        script_t sc;
 
         word[s] = '0;
         word[s].row = ROW_W'(row_number);
@@ -238,14 +312,24 @@ module tb_clu_join;
         end
 
         // Closes
+        if (pattern != "") begin
+          sc = script_row(i, s);
+        end
         for (int e = 0; e < OPEN_DEPTH; e++) begin
-          if (entry_frag[s][e] >= 0 && (!adjacent || last || pick(close_pct))) begin
+          if (entry_frag[s][e] >= 0 && (!adjacent || last || (pattern == "" ? pick(close_pct) : sc.close_all))) begin
             closing[e] = 1;
           end
         end
 
         // Merges into the lowest entry of each class
-        if (adjacent && !last && pick(merge_pct)) begin
+        if (pattern != "") begin
+          if (!last && sc.merge_from >= 0) begin
+            merging[sc.merge_from] = 1;
+            is_target[sc.merge_to] = 1;
+            word[s].merged[sc.merge_from] = 1'b1;
+            word[s].target[sc.merge_from*ENTRY_W +: ENTRY_W] = ENTRY_W'(sc.merge_to);
+          end
+        end else if (adjacent && !last && pick(merge_pct)) begin
           int tries;
           tries = $urandom_range(3, 1);
           for (int n = 0; n < tries; n++) begin
@@ -334,16 +418,22 @@ module tb_clu_join;
         end
 
         // New fragments take free, then closed, then merged entries
-        new_count = last || !pick(new_pct) ? 0 : $urandom_range(new_max, 1);
+        if (pattern != "") begin
+          new_count = last ? 0 : sc.new_count;
+        end else begin
+          new_count = last || !pick(new_pct) ? 0 : $urandom_range(new_max, 1);
+        end
         for (int e = 0; e < OPEN_DEPTH; e++) begin
           if (entry_frag[s][e] < 0) begin
             candidates.push_back(e);
           end
         end
-        candidates.shuffle();
+        if (pattern == "") begin
+          candidates.shuffle();
+        end
         for (int e = 0; e < OPEN_DEPTH; e++) begin
           if (closing[e] || merging[e]) begin
-            if (pick(50)) begin
+            if (pattern == "" && pick(50)) begin
               candidates.push_front(e);
             end else begin
               candidates.push_back(e);
@@ -378,10 +468,11 @@ module tb_clu_join;
           fresh[e] = 1;
           word[s].alloc[e] = 1'b1;
           present.push_back(e);
+          new_entries.push_back(e);
         end
 
         // Overflow records of this row
-        overflow_count = pick(3) ? $urandom_range(2, 1) : 0;
+        overflow_count = pattern == "" && pick(3) ? $urandom_range(2, 1) : 0;
         word[s].overflows = 5'(overflow_count);
         for (int n = 0; n < overflow_count; n++) begin
           strip_record_t r;
@@ -406,9 +497,14 @@ module tb_clu_join;
           west_prev_frag[s] = h;
           word[s].west_prev = 1'b1;
           word[s].west_prev_entry = ENTRY_W'(frag_entry[h]);
-          if (!closing[frag_entry[h]] && pick(70)) begin
+          if (!closing[frag_entry[h]] && (pattern == "" ? pick(70) : sc.west == frag_entry[h])) begin
             word[s].west_hit = 1'b1;
             word[s].west_entry = ENTRY_W'(frag_entry[h]);
+          end
+        end else if (pattern != "") begin
+          if (sc.west >= NEW_FRAG && !last) begin
+            word[s].west_hit = 1'b1;
+            word[s].west_entry = ENTRY_W'(new_entries[sc.west - NEW_FRAG]);
           end
         end else if (present.size() > 0 && pick(edge_pct)) begin
           word[s].west_hit = 1'b1;
@@ -421,9 +517,14 @@ module tb_clu_join;
           east_prev_frag[s] = h;
           word[s].east_prev = 1'b1;
           word[s].east_prev_entry = ENTRY_W'(frag_entry[h]);
-          if (!closing[frag_entry[h]] && pick(70)) begin
+          if (!closing[frag_entry[h]] && (pattern == "" ? pick(70) : sc.east == frag_entry[h])) begin
             word[s].east_hit = 1'b1;
             word[s].east_entry = ENTRY_W'(frag_entry[h]);
+          end
+        end else if (pattern != "") begin
+          if (sc.east >= NEW_FRAG && !last) begin
+            word[s].east_hit = 1'b1;
+            word[s].east_entry = ENTRY_W'(new_entries[sc.east - NEW_FRAG]);
           end
         end else if (present.size() > 0 && pick(edge_pct)) begin
           word[s].east_hit = 1'b1;
@@ -570,9 +671,35 @@ module tb_clu_join;
     end
   end
 
+  // A strip holds a row while its close queue could not take the row's
+  // records, so that late records hold the rows in the rate runs. The random
+  // rows can close more than a strip ever does, and these wait for an empty
+  // queue only.
+  int next_record[STRIPS] = '{default: 0};
+  int row_records[STRIPS][$];
+  int records_before[STRIPS][$];
+  int first_issue = -1;
+  int last_issue = -1;
+  bit close_room;
+
+  always_comb begin
+    close_room = 1'b1;
+    if (issued < rows + 1) begin
+      for (int s = 0; s < STRIPS; s++) begin
+        if (records_before[s][issued] > next_record[s]
+            && records_before[s][issued] + row_records[s][issued] - next_record[s] > CLOSE_DEPTH) begin
+          close_room = 1'b0;
+        end
+      end
+    end
+  end
+
   always @(posedge clk_core) begin
-    if (rst_core_n && issued < rows + 1 && issued - retired < LINK_DEPTH && pick(rate_mode ? 100 : 85)) begin
+    if (rst_core_n && issued < rows + 1 && issued - retired < LINK_DEPTH && close_room
+        && pick(rate_mode ? 100 : 85)) begin
       issued <= issued + 1;
+      if (first_issue < 0) first_issue <= cycle;
+      last_issue <= cycle;
     end
   end
 
@@ -584,7 +711,6 @@ module tb_clu_join;
   int latency_min = 1000;
   int latency_max = 0;
   int ready_history[STRIPS] = '{default: 0};
-  int next_record[STRIPS] = '{default: 0};
 
   for (genvar s = 0; s < STRIPS; s++) begin : g_strip
     always @(posedge clk_core) begin
@@ -749,9 +875,27 @@ module tb_clu_join;
     if (!$value$plusargs("rate=%d", rate_mode)) rate_mode = 0;
     if (!$value$plusargs("new_max=%d", new_max)) new_max = 3;
     if (!$value$plusargs("new_pct=%d", new_pct)) new_pct = 75;
+    if (!$value$plusargs("pattern=%s", pattern)) pattern = "";
+    if (!$value$plusargs("boundary=%d", boundary)) boundary = 1;
+    if (!$value$plusargs("period=%d", period)) period = 2;
+    if (!$value$plusargs("min_row_rate=%d", min_row_rate)) min_row_rate = 0;
     void'($urandom(seed));
 
     generate_rows();
+    for (int s = 0; s < STRIPS; s++) begin
+      int total;
+      total = 0;
+      for (int i = 0; i <= rows; i++) begin
+        row_records[s].push_back(0);
+      end
+      foreach (record_row[s][n]) begin
+        row_records[s][record_row[s][n]]++;
+      end
+      for (int i = 0; i <= rows; i++) begin
+        records_before[s].push_back(total);
+        total += row_records[s][i];
+      end
+    end
 
     clo_valid = '0;
     link_valid = '0;
@@ -784,6 +928,17 @@ module tb_clu_join;
 
     $display("seed %0d rows %0d cycles %0d records %0d expected %0d joined %0d from %0d members",
              seed, rows + 1, cycle, received, expected.size(), stat_joined, stat_grouped_records);
+
+    // Rows taken per cycle while the rows were offered
+    begin
+      real row_rate;
+      row_rate = 100.0 * rows / (last_issue - first_issue);
+      $display("row rate %0.1f%% (%0d rows in %0d cycles)", row_rate, rows + 1, last_issue - first_issue + 1);
+      if (row_rate < real'(min_row_rate)) begin
+        errors++;
+        $display("ERROR row rate %0.1f%% below %0d%%", row_rate, min_row_rate);
+      end
+    end
     $display("engine cycles %0d, cycles without retire %0d", engine_busy_cycles, extra_cycles);
     $display("  extra: multi union %0d, multi move %0d, wait job %0d, spare %0d, item %0d, collide %0d",
              cov_partial_union, cov_partial_move, cov_wait_job, cov_wait_spare, cov_wait_item, cov_wait_collide);
