@@ -396,10 +396,18 @@ applies the row's events in this order:
 4. Allocations. An entry allocated in this row starts without a group,
    unless a pair of step 2 named it as a current-row owner.
 
-Each group accumulates the records of its members as they arrive. A record
-arriving on ``clo_*`` is matched to its ticket by order. A group is emitted
-as one record when it has no open member and no pending record. A record of
-a fragment that never joined passes straight through.
+Each strip has a stage register for the records of its grouped members.
+The group accumulators work in two stages. In every cycle the first stage
+picks one group and sums every staged record of that group, so the members
+of a group that close in one row are taken together, whichever strips they
+come from. The group is picked by the westernmost staged record that has
+already waited a cycle, or else by the westernmost staged record, and a
+union job goes ahead of both. In the next cycle the second stage adds that
+sum into the group's accumulator. A record arriving on ``clo_*`` is matched
+to its ticket by order. A group is emitted as one record, through a joined
+queue of three places, when it has no open member, no pending record and no
+staged record. A record of a fragment that never joined passes straight
+through.
 
 There are ``JOIN_GROUPS`` (4 x ``OPEN_DEPTH``) group accumulators. Every
 group has at least one open member or a pending record, and an open entry
@@ -409,9 +417,27 @@ free, and the one that frees next holds only pending records, which arrive
 without waiting for the boundary merge. A group is therefore never split,
 and the split flag and the ``SPLITS`` counter stay 0.
 
-The boundary merge may take more than one cycle for a row that needs more
-than one union of existing groups. Rows queue in the link queues meanwhile,
-and ``row_stall`` rises only when ``LINK_DEPTH`` rows are outstanding.
+The boundary merge applies a row in one cycle when the row needs at most
+one union of existing groups and each strip has at most one merged-away
+entry that carries a group. Each further union, and each further such entry
+in the strip that has the most, takes one more cycle. The first stage takes
+a union in the cycle after its row, together with the staged records of
+both groups, and the stored group numbers are renamed in that cycle too. The next row is applied in the same cycle unless it needs
+another union or names both groups of the first one, in which case it
+waits one cycle. Rows with a union can therefore follow each other every
+second cycle.
+
+Each open entry keeps the groups of its two oldest grouped closes whose
+records have not yet been taken. A row that closes a grouped entry a third
+time before the first of those records has been taken waits until it has.
+The boundary merge keeps four spare groups and refills one per cycle, and a
+row takes at most three.
+
+Rows queue in the link queues while the boundary merge waits, and
+``row_stall`` rises only when ``LINK_DEPTH`` rows are outstanding. At one
+row per cycle the boundary merge keeps up with every workload of the
+testbench's ``full_rate`` run at both depths (10 and 16), among them a
+joined pair closed by every row and a union every third row.
 
 Lanes and arbiter
 -----------------

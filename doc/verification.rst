@@ -287,7 +287,9 @@ full_rate       18 workloads of 600 rows each in consecutive cycles with
                 row would give, and fails on any cycle in which
                 ``row_stall`` holds the periphery or on a record rate
                 more than one point below that. Also run at a depth of
-                16 (``+open_depth=16``, a second build of the bench)
+                16 (``+open_depth=16``, a second build of the bench).
+                CI runs both by ``make bench-full-rate``, since the
+                sign-off lists take twelve runs
 ==============  ===========================================================
 
 Every run uses its own seed (``+seed=N``). The clocks are at their nominal
@@ -371,13 +373,12 @@ figures (row rate 100, record rate 100, latency 26, direct 14, joined 26,
 contended 26). The longest runs are stall (1.8 s) and reset_transfer
 (1.1 s). On ``90e754b`` the same runs took 11.2 s.
 
-The joined maximum of 26 cycles comes from the snake, whose last row needs
-two unions of existing groups, which the boundary merge does over several
-cycles. The specification allows this but gives no bound. Joins that need
-no such union measure at most 17 cycles across one boundary (the same-row
-pairs) and 18 to 19 over all four strips, against 14 for a direct record.
-Even allowing one cycle for the phase of the readout clock, that is more
-than the two extra cycles that the specification (Pipeline) gives a join.
+On the RTL of R38 the joined maximum is 21 cycles, against 14 for a direct
+record. A joined record passes its ticket, the member stage register and
+the group accumulators' two stages after its strip, which is more than the
+two extra cycles that the specification (Pipeline) gives a join. Before
+R38 it was 26 cycles, from the snake, whose last row needed two unions of
+existing groups.
 
 In the sustained part ``row_stall`` is high for a few cycles in some seeds
 (it holds the periphery in 2 of 2,202 cycles with seeds 1, 3 and 8, and in
@@ -790,6 +791,14 @@ Other benches
   strip 37 s, top 757 s of simulation), and on the routed netlists of
   R28's top and R27's strip (``6_final.odb``: strip 34 s, top 724 s of
   simulation, every chain returned its stream).
+- The boundary merge's unit bench (``tests/unit/join/run.sh``, ``make
+  join-unit`` in CI) runs random row streams against its own model with
+  every record checked, and directed patterns that must take every row:
+  joined pairs on each boundary every second row and on one every third,
+  a full line and pairs on all boundaries every fourth row, all
+  boundaries every third row, one joined cluster rotating over the
+  boundaries, and one union every sixth, fourth and third row, at depths 10
+  and 16. All 41 runs pass on the RTL of R38.
 - The strip's unit bench (``tests/unit/strip/run.sh``) runs the strip alone
   against its own model for 20,000 random rows at depths 10 and 16, and the
   sum tree's bench (``tests/unit/sum_tree/run.sh``) checks 200,000 random

@@ -555,6 +555,18 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - not run
      - 53,287
      - 9,466,589 placed, with macros (65%)
+   * - R38
+     - RTL and flow of the commit that records it
+     - top
+     - placement on R37's strip tree views, three RTL forms (see
+       the record)
+     - -3.065 placed (the join engine's commit); the one-stage group
+       accumulators -8.298
+     - -0.991 placed
+     - 0 placed (22.7%)
+     - not run
+     - 60,220
+     - 9,590,005 placed, with macros (66%)
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement
@@ -582,7 +594,8 @@ R33 the R32 strip routed, extracted and signed off, and the top's route
 the top's route (``r34_top_floorplan.rst``), R35 the R34 top finished and
 signed off as routed, its route continued (``r35_top_signoff.rst``), R36
 the top's clock gates after the tree (``r36_top_clock_gates.rst``), R37
-the full-rate repairs laid out to the global route (``r37_full_rate.rst``).
+the full-rate repairs laid out to the global route (``r37_full_rate.rst``),
+R38 full row rate at the boundary merge (``r38_boundary_merge.rst``).
 
 WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
 uncertainty. The R01 depth-16 run was placed by a timing-driven global
