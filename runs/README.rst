@@ -567,6 +567,30 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - not run
      - 60,220
      - 9,590,005 placed, with macros (66%)
+   * - R39
+     - RTL of c31f30d, flow of the commit that records it
+     - strip
+     - rebuilt on a new machine: placement and tree (8 threads)
+     - -1.671 placed; -3.562 slow after the tree
+     - -0.483 placed; 0.172 slow, 0.048 fast after the tree
+     - 90 placed (61.3%)
+     - not run
+     - 47,910
+     - 590,677 placed (32%)
+   * - R39
+     - RTL of c31f30d and four forms in ``r39/``, flow of the commit
+       that records it
+     - top
+     - placement of five RTL forms on R39's strip tree views; tree and
+       global route of c31f30d
+     - -2.839 placed (completion check), forms -2.536 to -4.471;
+       -6.132 slow after the tree; -8.084 on the global routes
+     - -1.057 placed; 0.063 slow, 0.047 fast after the tree; -15.092
+       fast on the global routes (control clock outputs)
+     - 6 placed (22.8%), 0 global route (24.9%)
+     - not run
+     - 60,220; forms 60,680 to 62,510
+     - 9,594,288 placed, with macros (66%)
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement
@@ -595,7 +619,9 @@ the top's route (``r34_top_floorplan.rst``), R35 the R34 top finished and
 signed off as routed, its route continued (``r35_top_signoff.rst``), R36
 the top's clock gates after the tree (``r36_top_clock_gates.rst``), R37
 the full-rate repairs laid out to the global route (``r37_full_rate.rst``),
-R38 full row rate at the boundary merge (``r38_boundary_merge.rst``).
+R38 full row rate at the boundary merge (``r38_boundary_merge.rst``),
+R39 the boundary merge's commit path and the top past placement
+(``r39_commit_path.rst``).
 
 WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
 uncertainty. The R01 depth-16 run was placed by a timing-driven global
