@@ -2,9 +2,10 @@ R39: the boundary merge's commit path
 =====================================
 
 R39 rebuilds the strip and the top of R38 on a new machine, takes the top
-through its clock tree and global route, and places four RTL forms of the
-boundary merge that aim at the commit path of R38. None of the forms is
-kept. The strip's RTL is R37's.
+through its clock tree and global route, places four RTL forms of the
+boundary merge that aim at the commit path of R38, and lays a shallower
+strip hold out to its tree. None of the forms is kept. The strip's RTL is
+R37's.
 
 Rebuilt on this machine
 -----------------------
@@ -105,6 +106,48 @@ Two repair settings were tried on ``join_target_hot`` (4 threads):
 ``-max_passes 100 -repair_tns 0`` stopped after 100 moves at -3.076 ns,
 and ``-max_passes 50`` gave -2.750 ns, against -2.536 ns with the flow's
 ten passes. The flow keeps ten.
+
+A shallower strip hold, not kept
+--------------------------------
+
+``strip_hold.patch`` shortens the strip's worst path of this machine. The
+close queue forms the first record of every head it can have next from
+registers and selects among them late, with ``line_done``, the entry turn
+and the first record of the line after the head registered. The overflow
+test takes the continuing count registered in the first cycle of a
+spilling row (it can only overflow in the second), every hold rule is
+formed for each count of new groups and the count selects among them in
+one AND-OR at the end, and ``clo_ready`` selects between the two finished
+holds. The group gate and the copy gate open on ``find_valid`` rather
+than on ``apply``, since the registers behind them are only read in the
+cycle after an applied row. Two cases of ``tests/cases/strip_bad`` are
+regenerated for the new context lines, with the same damage.
+
+=========================  ================  ================  ========
+strip, slow corner         cells             placed ns         tree ns
+=========================  ================  ================  ========
+RTL of c31f30d             47,910            -1.671            -3.562
+three intermediate forms   47,768 to 47,932  -1.502 to -2.034  not run
+``strip_hold.patch``       48,292            -1.764            -2.759
+=========================  ================  ================  ========
+
+After the tree the group and copy gates leave the worst list, which now
+starts at the run finder's gate copies (-2.72 ns) and the merge state's
+gate (-1.82 ns). Both gates need the hold. Placed, the worst paths are
+the strip's two loops (the accumulate stage's ``live_record`` and the
+merge stage's ``find_carry`` into ``acc_own``, about -1.1 to -1.7 ns,
+mostly buffers and wire) and the ``scan_en`` paths of the flow's
+constraints. The patch passes the strip's unit bench at depths 10 and 16,
+``tests/run_bench.sh`` (14 of 14), ``make bench-full-rate``, ``make
+strip-bench-bad`` and a lockstep comparison with the RTL of c31f30d (a
+bench outside the project, over 20 runs, every strip output and the hold
+compared each cycle, no difference). The strip's sign-off fails on
+mutants with it: 25 of 30 caught against 26. A mutant of the new overflow
+selection (``sent_overflow``, bit 5 of the lowest-bit form) survives, and
+the bench has no case with two overflow slots waiting while a spilling
+row is in its second cycle with ``clo_ready`` high. That case must be
+written before the patch can land. The four-state checks were not run on
+it.
 
 Where the time goes
 -------------------
