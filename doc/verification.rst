@@ -711,6 +711,35 @@ queue's ``clo_ready`` above). ``tests/run_bench.sh`` passes the twelve runs
 in 9.5 s together on that tree, and a strip bench run of 2,000 rows takes
 about 0.1 s.
 
+R39's shallower strip hold (``runs/r39/strip_hold.patch``, not landed)
+left one mutant of its own alive: bit 5 of the lowest-bit form that picks
+the next overflow slot to send, so that the strip's draw caught 25 of 30.
+The strip bench now has a directed phase for it. At depth 10 a row of
+single pixels in columns 12 to 30 fills the table, the next row adds six
+new runs in columns 0 to 10 that all overflow into slots 0 to 5, and the
+row after it starts runs in slots 1 and 5 again, so it must wait until the
+record of slot 5 has gone. The phase runs once with ``clo_ready`` high and
+once at 50%. A copy of the patched RTL with that bit flipped fails it (an
+assertion of the patched close queue, or the bench's record check with
+assertions off), and so does the same flip in the present RTL's
+``send_overflow_next``. Both copies pass the bench without the phase. At
+depths 11 to 15 these rows cannot reach slot 5 and are only checked
+against the model. The flipped copies were built outside the tree.
+
+The draws on the RTL of R38 (``make signoff-design`` on the working tree
+of ``bcce23e`` with the phase above) pass both levels' bars but leave
+survivors without a test, which are open. At the top (27 of 30, 19 of 20
+in control logic): 4, ``clu_strip_merge.sv:640``, bit 8 of
+``~send_entry_next`` stuck at 0 in the busy rule of strip 2; 5,
+``clu_join_link_queue.sv:303``, a target bit inverted in the compare
+that finds the entries merged into an edge owner (R38's repair); 20,
+``clu_arbiter.sv:33``, the grant condition stuck at 0; and in control
+logic 92, the capture queue's ``clo_ready`` never reset. In the strip
+(26 of 30, 19 of 20, and 23 of 30 through the top's bench alone): 16 and
+18 as before, 24, ``clu_strip_merge.sv:286``, a rank bit stuck at 1 in
+the take, and 26, ``clu_strip_prefix_count.sv:35``, a node of the fresh
+count stuck at 1; and 91, the skid's ``hold`` never reset.
+
 The short ``row_stall`` seen in some seeds of the sustained workload (see
 Measured figures) is consistent with the strip's second hold rule, which
 holds a row while an entry's shadow record is still waiting. This has not

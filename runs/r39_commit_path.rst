@@ -145,9 +145,11 @@ compared each cycle, no difference). The strip's sign-off fails on
 mutants with it: 25 of 30 caught against 26. A mutant of the new overflow
 selection (``sent_overflow``, bit 5 of the lowest-bit form) survives, and
 the bench has no case with two overflow slots waiting while a spilling
-row is in its second cycle with ``clo_ready`` high. That case must be
-written before the patch can land. The four-state checks were not run on
-it.
+row is in its second cycle with ``clo_ready`` high. The strip bench's
+overflow rows, added after this run (``doc/verification.rst``, the strip
+bench), kill that mutant on a copy of the patched RTL. The patch has not
+been put through the strip's draw again, and the four-state checks were
+not run on it.
 
 Where the time goes
 -------------------

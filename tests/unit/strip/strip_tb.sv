@@ -819,6 +819,34 @@ module strip_tb;
     run_until_empty(1000);
   endtask
 
+  // Six new runs west of a full table at depth 10, so all of them overflow
+  // into slots 0 to 5. Slot 5 leaves last, and the next row starts runs in
+  // slots 1 and 5 again, which must wait until that record has gone. At
+  // greater depths the rows give fewer overflow records or none.
+  task automatic overflow_rows();
+    bit [C-1:0] table_hit;
+    bit [C-1:0] hit;
+    table_hit = '0;
+    for (int j = 0; j < D && j < 10; j++) table_hit[12+2*j] = 1'b1;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      ready_percent = pass == 0 ? 100 : 50;
+      add_gap(3);
+      add_row(table_hit);
+      hit = table_hit;
+      for (int j = 0; j < 6; j++) hit[2*j] = 1'b1;
+      add_row(hit);
+
+      hit = table_hit;
+      hit[2] = 1'b1;
+      hit[10] = 1'b1;
+      add_row(hit);
+      add_row('0);
+      run_until_empty(1000);
+    end
+    ready_percent = 100;
+  endtask
+
   // Row rate of a workload, from an empty strip and with clo_ready always
   // high. Every workload here stays within the depth, so the strip must take
   // a row in every cycle in which one is offered.
@@ -966,6 +994,7 @@ module strip_tb;
     spill_cadence();
     long_chain_rows();
     close_rank_rows();
+    overflow_rows();
 
     // Dense rows while clo_ready stays low, so the close queue fills up
     ready_percent = 0;
