@@ -147,9 +147,11 @@ selection (``sent_overflow``, bit 5 of the lowest-bit form) survives, and
 the bench has no case with two overflow slots waiting while a spilling
 row is in its second cycle with ``clo_ready`` high. The strip bench's
 overflow rows, added after this run (``doc/verification.rst``, the strip
-bench), kill that mutant on a copy of the patched RTL. The patch has not
-been put through the strip's draw again, and the four-state checks were
-not run on it.
+bench), kill that mutant on a copy of the patched RTL. With them the
+patched strip's draw (``signoff run signoff/clu_strip.toml --only
+lock,design,bench,mutants``) passes: 26 of 30 and 19 of 20, with the four
+survivors of the present RTL's draw. The four-state checks were not run
+on it.
 
 Where the time goes
 -------------------
