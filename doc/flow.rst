@@ -282,8 +282,7 @@ one round took the placement stage's congestion estimate from 7,554 to
 -2.757 ns. On R31's netlist one round moved the run finder's link logic
 from the north middle into the north-west corner, and the global route
 after the tree ended at 11,158; with two rounds and the 34% outline the
-estimate read 1,753 and the global route 2,204 (R32,
-``runs/r32_strip_relief.rst``).
+estimate read 1,753 and the global route 2,204 (run R32).
 
 The placement stage fans out the tie cells, repairs slew and capacitance,
 legalizes, repairs setup and checks the supplies. The setup repair sizes
@@ -343,7 +342,7 @@ own below it; with R28's gates of up to 650 flops the gated flops came
 3.7 ns after their gate, and the builder delayed the registers' tree to
 9.5 ns to match while the gates themselves sat at 3.9 ns. With copies of
 at most 40 flops the gated and ungated flops' mean latencies lie within
-0.6 ns of each other (R29, ``runs/r29_top_tree.rst``).
+0.6 ns of each other (run R29).
 
 The top treats its macros in two ways. The SRAMs' clock pins are taken
 off before the tree is built, because as sinks they were clocked about

@@ -203,8 +203,8 @@ AXI read data, 164 antenna nets, 1,405 slow slew pins (worst 8.97 ns) and
 18 capacitance misses, port skew 1.310 ns slow, levels and goals. This is
 the top's recorded sign-off (``runs/signoff.csv``).
 
-Timing study for the placed-slack issue
----------------------------------------
+Timing study of the placed slack
+--------------------------------
 
 Beside the rounds, the three path families that keep placed slack outside
 5% of the period were measured on synthesized netlists (copies of the RTL

@@ -225,7 +225,8 @@ RTL's top, and the flow now routes the top's clock nets from met2
 rebuild's tree may differ slightly from the one these routes used. The
 setup figure on the global routes is the stage's own, with both corners
 loaded (its worst, -7.236 ns, is an AXI output against
-``clk_ctrl_out``, the two-corner effect the issue names).
+``clk_ctrl_out``, where the fast corner's view takes the slow delays
+when both corners are loaded).
 
 The detailed route on that global route started at 05:29 (10 threads,
 bounded at 14 passes, ``DROUTE_END_ITER=13``, scratch build), after the

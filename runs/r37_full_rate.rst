@@ -96,4 +96,5 @@ margins stand in ``doc/flow.rst`` (Platform and corners).
 
 Not run: the detailed routes, the ECO rounds, the finish stage and
 sign-off of either level, flat timing and the measurements on routed
-layouts, and the boundary merge's repairs (cases 1 and 2 of issue 22).
+layouts, and the boundary merge's repairs for full row rate (the close tags and the
+rename cycle after a union).
