@@ -270,30 +270,74 @@ reset_random    Verilator random initial state, then all three resets
                 staggered order
 soak            random traffic with idle gaps, ``rd_ready`` random and in
                 bursts, ratio changes while records flow, dense fill
-full_rate       18 workloads of 600 rows each in consecutive cycles with
-                ``rd_ready`` high and reset configuration: joined pairs
-                on a boundary every second and third row, a 3-pixel run
-                on columns 62 to 64, one joined cluster closed by every
-                row on the three boundaries in turn, pairs on all
-                boundaries every third and fourth row, a full line every
-                fourth row, a row with one union every sixth (also one
-                strip further east), fourth and third row, two clusters
-                of strip 0 every second row (also with one pair in five
-                left out), five clusters of strip 1 in six rows, a table
-                one short of full and full with a new frame every 30th
-                row, and a full table with one cluster replaced every
-                second and fourth row. Each prints its row rate and its
-                record rate against the rate that a design taking every
-                row would give, and fails on any cycle in which
-                ``row_stall`` holds the periphery or on a record rate
-                more than one point below that. Also run at a depth of
-                16 (``+open_depth=16``, a second build of the bench).
-                CI runs both by ``make bench-full-rate``, since the
-                sign-off lists take twelve runs
+full_rate       32 workloads in consecutive cycles with ``rd_ready`` high
+                and reset configuration, of 600 rows each, or 800 for a
+                pattern of 40 rows: joined pairs on a boundary every
+                second and third row, a 3-pixel run on columns 62 to 64,
+                one joined cluster closed by every row on the three
+                boundaries in turn, pairs on all boundaries every third
+                and fourth row, a full line every fourth row, a row with
+                one union every sixth (also one strip further east),
+                fourth and third row, two clusters of strip 0 every second
+                row (also with one pair in five left out), five clusters
+                of strip 1 in six rows, a table one short of full and full
+                with a new frame every 30th row, and a full table with one
+                cluster replaced every second and fourth row. Then come
+                six single pixels of strip 0 whose first entry is closed
+                and taken again twice while five records wait, every tenth
+                row (``strip_requeue_five``, also five pixels in strip 1,
+                ``strip_requeue_four``, and four every eighth row,
+                ``strip_requeue_three``), ten two-row clusters of strip 1
+                whose west five close together and east five one a row
+                later, every 40th row (``items_strip1_fortieth``, also in
+                strip 0 every 20th row, ``items_strip0_twentieth``), ten
+                clusters of strip 2 (twelve at depth 16) closed by a new
+                frame every 40 rows with one replaced every second row
+                (``items_frames_replace``), pairs on all boundaries
+                followed by a union in strip 1 and one in strip 2 in the
+                next two rows, every fourth and eighth row
+                (``union_after_union_fourth`` and
+                ``union_after_union_eighth``), two grouped fragments of
+                strip 1 and a third joined to strip 2 merged by one run
+                every tenth row (``grouped_merges``), pairs on all
+                boundaries in two rows two apart, every eighth and twelfth
+                row (``boundaries_twice_eighth`` and
+                ``boundaries_twice_twelfth``), and five closes in strip 1
+                followed by six joined pairs on boundary 0|1, each closed
+                by the next row, every 20th row (``pair_closes_strip1``,
+                also on boundary 1|2, ``pair_closes_strip2``, and on 2|3
+                every 24th row, ``pair_closes_strip3``). Each prints its
+                row rate and its record rate against the rate that a
+                design taking every row would give, and a result line. It
+                fails on any cycle in which ``row_stall`` holds the
+                periphery or on a record rate more than one point below
+                that. Also run at a depth of 16 (``+open_depth=16``, a
+                second build of the bench)
 ==============  ===========================================================
 
 Every run uses its own seed (``+seed=N``). The clocks are at their nominal
 periods in every run and every reset is asserted low.
+
+Full-rate misses
+~~~~~~~~~~~~~~~~
+
+On the present RTL every ``full_rate`` workload from
+``strip_requeue_five`` on holds rows at both depths, except
+``strip_requeue_three``. These 13 are listed misses in
+``tests/cases/full_rate/misses.txt``, one line each with the depth, the
+workload and the reason. The others take every row.
+
+The ``full_rate`` runs stand outside the sign-off lists, which take twelve
+runs, so CI runs them at both depths by ``make bench-full-rate``. It reads
+the result line of every workload from the two logs and passes only when
+the failing workloads of each depth are exactly the listed ones. A listed
+miss that passes fails the check, so the list has to be kept true. So does
+a listed workload that did not run, a log that ends before its run's result
+line or lacks a workload, errors outside the workloads and a line of the
+list that cannot be parsed. ``make bench-full-rate-bad`` runs the check on
+the same logs with the first miss taken out of the list, with a passing
+workload added to it, with a line that has no reason, and with the log at
+depth 16 cut short, and each of these must be rejected.
 
 Figures
 -------

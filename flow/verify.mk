@@ -56,14 +56,56 @@ CI_EXTRA += fourstate fourstate-bad fourstate-first-rows fourstate-arbiter fours
 # boundary merge's own bench with its directed row-rate patterns. On the
 # RTL of R37 the full_rate runs failed on the boundary merge's workloads
 # (34% to 81% row rate).
-.PHONY: bench-full-rate join-unit
-bench-full-rate:
-	BENCH_BUILD=build/bench_full_rate/obj tests/run_bench.sh full_rate
+FULL_RATE_DIR := build/bench_full_rate
+FULL_RATE_LOGS := $(FULL_RATE_DIR)/obj/run_full_rate.log $(FULL_RATE_DIR)/obj/run_full_rate_d16.log
+FULL_RATE_MISSES := tests/cases/full_rate/misses.txt
+FULL_RATE_INPUTS := $(TOP_RTL) $(sort $(wildcard model/*.sv model/sram/*.sv tb/*.sv)) tests/run_bench.sh tests/cases/runs.txt
+
+.PHONY: bench-full-rate bench-full-rate-bad join-unit
+
+# Both depths' runs, once for both checks below. run_bench.sh fails while a
+# listed miss fails, so its verdict is left to the miss check. Old logs are
+# removed first, so a failed build leaves none to be judged.
+$(eval $(call stamp_rule,$(STAMP_DIR)/full_rate.sha,$(FULL_RATE_INPUTS)))
+$(FULL_RATE_DIR)/summary.txt: $(STAMP_DIR)/full_rate.sha
+	@mkdir -p $(@D)
+	rm -f $(FULL_RATE_LOGS)
+	BENCH_BUILD=$(FULL_RATE_DIR)/obj tests/run_bench.sh full_rate | tee $@.new || true
+	mv $@.new $@
+
+# Every workload passes except the listed misses, which must all fail
+bench-full-rate: $(FULL_RATE_DIR)/summary.txt
+	tests/full_rate_misses.py $(FULL_RATE_MISSES) $(FULL_RATE_LOGS)
+
+# The check must reject a list without its first miss, a list with a workload
+# that passes, a line without a reason and a log that ends inside a workload
+bench-full-rate-bad: $(FULL_RATE_DIR)/summary.txt
+	@rm -rf $(FULL_RATE_DIR)/bad
+	@mkdir -p $(FULL_RATE_DIR)/bad
+	sed '0,/^[0-9]/{/^[0-9]/d}' $(FULL_RATE_MISSES) > $(FULL_RATE_DIR)/bad/removed.txt
+	cp $(FULL_RATE_MISSES) $(FULL_RATE_DIR)/bad/added.txt
+	awk '$$1 == "WORKLOAD" && $$3 == "PASS" {print "10", $$2, "added though it passes"; exit}' \
+	  $(FULL_RATE_DIR)/obj/run_full_rate.log >> $(FULL_RATE_DIR)/bad/added.txt
+	cp $(FULL_RATE_MISSES) $(FULL_RATE_DIR)/bad/unparsed.txt
+	grep -m 1 '^16 ' $(FULL_RATE_MISSES) | awk '{print $$1, $$2}' >> $(FULL_RATE_DIR)/bad/unparsed.txt
+	last=$$(grep -n '^WORKLOAD' $(FULL_RATE_DIR)/obj/run_full_rate_d16.log | tail -n 1 | cut -d: -f1); \
+	  head -n $$((last - 1)) $(FULL_RATE_DIR)/obj/run_full_rate_d16.log > $(FULL_RATE_DIR)/bad/run_full_rate_d16.log
+	for case in removed added unparsed cut; do \
+	  list=$(FULL_RATE_DIR)/bad/$$case.txt logs="$(FULL_RATE_LOGS)"; \
+	  [ $$case = cut ] && list=$(FULL_RATE_MISSES) logs="$(word 1,$(FULL_RATE_LOGS)) $(FULL_RATE_DIR)/bad/run_full_rate_d16.log"; \
+	  if tests/full_rate_misses.py $$list $$logs > $(FULL_RATE_DIR)/bad/$$case.log; then \
+	    cat $(FULL_RATE_DIR)/bad/$$case.log; echo "the miss check passed on the $$case case"; exit 1; fi; \
+	done
+	grep -q '^depth 10: [a-z0-9_]* fails but is not listed$$' $(FULL_RATE_DIR)/bad/removed.log
+	grep -q '^depth 10: [a-z0-9_]* is listed but passes$$' $(FULL_RATE_DIR)/bad/added.log
+	grep -q "line [0-9]*: cannot parse '16 [a-z0-9_]*'$$" $(FULL_RATE_DIR)/bad/unparsed.log
+	grep -q 'run_full_rate_d16.log: ends before the run.s result' $(FULL_RATE_DIR)/bad/cut.log
+	@echo "the miss check rejected all four bad inputs, as expected"
 
 join-unit:
 	tests/unit/join/run.sh
 
-CI_EXTRA += bench-full-rate join-unit
+CI_EXTRA += bench-full-rate bench-full-rate-bad join-unit
 
 # The strip bench's queue-depth and row-cadence checks must reject damaged RTL
 .PHONY: strip-bench-bad

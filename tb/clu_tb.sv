@@ -2602,19 +2602,99 @@ module clu_tb;
     end
   endfunction
 
-  // One-pixel clusters in strip 1 as close together as the depth needs.
+  // One-pixel clusters in a strip as close together as the depth needs.
   // The one at index skip is left out.
-  function automatic void strip_one_columns(input clu_row item, input int clusters, input int skip);
+  function automatic void strip_columns(input clu_row item, input int strip, input int clusters, input int skip);
     int spacing = STRIP_COLS / OPEN_DEPTH;
     for (int i = 0; i < clusters; i++)
-      if (i != skip) item.set_pixel(STRIP_COLS + spacing * i);
+      if (i != skip) item.set_pixel(STRIP_COLS * strip + spacing * i);
+  endfunction
+
+  // Single pixels in columns 2, 6, ... of a strip, of which the first goes on
+  // for a row while the others close. Its entry is then closed and taken
+  // again twice while the earlier records still wait.
+  function automatic void strip_requeue(input clu_row item, input int phase, input int closes, input int offset);
+    case (phase)
+      0: for (int k = 0; k <= closes; k++) item.set_pixel(offset + 2 + 4 * k);
+      1: item.set_pixel(offset + 2);
+      3: item.set_pixel(offset + 27);
+      5: item.set_pixel(offset + 30);
+      default: ;
+    endcase
+  endfunction
+
+  // Ten two-row clusters three columns apart. The west five close together
+  // and the east five end one a row after them.
+  function automatic void staggered_closes(input clu_row item, input int phase, input int offset);
+    int first = (phase <= 1) ? 0 : phase + 3;
+    if (phase <= 6)
+      for (int k = first; k < 10; k++) item.set_pixel(offset + 1 + 3 * k);
+  endfunction
+
+  // Joined pairs on all three boundaries
+  function automatic void boundary_pairs(input clu_row item);
+    for (int k = 1; k < STRIPS; k++) item.set_span(32 * k - 1, 32 * k);
+  endfunction
+
+  // Three new groups, then a union in strip 1 and one in strip 2 in the
+  // two rows after them
+  function automatic void union_after_union(input clu_row item, input int phase);
+    case (phase)
+      0: boundary_pairs(item);
+      1: begin
+        item.set_span(32, 64);
+        item.set_span(95, 96);
+      end
+      2: item.set_span(64, 96);
+      default: ;
+    endcase
+  endfunction
+
+  // Two fragments of strip 1 joined to strip 0's column 30 and one joined to
+  // strip 2, all merged by one run of strip 1
+  function automatic void grouped_merges(input clu_row item, input int phase);
+    if (phase <= 4) item.set_pixel(30);
+    case (phase)
+      0: item.set_span(31, 32);
+      1, 2: item.set_pixel(32 + phase);
+      3: begin
+        item.set_pixel(35);
+        item.set_span(63, 64);
+      end
+      4: begin
+        item.set_span(31, 32);
+        item.set_pixel(36);
+        item.set_span(63, 64);
+      end
+      5: item.set_span(32, 63);
+      default: ;
+    endcase
+  endfunction
+
+  // Five single pixels of a strip that close together, then six joined pairs
+  // on the strip's west boundary, each closed by the row after it
+  function automatic void pair_closes(input clu_row item, input int phase, input int strip);
+    if (phase == 0)
+      for (int k = 0; k < 5; k++) item.set_pixel(32 * strip + 8 + 4 * k);
+    else if (phase % 2 == 1 && phase <= 11)
+      item.set_span(32 * strip - 1, 32 * strip);
+  endfunction
+
+  // Ten clusters of strip 2 (twelve at a depth of 16), closed together by a
+  // new frame every 40 rows. From the third row of a frame one cluster is
+  // left out in every second row and comes back in the next.
+  function automatic void frame_replace(input clu_row item, input int phase);
+    int clusters = (OPEN_DEPTH >= 16) ? 12 : 10;
+    int skip = (phase > 0 && phase % 2 == 0) ? (phase / 2) % clusters : -1;
+    strip_columns(item, 2, clusters, skip);
   endfunction
 
   function automatic void build_rate_workload(input string name, input int rows);
-    bit frames = (name == "table_frames_less" || name == "table_frames_full");
+    int frame_rows = (name == "table_frames_less" || name == "table_frames_full") ? 30 :
+                     (name == "items_frames_replace") ? 40 : 0;
     rate_rows.delete();
     for (int r = 0; r < rows; r++) begin
-      clu_row item = rate_row(frames && r > 0 && r % 30 == 0);
+      clu_row item = rate_row(frame_rows > 0 && r > 0 && r % frame_rows == 0);
       case (name)
         // Boundary merge: grouped entries that close again while a record is in flight
         "boundary_pair": if (r % 2 == 0) item.set_span(31, 32);
@@ -2631,6 +2711,32 @@ module clu_tb;
         "union_sixth_east": one_union(item, r % 6, 32);
         "union_fourth": one_union(item, r % 4, 0);
         "union_third": one_union(item, r % 3, 0);
+
+        // Boundary merge: unions in consecutive rows
+        "union_after_union_fourth": union_after_union(item, r % 4);
+        // The same every eighth row
+        "union_after_union_eighth": union_after_union(item, r % 8);
+
+        // Boundary merge: two grouped merges in one strip
+        "grouped_merges": grouped_merges(item, r % 10);
+
+        // Boundary merge: three new groups twice, two rows apart
+        "boundaries_twice_eighth": if (r % 8 == 0 || r % 8 == 2) boundary_pairs(item);
+        // The same every twelfth row
+        "boundaries_twice_twelfth": if (r % 12 == 0 || r % 12 == 2) boundary_pairs(item);
+
+        // Boundary merge: a grouped entry closed a third time while its records wait
+        "pair_closes_strip1": pair_closes(item, r % 20, 1);
+        // The same on boundary 1|2, and on boundary 2|3 every 24th row
+        "pair_closes_strip2": pair_closes(item, r % 20, 2);
+        "pair_closes_strip3": pair_closes(item, r % 24, 3);
+
+        // Boundary merge: closes in more rows than ticket items
+        "items_strip1_fortieth": staggered_closes(item, r % 40, 32);
+        // The same in strip 0 every 20th row
+        "items_strip0_twentieth": staggered_closes(item, r % 20, 0);
+        // Ten clusters of strip 2 (twelve at depth 16) closed by each new frame, one replaced every second row
+        "items_frames_replace": frame_replace(item, r % 40);
 
         // Strip: entries taken again while their earlier records wait
         "strip_pairs": if (r % 2 == 0) begin
@@ -2652,12 +2758,16 @@ module clu_tb;
             4: item.set_span(33, 35);
             default: ;
           endcase
+        "strip_requeue_five": strip_requeue(item, r % 10, 5, 0);
+        // Four closes in strip 1, and three every eighth row
+        "strip_requeue_four": strip_requeue(item, r % 10, 4, 32);
+        "strip_requeue_three": strip_requeue(item, r % 8, 3, 0);
 
         // Strip: a full or nearly full table with records waiting
-        "table_frames_less": strip_one_columns(item, OPEN_DEPTH - 1, -1);
-        "table_frames_full": strip_one_columns(item, OPEN_DEPTH, -1);
-        "table_replace_second": strip_one_columns(item, OPEN_DEPTH, (r % 2 == 1) ? (r / 2) % OPEN_DEPTH : -1);
-        "table_replace_fourth": strip_one_columns(item, OPEN_DEPTH, (r % 4 == 3) ? (r / 4) % OPEN_DEPTH : -1);
+        "table_frames_less": strip_columns(item, 1, OPEN_DEPTH - 1, -1);
+        "table_frames_full": strip_columns(item, 1, OPEN_DEPTH, -1);
+        "table_replace_second": strip_columns(item, 1, OPEN_DEPTH, (r % 2 == 1) ? (r / 2) % OPEN_DEPTH : -1);
+        "table_replace_fourth": strip_columns(item, 1, OPEN_DEPTH, (r % 4 == 3) ? (r / 4) % OPEN_DEPTH : -1);
         default: error($sformatf("unknown rate workload %s", name));
       endcase
     end
@@ -2671,6 +2781,7 @@ module clu_tb;
   // record per cycle, from the row in which the model closes each record.
   task automatic rate_workload(input string name, input int rows = 600);
     int first_expected = expected.size();
+    int errors_before = errors;
     longint closed_before = model.closed;
     int first_slot = -1;
     int previous_slot = -1;
@@ -2722,16 +2833,29 @@ module clu_tb;
       if (record_rate < rate_record_lowest) rate_record_lowest = record_rate;
     end
     finish_phase(name);
+
+    // The error log stops after 60 lines, so every workload states its own result
+    $display("WORKLOAD %s %s %0d errors", name, (errors == errors_before) ? "PASS" : "FAIL", errors - errors_before);
   endtask
+
+  // Patterns of 40 rows run 800 rows, so they repeat 20 times
+  function automatic int rate_length(input string name);
+    if (name == "items_strip1_fortieth" || name == "items_frames_replace") return 800;
+    return 600;
+  endfunction
 
   task automatic test_full_rate();
     string workloads[$] = '{"boundary_pair", "boundary_pair_third", "boundary_run", "boundary_rotate", "boundaries_fourth",
                             "boundaries_third", "line_fourth", "union_sixth", "union_sixth_east",
                             "union_fourth", "union_third", "strip_pairs", "strip_pairs_gaps", "strip_five",
                             "table_frames_less", "table_frames_full", "table_replace_second",
-                            "table_replace_fourth"};
-    $display("full rate workloads at OPEN_DEPTH %0d", OPEN_DEPTH);
-    foreach (workloads[i]) rate_workload(workloads[i]);
+                            "table_replace_fourth", "strip_requeue_five", "strip_requeue_four",
+                            "strip_requeue_three", "items_strip1_fortieth", "items_strip0_twentieth",
+                            "items_frames_replace", "union_after_union_fourth", "union_after_union_eighth",
+                            "grouped_merges", "boundaries_twice_eighth", "boundaries_twice_twelfth",
+                            "pair_closes_strip1", "pair_closes_strip2", "pair_closes_strip3"};
+    $display("full rate: %0d workloads at OPEN_DEPTH %0d", workloads.size(), OPEN_DEPTH);
+    foreach (workloads[i]) rate_workload(workloads[i], rate_length(workloads[i]));
     if (rate_record_workloads == 0) error("no workload closed one cluster per row");
     $display("FIGURE row_rate_pct %0d", $rtoi(rate_row_lowest + 0.5));
     $display("FIGURE record_rate_pct %0d", $rtoi(rate_record_lowest + 0.5));
