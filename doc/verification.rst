@@ -330,14 +330,18 @@ workload and the reason. The others take every row.
 The ``full_rate`` runs stand outside the sign-off lists, which take twelve
 runs, so CI runs them at both depths by ``make bench-full-rate``. It reads
 the result line of every workload from the two logs and passes only when
-the failing workloads of each depth are exactly the listed ones. A listed
+the failing workloads of each depth are exactly the listed ones, and a
+listed miss may fail only on its two rate errors (``row_stall`` held the
+periphery, and the record rate below the offered rate), so a miss that also
+loses or changes a record is caught. A listed
 miss that passes fails the check, so the list has to be kept true. So does
 a listed workload that did not run, a log that ends before its run's result
 line or lacks a workload, errors outside the workloads and a line of the
 list that cannot be parsed. ``make bench-full-rate-bad`` runs the check on
 the same logs with the first miss taken out of the list, with a passing
-workload added to it, with a line that has no reason, and with the log at
-depth 16 cut short, and each of these must be rejected.
+workload added to it, with a line that has no reason, with the log at
+depth 16 cut short, and with a listed miss's record-rate error at depth 10
+replaced by a record error, and each of these must be rejected.
 
 Figures
 -------

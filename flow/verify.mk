@@ -78,7 +78,8 @@ bench-full-rate: $(FULL_RATE_DIR)/summary.txt
 	tests/full_rate_misses.py $(FULL_RATE_MISSES) $(FULL_RATE_LOGS)
 
 # The check must reject a list without its first miss, a list with a workload
-# that passes, a line without a reason and a log that ends inside a workload
+# that passes, a line without a reason, a log that ends inside a workload and
+# a listed miss with an error other than its row and record rate
 bench-full-rate-bad: $(FULL_RATE_DIR)/summary.txt
 	@rm -rf $(FULL_RATE_DIR)/bad
 	@mkdir -p $(FULL_RATE_DIR)/bad
@@ -90,9 +91,13 @@ bench-full-rate-bad: $(FULL_RATE_DIR)/summary.txt
 	grep -m 1 '^16 ' $(FULL_RATE_MISSES) | awk '{print $$1, $$2}' >> $(FULL_RATE_DIR)/bad/unparsed.txt
 	last=$$(grep -n '^WORKLOAD' $(FULL_RATE_DIR)/obj/run_full_rate_d16.log | tail -n 1 | cut -d: -f1); \
 	  head -n $$((last - 1)) $(FULL_RATE_DIR)/obj/run_full_rate_d16.log > $(FULL_RATE_DIR)/bad/run_full_rate_d16.log
-	for case in removed added unparsed cut; do \
+	sed '0,/: record rate [0-9.]* against [0-9.]* offered$$/s//: record 1 differs from the model/' \
+	  $(FULL_RATE_DIR)/obj/run_full_rate.log > $(FULL_RATE_DIR)/bad/run_full_rate.log
+	cmp -s $(FULL_RATE_DIR)/obj/run_full_rate.log $(FULL_RATE_DIR)/bad/run_full_rate.log && exit 1; \
+	for case in removed added unparsed cut wrong; do \
 	  list=$(FULL_RATE_DIR)/bad/$$case.txt logs="$(FULL_RATE_LOGS)"; \
 	  [ $$case = cut ] && list=$(FULL_RATE_MISSES) logs="$(word 1,$(FULL_RATE_LOGS)) $(FULL_RATE_DIR)/bad/run_full_rate_d16.log"; \
+	  [ $$case = wrong ] && list=$(FULL_RATE_MISSES) logs="$(FULL_RATE_DIR)/bad/run_full_rate.log $(word 2,$(FULL_RATE_LOGS))"; \
 	  if tests/full_rate_misses.py $$list $$logs > $(FULL_RATE_DIR)/bad/$$case.log; then \
 	    cat $(FULL_RATE_DIR)/bad/$$case.log; echo "the miss check passed on the $$case case"; exit 1; fi; \
 	done
@@ -100,7 +105,8 @@ bench-full-rate-bad: $(FULL_RATE_DIR)/summary.txt
 	grep -q '^depth 10: [a-z0-9_]* is listed but passes$$' $(FULL_RATE_DIR)/bad/added.log
 	grep -q "line [0-9]*: cannot parse '16 [a-z0-9_]*'$$" $(FULL_RATE_DIR)/bad/unparsed.log
 	grep -q 'run_full_rate_d16.log: ends before the run.s result' $(FULL_RATE_DIR)/bad/cut.log
-	@echo "the miss check rejected all four bad inputs, as expected"
+	grep -q '^depth 10: [a-z0-9_]* is listed, but fails on more than its row and record rate$$' $(FULL_RATE_DIR)/bad/wrong.log
+	@echo "the miss check rejected all five bad inputs, as expected"
 
 join-unit:
 	tests/unit/join/run.sh

@@ -7,6 +7,10 @@ HEADER = re.compile(r"full rate: (\d+) workloads at OPEN_DEPTH (\d+)$")
 RESULT = re.compile(r"WORKLOAD (\w+) (PASS|FAIL) (\d+) errors$")
 SUMMARY = re.compile(r"run full_rate seed \d+: .*, (\d+) errors$")
 ENTRY = re.compile(r"(\d+)\s+(\w+)\s+(\S.*)$")
+ERROR = re.compile(r"ERROR cycle \d+: (.*)$")
+# The two errors a workload that holds rows may give; any other is a wrong record
+RATE_ERRORS = (re.compile(r"(\w+): row_stall held the periphery in \d+ of \d+ cycles, row rate [\d.]+$"),
+               re.compile(r"(\w+): record rate [\d.]+ against [\d.]+ offered$"))
 
 problems = []
 
@@ -44,6 +48,7 @@ def read_log(path):
     expected = None
     verdicts = {}
     workload_errors = 0
+    messages = []
     run_errors = None
     ended = False
     for line in lines:
@@ -53,6 +58,12 @@ def read_log(path):
                 problems.append(f"{path}: cannot parse '{line}'")
                 continue
             expected, depth = int(match.group(1)), int(match.group(2))
+        elif line.startswith("ERROR"):
+            match = ERROR.fullmatch(line)
+            if not match:
+                problems.append(f"{path}: cannot parse '{line}'")
+                continue
+            messages.append(match.group(1))
         elif line.startswith("WORKLOAD"):
             match = RESULT.fullmatch(line)
             if not match:
@@ -63,8 +74,17 @@ def read_log(path):
                 problems.append(f"{path}: {name} has two results")
             if (verdict == "PASS") != (errors == 0):
                 problems.append(f"{path}: {name} reads {verdict} with {errors} errors")
+            # A miss is a held row and nothing else: every error printed and
+            # each one of the rate errors of this workload
+            if verdict == "FAIL":
+                rate_only = len(messages) == errors and all(
+                    any(rule.fullmatch(message) and rule.fullmatch(message).group(1) == name for rule in RATE_ERRORS)
+                    for message in messages)
+                if not rate_only:
+                    verdict = "WRONG"
             verdicts[name] = verdict
             workload_errors += errors
+            messages = []
         elif line.startswith("run full_rate"):
             match = SUMMARY.fullmatch(line)
             if not match:
@@ -111,8 +131,10 @@ for (depth, name) in sorted(listed):
         problems.append(f"depth {depth}: {name} is listed but was not run")
     elif verdicts[name] == "PASS":
         problems.append(f"depth {depth}: {name} is listed but passes")
+    elif verdicts[name] == "WRONG":
+        problems.append(f"depth {depth}: {name} is listed, but fails on more than its row and record rate")
 for depth, verdicts in sorted(runs.items()):
-    failing = sorted(name for name, verdict in verdicts.items() if verdict == "FAIL")
+    failing = sorted(name for name, verdict in verdicts.items() if verdict != "PASS")
     for name in failing:
         if (depth, name) not in listed:
             problems.append(f"depth {depth}: {name} fails but is not listed")
