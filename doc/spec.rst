@@ -298,8 +298,9 @@ last one only rows in which three groups each join groups of the previous
 row. The first three rules hold a row only while the close queue is nearly
 full or while an entry that is taken again still has two records waiting.
 They count the row's own closes and overflow records, so a full or nearly
-full table costs no cycle, and the strip workloads of the bench's
-``full_rate`` run take every row at depths 10 and 16.
+full table costs no cycle. An entry that is taken again while its earlier
+record still waits behind other records of the strip can hold a row, since
+it has one shadow copy.
 
 Loop budgets
 ~~~~~~~~~~~~
@@ -435,9 +436,9 @@ row takes at most three.
 
 Rows queue in the link queues while the boundary merge waits, and
 ``row_stall`` rises only when ``LINK_DEPTH`` rows are outstanding. At one
-row per cycle the boundary merge keeps up with every workload of the
-testbench's ``full_rate`` run at both depths (10 and 16), among them a
-joined pair closed by every row and a union every third row.
+row per cycle the boundary merge keeps up with a joined pair closed by
+every row and a union every third row, but the rules above hold rows that
+the testbench's ``full_rate`` run lists as misses.
 
 Lanes and arbiter
 -----------------
