@@ -591,6 +591,27 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - not run
      - 60,220; forms 60,680 to 62,510
      - 9,594,288 placed, with macros (66%)
+   * - R40
+     - R39's RTL with three forms of the link queue heads (lost, not
+       committed)
+     - top
+     - placement on R39's strip tree views (4 threads)
+     - -2.761 to -3.862 placed (baseline -2.839)
+     - not read
+     - not read
+     - not run
+     - 61,033 to 62,856
+     - not read
+   * - R40
+     - R39's RTL with a record ring (lost, not committed)
+     - strip
+     - placement and global route estimate
+     - -2.056 placed (baseline -2.292 on the same machine)
+     - not read
+     - 1,531 placed (65.1%; baseline 130, 60.8%)
+     - not run
+     - 53,915
+     - not read
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement
@@ -621,7 +642,8 @@ the top's clock gates after the tree (``r36_top_clock_gates.rst``), R37
 the full-rate repairs laid out to the global route (``r37_full_rate.rst``),
 R38 full row rate at the boundary merge (``r38_boundary_merge.rst``),
 R39 the boundary merge's commit path and the top past placement
-(``r39_commit_path.rst``).
+(``r39_commit_path.rst``), R40 link queue heads, the strip's record ring
+and the control clock's hold (``r40_link_queue_heads.rst``).
 
 WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
 uncertainty. The R01 depth-16 run was placed by a timing-driven global
