@@ -241,14 +241,17 @@ A strip contains five stages.
    taken in ascending order.
 4. Accumulate. One cycle later, the merge map of the row is applied to the
    sums, the column occupancy mask, the first row and the end pixels. The
-   first and last columns of a record come from its occupancy mask when the
-   record is formed. The records of the entries that closed in the row are
-   formed in entry order, followed by the row's overflow records from west
-   to east.
-5. Close queue. Up to ``CLOSE_DEPTH`` (16) records wait at every depth,
-   held in each entry's own record register, one shadow copy per entry and
-   one slot per overflow position, and leave on ``clo_*`` in order, one per
-   cycle.
+   records of the entries that closed in the row are formed in this cycle
+   in entry order, with the first and last columns taken from each
+   occupancy mask, followed by the row's overflow records from west to
+   east.
+5. Close queue. Up to ``CLOSE_DEPTH`` (16) records wait at every depth.
+   The records of closing entries are written in the accumulate cycle into
+   a ring of 16 record places, starting at the ring's tail, so the entries
+   can be taken again in the same row. Overflow records wait in one slot
+   per overflow position. A line per row holds its number of ring records,
+   its overflow slots and its row numbers, and the records leave on
+   ``clo_*`` in order, one per cycle.
 
 The merge stage holds a row (and every stage before it) when any of the
 following holds. Let C be the row's closes, N its new fragments, ``free``
@@ -262,12 +265,6 @@ row, which is exact while every fragment of the previous row has an entry.
 - C is larger than R, or the row overflows and N is larger than ``free``
   plus R. No record can find the queue full, and an empty queue always
   passes.
-- An entry that the row may take still has a record in its shadow copy in
-  the accumulate cycle and has a second one to move there (its own
-  register holds a record, or it closes in this row), and the close queue
-  does not send the shadow copy's record in that cycle. A free entry may be
-  taken when fewer than N free entries come before it, and a closing entry
-  when N is larger than ``free``.
 - A row overflows and one of its new fragments has an overflow slot that
   holds a record which the close queue does not send in the accumulate
   cycle.
@@ -295,12 +292,17 @@ take a second cycle within the depth. Ranking the merged-away entries after
 the closure, and a second squaring, did not fit in the loop budget. The
 first of them affects only rows that come close to a full table, and the
 last one only rows in which three groups each join groups of the previous
-row. The first three rules hold a row only while the close queue is nearly
-full or while an entry that is taken again still has two records waiting.
-They count the row's own closes and overflow records, so a full or nearly
-full table costs no cycle. An entry that is taken again while its earlier
-record still waits behind other records of the strip can hold a row, since
-it has one shadow copy.
+row. The first two rules hold a row only while the close queue is nearly
+full, or beyond the depth while an overflow slot that the row needs still
+holds a record. They count the row's own closes and overflow records, so a
+full or nearly full table costs no cycle.
+
+The ring has a place for every record that can wait, and the first rule
+keeps at most 16 waiting, so a place is never written while its record
+waits. Which entries are taken again does not matter. For example, entry 0
+can close and be taken again twice while five records of other entries
+wait ahead of its first record. Its two records take the next two ring
+places, and no row waits.
 
 Loop budgets
 ~~~~~~~~~~~~

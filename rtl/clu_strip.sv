@@ -122,10 +122,7 @@ module clu_strip
   // Merge and close
   logic apply;
   logic [CNT_W-1:0] queue_pending;
-  logic [OPEN_DEPTH-1:0] send_entry_next;
   logic [MAX_RUNS-1:0] send_overflow_next;
-  logic [OPEN_DEPTH-1:0] shadow_waiting;
-  logic [OPEN_DEPTH-1:0] live_waiting;
   logic [MAX_RUNS-1:0] overflow_waiting;
   logic acc_valid;
   logic [ROW_W-1:0] acc_row;
@@ -157,11 +154,8 @@ module clu_strip
     .find_ready          (find_ready),
     .apply               (apply),
     .queue_pending       (queue_pending),
-    .send_entry_next     (send_entry_next),
     .send_overflow_next  (send_overflow_next),
     .clo_ready           (clo_ready),
-    .shadow_waiting      (shadow_waiting),
-    .live_waiting        (live_waiting),
     .overflow_waiting    (overflow_waiting),
     .acc_valid           (acc_valid),
     .acc_row             (acc_row),
@@ -196,11 +190,7 @@ module clu_strip
   // Accumulate
   strip_record_t [OPEN_DEPTH-1:0] live_record;
   logic [OPEN_DEPTH-1:0][STRIP_COLS-1:0] live_occupancy;
-  strip_record_t [OPEN_DEPTH-1:0] shadow_record;
-  logic [OPEN_DEPTH-1:0][STRIP_COLS-1:0] shadow_occupancy;
   strip_record_t [MAX_RUNS-1:0] overflow_record;
-  logic [OPEN_DEPTH-1:0] shadow_pending;
-  logic [OPEN_DEPTH-1:0] send_entry;
   logic [MAX_RUNS-1:0] send_overflow;
 
   clu_strip_accumulate #(
@@ -225,16 +215,10 @@ module clu_strip
     .acc_own        (acc_own),
     .acc_mask       (acc_mask),
     .acc_overflow   (acc_overflow),
-    .send_entry     (send_entry),
     .send_overflow  (send_overflow),
     .live_record     (live_record),
     .live_occupancy  (live_occupancy),
-    .shadow_record   (shadow_record),
-    .shadow_occupancy(shadow_occupancy),
-    .shadow_pending  (shadow_pending),
     .overflow_record (overflow_record),
-    .shadow_waiting (shadow_waiting),
-    .live_waiting   (live_waiting),
     .overflow_waiting(overflow_waiting)
   );
 
@@ -251,13 +235,8 @@ module clu_strip
     .push_last_row  (acc_last_row),
     .live_record     (live_record),
     .live_occupancy  (live_occupancy),
-    .shadow_record   (shadow_record),
-    .shadow_occupancy(shadow_occupancy),
-    .shadow_pending  (shadow_pending),
     .overflow_record (overflow_record),
-    .send_entry     (send_entry),
     .send_overflow  (send_overflow),
-    .send_entry_next(send_entry_next),
     .send_overflow_next(send_overflow_next),
     .pending        (queue_pending),
     .clo_ready      (clo_ready),

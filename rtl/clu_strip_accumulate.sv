@@ -1,10 +1,8 @@
 // Accumulate: applies the merge map of a row one cycle after the merge stage.
 // A survivor takes the sums, column occupancy and oldest first pixel of its
 // class plus the groups it owns, and a new entry starts from its group. A
-// closing entry keeps its record in place until it is sent. If the entry is
-// taken again first, the record moves to the entry's shadow register. We
-// report which registers will still hold a record in the next cycle, and the
-// merge stage holds a row that would need a third copy.
+// closing entry's record is copied into the close queue's ring in this same
+// cycle, and the entry can be taken again at the end of it.
 module clu_strip_accumulate
   import clu_pkg::*;
 #(
@@ -32,17 +30,11 @@ module clu_strip_accumulate
   input  logic [OPEN_DEPTH-1:0][STRIP_COLS-1:0] acc_mask,
   input  logic [MAX_RUNS-1:0] acc_overflow,
 
-  input  logic [OPEN_DEPTH-1:0] send_entry,
   input  logic [MAX_RUNS-1:0] send_overflow,
 
   output strip_record_t [OPEN_DEPTH-1:0] live_record,
   output logic [OPEN_DEPTH-1:0][STRIP_COLS-1:0] live_occupancy,
-  output strip_record_t [OPEN_DEPTH-1:0] shadow_record,
-  output logic [OPEN_DEPTH-1:0][STRIP_COLS-1:0] shadow_occupancy,
-  output logic [OPEN_DEPTH-1:0] shadow_pending,
   output strip_record_t [MAX_RUNS-1:0] overflow_record,
-  output logic [OPEN_DEPTH-1:0] shadow_waiting,
-  output logic [OPEN_DEPTH-1:0] live_waiting,
   output logic [MAX_RUNS-1:0] overflow_waiting
 );
 
@@ -200,55 +192,19 @@ module clu_strip_accumulate
     assign occupancy_next[e] = acc_mask[e] | (acc_alloc[e] ? '0 : class_occupancy);
   end
 
-  // Pending records
-  logic [D-1:0] live_pending;
-  logic [D-1:0] shadow_load;
+  // Entry registers
   logic [D-1:0] live_load;
-  logic [D-1:0] shadow_kept;
-  logic [D-1:0] live_kept;
 
-  assign shadow_kept = shadow_pending & ~send_entry;
-  assign live_kept = (live_pending & ~(send_entry & ~shadow_pending)) | (acc_valid ? acc_close : '0);
-  assign shadow_load = acc_valid ? acc_alloc & live_kept : '0;
   assign live_load = acc_valid ? acc_survivor | acc_alloc : '0;
-  assign live_waiting = live_kept & ~(acc_valid ? acc_alloc : '0);
-  assign shadow_waiting = shadow_kept | shadow_load;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      live_pending <= '0;
-      shadow_pending <= '0;
-    end else begin
-      live_pending <= live_waiting;
-      shadow_pending <= shadow_waiting;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < D; e++) begin
-      if (rst_n && shadow_load[e]) begin
-        copy_free: assert (!shadow_kept[e]);
-      end
-    end
-  end
-
-  // Entry and shadow registers
   for (genvar e = 0; e < D; e++) begin : g_entry
     logic live_clk;
-    logic shadow_clk;
 
     clu_clock_gate u_live_gate (
       .clk      (clk),
       .enable   (live_load[e]),
       .scan_en  (scan_en),
       .gated_clk(live_clk)
-    );
-
-    clu_clock_gate u_shadow_gate (
-      .clk      (clk),
-      .enable   (shadow_load[e]),
-      .scan_en  (scan_en),
-      .gated_clk(shadow_clk)
     );
 
     logic [LCOL_W-1:0] last_col;
@@ -275,17 +231,6 @@ module clu_strip_accumulate
     end
 
     assign live_occupancy[e] = occupancy[e];
-
-    strip_record_t shadow;
-    logic [C-1:0] shadow_columns;
-
-    always_ff @(posedge shadow_clk) begin
-      shadow <= live_record[e];
-      shadow_columns <= occupancy[e];
-    end
-
-    assign shadow_record[e] = shadow;
-    assign shadow_occupancy[e] = shadow_columns;
   end
 
   // One-row overflow records

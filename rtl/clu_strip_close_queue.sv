@@ -1,9 +1,9 @@
-// Close queue: records stay in the entry, shadow and overflow registers, and
-// this queue keeps one line per row that produced records. The head line is
-// sent record by record, closing entries by entry number and then overflow
-// records west to east, one record in every cycle with clo_ready set. Entry
-// records carry a column occupancy mask, which becomes the bounding columns
-// only here, after the record is selected.
+// Close queue: the records of a row's closing entries are copied into a ring
+// of CLOSE_DEPTH record places in the accumulate cycle, in entry order, so an
+// entry can be taken again at once. A line per row that produced records
+// keeps its count of ring records and its overflow slots, and the head line
+// is sent ring records first, then overflow records west to east, one record
+// in every cycle with clo_ready set.
 module clu_strip_close_queue
   import clu_pkg::*;
 (
@@ -20,13 +20,8 @@ module clu_strip_close_queue
 
   input  strip_record_t [OPEN_DEPTH-1:0] live_record,
   input  logic [OPEN_DEPTH-1:0][STRIP_COLS-1:0] live_occupancy,
-  input  strip_record_t [OPEN_DEPTH-1:0] shadow_record,
-  input  logic [OPEN_DEPTH-1:0][STRIP_COLS-1:0] shadow_occupancy,
-  input  logic [OPEN_DEPTH-1:0] shadow_pending,
   input  strip_record_t [MAX_RUNS-1:0] overflow_record,
-  output logic [OPEN_DEPTH-1:0] send_entry,
   output logic [MAX_RUNS-1:0] send_overflow,
-  output logic [OPEN_DEPTH-1:0] send_entry_next,
   output logic [MAX_RUNS-1:0] send_overflow_next,
   output logic [$clog2(CLOSE_DEPTH):0] pending,
 
@@ -40,11 +35,83 @@ module clu_strip_close_queue
   localparam int C = STRIP_COLS;
   localparam int LINES = CLOSE_DEPTH;
   localparam int PTR_W = $clog2(LINES);
+  localparam int PLACES = CLOSE_DEPTH;
+  localparam int PLACE_W = $clog2(PLACES);
   localparam int CNT_W = $clog2(CLOSE_DEPTH) + 1;
   localparam bit SPARE = D < 16;
 
+  // Lowest and highest set column of an occupancy mask
+  function automatic logic [2*LCOL_W-1:0] column_bounds(logic [C-1:0] columns);
+    logic [LCOL_W-1:0] low;
+    logic [LCOL_W-1:0] high;
+    low = '0;
+    high = '0;
+    for (int c = C - 1; c >= 0; c--) begin
+      if (columns[c]) low = LCOL_W'(c);
+    end
+    for (int c = 0; c < C; c++) begin
+      if (columns[c]) high = LCOL_W'(c);
+    end
+    return {high, low};
+  endfunction
+
+  // Ring places of the closing entries
+  // Entry e goes to the tail plus the number of closing entries below it.
+  logic [PLACE_W-1:0] ring_tail;
+  logic [PLACE_W-1:0] ring_head;
+  logic [D-1:0][PLACE_W-1:0] target;
+  logic [CNT_W-1:0] push_count;
+
+  always_comb begin
+    push_count = '0;
+    for (int e = 0; e < D; e++) begin
+      target[e] = ring_tail + PLACE_W'(push_count);
+      push_count += CNT_W'(push_close[e]);
+    end
+  end
+
+  // Record ring
+  strip_record_t [PLACES-1:0] ring_record;
+  logic [PLACES-1:0] ring_write;
+
+  for (genvar p = 0; p < PLACES; p++) begin : g_place
+    logic [D-1:0] pick;
+    strip_record_t record_in;
+    strip_record_t record;
+    logic place_clk;
+
+    for (genvar e = 0; e < D; e++) begin : g_entry
+      assign pick[e] = push_close[e] && target[e] == PLACE_W'(p);
+    end
+
+    always_comb begin
+      record_in = '0;
+      for (int e = 0; e < D; e++) begin
+        if (pick[e]) begin
+          record_in |= live_record[e];
+          {record_in.max_col, record_in.min_col} |= column_bounds(live_occupancy[e]);
+        end
+      end
+    end
+
+    assign ring_write[p] = push_valid && pick != '0;
+
+    clu_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (ring_write[p]),
+      .scan_en  (scan_en),
+      .gated_clk(place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      record <= record_in;
+    end
+
+    assign ring_record[p] = record;
+  end
+
   // Line store
-  logic [LINES-1:0][D-1:0] line_close;
+  logic [LINES-1:0][CNT_W-1:0] line_count;
   logic [LINES-1:0][G-1:0] line_overflow;
   logic [LINES-1:0][ROW_W-1:0] line_row;
   logic [LINES-1:0][ROW_W-1:0] line_last_row;
@@ -62,17 +129,17 @@ module clu_strip_close_queue
       .gated_clk(line_clk)
     );
 
-    logic [D-1:0] close;
+    logic [CNT_W-1:0] count;
     logic [ROW_W-1:0] row;
     logic [ROW_W-1:0] last_row;
 
     always_ff @(posedge line_clk) begin
-      close <= push_close;
+      count <= push_count;
       row <= push_row;
       last_row <= push_last_row;
     end
 
-    assign line_close[i] = close;
+    assign line_count[i] = count;
     assign line_row[i] = row;
     assign line_last_row[i] = last_row;
 
@@ -90,15 +157,15 @@ module clu_strip_close_queue
   end
 
   // Head line
-  // The entries and overflow slots of the head line that are still to be
-  // sent are kept in registers of their own and reloaded when the head line
-  // changes. The record select then starts from a register rather than from
-  // the line store's read mux.
+  // The ring records and overflow slots of the head line that are still to
+  // be sent are kept in registers of their own and reloaded when the head
+  // line changes, so the send decision starts from a register rather than
+  // from the line store's read mux.
   logic [ROW_W-1:0] head_row;
   logic [ROW_W-1:0] head_last_row;
-  logic [D-1:0] left_close;
+  logic [CNT_W-1:0] left_count;
   logic [G-1:0] left_overflow;
-  logic [D-1:0] left_close_next;
+  logic [CNT_W-1:0] left_count_next;
   logic [G-1:0] left_overflow_next;
   logic [PTR_W-1:0] read_next;
   logic pop_line;
@@ -110,19 +177,18 @@ module clu_strip_close_queue
 
   // Next record of the head line
   logic clo_ready_q;
-  logic [D-1:0] next_entry;
   logic [G-1:0] next_overflow;
   logic entry_turn;
   logic send;
+  logic send_ring;
   logic line_done;
 
-  assign next_entry = left_close & (~left_close + 1'b1);
   assign next_overflow = left_overflow & (~left_overflow + 1'b1);
-  assign entry_turn = left_close != '0;
+  assign entry_turn = left_count != '0;
   assign send = clo_ready_q && lines != '0;
-  assign line_done = entry_turn ? (left_close & ~next_entry) == '0 && left_overflow == '0
+  assign send_ring = send && entry_turn;
+  assign line_done = entry_turn ? left_count == CNT_W'(1) && left_overflow == '0
                                 : (left_overflow & ~next_overflow) == '0;
-  assign send_entry = send ? next_entry : '0;
   assign send_overflow = send && !entry_turn ? next_overflow : '0;
 
   // A pushed line becomes the head at once when the queue is empty, or
@@ -132,43 +198,27 @@ module clu_strip_close_queue
 
   always_comb begin
     if (head_from_push) begin
-      left_close_next = push_close;
+      left_count_next = push_count;
       left_overflow_next = SPARE ? push_overflow : '0;
     end else if (pop_line) begin
-      left_close_next = line_close[read_next];
+      left_count_next = line_count[read_next];
       left_overflow_next = line_overflow[read_next];
     end else begin
-      left_close_next = left_close & ~send_entry;
+      left_count_next = left_count - CNT_W'(send_ring);
       left_overflow_next = left_overflow & ~send_overflow;
     end
   end
 
-  // Record sent in the next cycle when clo_ready is high in this one
-  // The merge stage needs it to see that a shadow copy will be free in time.
+  // Overflow record sent in the next cycle when clo_ready is high in this
+  // one. The merge stage needs it to see that a slot will be free in time.
   logic lines_left;
-  logic [D-1:0] first_left;
 
   assign lines_left = push_valid || (lines != '0 && !(lines == (PTR_W+1)'(1) && pop_line));
-  assign first_left = left_close_next & (~left_close_next + 1'b1);
-  assign send_entry_next = lines_left ? first_left : '0;
-  assign send_overflow_next = lines_left && left_close_next == '0 ? left_overflow_next & (~left_overflow_next + 1'b1) : '0;
+  assign send_overflow_next = lines_left && left_count_next == '0 ? left_overflow_next & (~left_overflow_next + 1'b1) : '0;
 
   // Record select
-  strip_record_t entry_record;
-  logic [C-1:0] entry_columns;
   strip_record_t spill_record;
   strip_record_t record;
-
-  always_comb begin
-    entry_record = '0;
-    entry_columns = '0;
-    for (int e = 0; e < D; e++) begin
-      if (next_entry[e]) begin
-        entry_record |= shadow_pending[e] ? shadow_record[e] : live_record[e];
-        entry_columns |= shadow_pending[e] ? shadow_occupancy[e] : live_occupancy[e];
-      end
-    end
-  end
 
   always_comb begin
     spill_record = '0;
@@ -179,34 +229,9 @@ module clu_strip_close_queue
     end
   end
 
-  // Bounding columns from the occupancy mask
-  logic [LCOL_W-1:0] low_col;
-  logic [LCOL_W-1:0] high_col;
-  logic [C-1:0] low_bit;
-  logic [C-1:0] high_bit;
-  logic [C-1:0] columns_reversed;
-
-  for (genvar c = 0; c < C; c++) begin : g_reverse
-    assign columns_reversed[c] = entry_columns[C-1-c];
-  end
-
-  assign low_bit = entry_columns & (~entry_columns + 1'b1);
-  assign high_bit = columns_reversed & (~columns_reversed + 1'b1);
-
-  always_comb begin
-    low_col = '0;
-    high_col = '0;
-    for (int c = 0; c < C; c++) begin
-      low_col |= low_bit[c] ? LCOL_W'(c) : '0;
-      high_col |= high_bit[c] ? LCOL_W'(C - 1 - c) : '0;
-    end
-  end
-
   always_comb begin
     if (entry_turn) begin
-      record = entry_record;
-      record.min_col = low_col;
-      record.max_col = high_col;
+      record = ring_record[ring_head];
       record.last_row = head_last_row;
     end else begin
       record = spill_record;
@@ -219,9 +244,11 @@ module clu_strip_close_queue
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
+      ring_tail <= '0;
+      ring_head <= '0;
       lines <= '0;
       pending <= '0;
-      left_close <= '0;
+      left_count <= '0;
       left_overflow <= '0;
       clo_ready_q <= 1'b0;
       clo_valid <= 1'b0;
@@ -230,11 +257,15 @@ module clu_strip_close_queue
       clo_valid <= send;
       if (push_valid) begin
         write_ptr <= write_ptr + 1'b1;
+        ring_tail <= ring_tail + PLACE_W'(push_count);
       end
       if (pop_line) begin
         read_ptr <= read_next;
       end
-      left_close <= left_close_next;
+      if (send_ring) begin
+        ring_head <= ring_head + 1'b1;
+      end
+      left_count <= left_count_next;
       left_overflow <= left_overflow_next;
       lines <= lines + (PTR_W+1)'(push_valid) - (PTR_W+1)'(pop_line);
       pending <= pending + (push_valid ? CNT_W'(push_records) : '0) - CNT_W'(send);
@@ -247,12 +278,27 @@ module clu_strip_close_queue
     end
   end
 
+  // Ring records not yet sent, for the checks only
+  logic [CNT_W-1:0] ring_used;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_used <= '0;
+    end else begin
+      ring_used <= ring_used + (push_valid ? push_count : '0) - CNT_W'(send_ring);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && push_valid) begin
       no_overrun: assert (int'(pending) + int'(push_records) - int'(send) <= CLOSE_DEPTH);
+      ring_room: assert (int'(ring_used) + int'(push_count) - int'(send_ring) <= PLACES);
+    end
+    if (rst_n) begin
+      ring_span: assert (PLACE_W'(ring_tail - ring_head) == PLACE_W'(ring_used));
     end
     if (rst_n && lines != '0) begin
-      head_left: assert ((left_close & ~line_close[read_ptr]) == '0 && (left_overflow & ~line_overflow[read_ptr]) == '0);
+      head_left: assert (left_count <= line_count[read_ptr] && (left_overflow & ~line_overflow[read_ptr]) == '0);
     end
   end
 

@@ -32,11 +32,8 @@ module clu_strip_merge
   output logic apply,
 
   input  logic [$clog2(CLOSE_DEPTH):0] queue_pending,
-  input  logic [OPEN_DEPTH-1:0] send_entry_next,
   input  logic [MAX_RUNS-1:0] send_overflow_next,
   input  logic clo_ready,
-  input  logic [OPEN_DEPTH-1:0] shadow_waiting,
-  input  logic [OPEN_DEPTH-1:0] live_waiting,
   input  logic [MAX_RUNS-1:0] overflow_waiting,
 
   output logic acc_valid,
@@ -536,7 +533,7 @@ module clu_strip_merge
   end
 
   // Hold when the close queue cannot be sure to take the row's records, or
-  // when a record still waiting in an entry would be overwritten
+  // when an overflow record still waiting in its slot would be overwritten
   logic too_many;
   logic conflict;
   logic hold;
@@ -603,49 +600,17 @@ module clu_strip_merge
   assign close_fit = |(close_below[D] & room_reach[D:0]);
   assign too_many = !close_fit || (row_overflows && |(hold_count & new_over));
 
-  // Storage of the entries taken
-  // A free entry that is taken moves a waiting record from its own register
-  // to its shadow copy, and a closing entry that is taken moves the record
-  // it closes. Either fails only while the shadow copy still holds a record
-  // in the accumulate cycle, unless the close queue sends that record in the
-  // same cycle. The queue's choice for the next cycle is ready early, but
-  // clo_ready is not, so both outcomes are formed and clo_ready selects.
-  //
-  // The exact positions come too late for the hold, so the rule takes a free
-  // entry by its free rank, every closing entry when the row has more new
-  // groups than free entries, and every new group of a row that overflows.
-  // The count of new groups is the last input to arrive, so for every count
-  // x we form from the registers whether a free entry ranked below x is
-  // stuck, and the count meets that vector in one AND-OR.
-  logic [D-1:0] stuck;
-  logic [D-1:0] free_stuck;
-  logic [RANK_W-1:0] free_exceeded;
-  logic [RANK_W-1:0] busy_idle;
-  logic [RANK_W-1:0] busy_ready;
-  logic closing_taken;
+  // Overflow slots taken
+  // A new group of a row that overflows may take its slot, which fails only
+  // while the slot still holds a record in the accumulate cycle that the
+  // close queue does not send in that cycle. The queue's choice for the next
+  // cycle is ready early, but clo_ready is not, so both outcomes are formed
+  // and clo_ready selects.
   logic stuck_idle;
   logic stuck_ready;
 
-  assign stuck = shadow_waiting & (closing | live_waiting);
-  assign free_stuck = free & shadow_waiting & live_waiting;
-
-  for (genvar x = 0; x < RANK_W; x++) begin : g_busy
-    logic [D-1:0] below_x;
-
-    for (genvar e = 0; e < D; e++) begin : g_entry
-      assign below_x[e] = |(RANK_W'(free_below[e]) & RANK_W'((1 << x) - 1));
-    end
-
-    assign busy_idle[x] = |(free_stuck & below_x);
-    assign busy_ready[x] = |(free_stuck & ~send_entry_next & below_x);
-    assign free_exceeded[x] = |(free_count & RANK_W'((1 << x) - 1));
-  end
-
-  assign closing_taken = |(hold_count & free_exceeded);
-  assign stuck_idle = |(hold_count & busy_idle) || (closing_taken && |(closing & stuck))
-                   || (row_overflows && |(new_group & overflow_waiting));
-  assign stuck_ready = |(hold_count & busy_ready) || (closing_taken && |(closing & stuck & ~send_entry_next))
-                    || (row_overflows && |(new_group & overflow_waiting & ~send_overflow_next));
+  assign stuck_idle = row_overflows && |(new_group & overflow_waiting);
+  assign stuck_ready = row_overflows && |(new_group & overflow_waiting & ~send_overflow_next);
 
   assign conflict = clo_ready ? stuck_ready : stuck_idle;
   assign hold = find_valid && (too_many || conflict || ((spill_row || !all_owned || long_class) && !copy_ready));
