@@ -19,9 +19,14 @@ verilator --binary --timing -j "${JOBS:-4}" --no-assert -Wno-fatal -Wno-lint -Wn
   || { tail -40 "$out/build.log"; exit 1; }
 "$out/obj/strip_tb" +rows=2000 +seed=1 > "$out/run.log" 2>&1 || true
 grep -m 3 '^ERROR' "$out/run.log" || true
-if grep -qx 'BENCH FAIL' "$out/run.log"; then
-  echo "$name: rejected as it must be"
-else
+
+# A case may name the error it must raise on a line "Expect: PATTERN"
+expect=$(sed -n 's/^Expect: //p' "$case_file")
+if ! grep -qx 'BENCH FAIL' "$out/run.log"; then
   echo "$name: not rejected"
   exit 1
+elif [ -n "$expect" ] && ! grep -q "^$expect" "$out/run.log"; then
+  echo "$name: rejected, but without the error '$expect'"
+  exit 1
 fi
+echo "$name: rejected as it must be"

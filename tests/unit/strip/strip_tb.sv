@@ -104,6 +104,7 @@ module strip_tb;
   bit model_long_chain;
 
   strip_record_t expected_records [$];
+  int records_modeled = 0;
   link_t expected_links [$];
 
   // Stimulus rows
@@ -112,6 +113,7 @@ module strip_tb;
     bit [C-1:0] hit;
     bit [C*TOT_W-1:0] tot;
     bit follows;
+    bit prompt;
   } row_t;
 
   row_t rows [$];
@@ -232,6 +234,7 @@ module strip_tb;
         rec = model_entry[e];
         rec.last_row = ROW_W'(model_prev_row);
         expected_records.push_back(rec);
+        records_modeled++;
       end
     end
 
@@ -290,6 +293,7 @@ module strip_tb;
           end
         end
         expected_records.push_back(rec);
+        records_modeled++;
       end
     end
 
@@ -420,12 +424,13 @@ module strip_tb;
     return tot;
   endfunction
 
-  function automatic void add_row(bit [C-1:0] hit, bit follows = 1'b0);
+  function automatic void add_row(bit [C-1:0] hit, bit follows = 1'b0, bit prompt = 1'b0);
     row_t r;
     r.row = next_row_number;
     r.hit = hit;
     r.tot = random_tot();
     r.follows = follows;
+    r.prompt = prompt;
     rows.push_back(r);
     next_row_number = (next_row_number + 1) % 1024;
   endfunction
@@ -589,6 +594,7 @@ module strip_tb;
   longint sent_cycle [$];
   bit sent_follows [$];
   bit sent_long_chain [$];
+  int sent_prompt_records [$];
   longint last_sent = -10;
   longint last_link = -10;
 
@@ -602,11 +608,14 @@ module strip_tb;
       slice_valid <= 1'b0;
     end else if (!slice_hold && rows.size() != 0 && ($urandom % 100) < valid_percent) begin
       row_t r;
+      int records_before;
       r = rows.pop_front();
+      records_before = records_modeled;
       model_row(r);
       sent_cycle.push_back(cycles);
       sent_follows.push_back(r.follows);
       sent_long_chain.push_back(model_long_chain);
+      sent_prompt_records.push_back(r.prompt ? records_before : -1);
       slice_valid <= 1'b1;
       slice_row <= ROW_W'(r.row);
       slice_hit <= r.hit;
@@ -628,9 +637,14 @@ module strip_tb;
   end
 
   // Monitor
+  int records_done = 0;
+  longint last_record_cycle = -10;
+
   always_ff @(posedge clk) begin
     if (rst_n && clo_valid) begin
       records_seen <= records_seen + 1;
+      records_done++;
+      last_record_cycle = cycles;
       if (expected_records.size() == 0) begin
         $display("ERROR unexpected record %h", clo_data);
         errors++;
@@ -662,14 +676,23 @@ module strip_tb;
     end
     // A row under the long-chain rule is applied in its second cycle at the
     // earliest. A row marked to follow meets no other hold rule, so it is
-    // applied in the next cycle, or in the one after under that rule.
+    // applied in the next cycle, or in the one after under that rule. A row
+    // marked prompt waits only for a slot or place of an earlier record, so
+    // its link word comes with the last record before its own.
     if (rst_n && link_valid) begin
       longint sent;
       bit follows;
       bit long_chain;
+      int prompt_records;
       sent = sent_cycle.size() != 0 ? sent_cycle.pop_front() : -1;
       follows = sent_follows.size() != 0 ? sent_follows.pop_front() : 1'b0;
       long_chain = sent_long_chain.size() != 0 ? sent_long_chain.pop_front() : 1'b0;
+      prompt_records = sent_prompt_records.size() != 0 ? sent_prompt_records.pop_front() : -1;
+      if (prompt_records >= 0 && records_done == prompt_records && last_record_cycle != cycles) begin
+        $display("ERROR row %0d applied %0d cycles after the last record before it left",
+                 link_row, cycles - last_record_cycle);
+        errors++;
+      end
       if (long_chain && cycles < last_link + 2) begin
         $display("ERROR row %0d applied in the cycle after the row before it, though it meets the long-chain rule",
                  link_row);
@@ -727,6 +750,87 @@ module strip_tb;
       $display("ERROR watchdog at %0d cycles", cycles);
       $display("BENCH FAIL");
       $finish;
+    end
+  end
+
+  // Record ring of the close queue
+  // Record k of the ring must go to place k modulo 16, the records of a row
+  // to consecutive places, and a record must still be in its place when it
+  // is sent. A place may be written again at the edge that ends the cycle
+  // in which its record is read, so that record must then be the next one
+  // on clo_data.
+  int ring_number [CLOSE_DEPTH];
+  int ring_written = 0;
+  int ring_sent = 0;
+  bit reuse_due = 1'b0;
+  int reuse_number;
+
+  initial foreach (ring_number[p]) ring_number[p] = -1;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      logic [CLOSE_DEPTH-1:0] write;
+      bit sent_now;
+      int start;
+      int runs;
+
+      sent_now = clo_valid && !clo_data[CLO_W-1];
+      if (sent_now) begin
+        int place;
+        place = -1;
+        foreach (ring_number[p]) if (ring_number[p] == ring_sent) place = p;
+        if (place >= 0) begin
+          ring_number[place] = -1;
+        end else if (!(reuse_due && reuse_number == ring_sent)) begin
+          $display("ERROR ring record %0d overwritten before it was sent", ring_sent);
+          errors++;
+        end
+        ring_sent++;
+      end
+      if (reuse_due && !(sent_now && reuse_number == ring_sent - 1)) begin
+        $display("ERROR ring record %0d overwritten in a cycle in which it was not sent", reuse_number);
+        errors++;
+      end
+      reuse_due = 1'b0;
+
+      write = dut.u_queue.ring_write;
+      start = -1;
+      runs = 0;
+      for (int p = 0; p < CLOSE_DEPTH; p++) begin
+        if (write[p] && !write[(p + CLOSE_DEPTH - 1) % CLOSE_DEPTH]) begin
+          start = p;
+          runs++;
+        end
+      end
+      if (write == '1) begin
+        start = ring_written % CLOSE_DEPTH;
+        runs = 1;
+      end
+      if (runs > 1) begin
+        $display("ERROR ring places %b written apart", write);
+        errors++;
+      end else if (runs == 1 && start != ring_written % CLOSE_DEPTH) begin
+        $display("ERROR ring record %0d written to place %0d, not %0d", ring_written, start,
+                 ring_written % CLOSE_DEPTH);
+        errors++;
+      end
+      for (int i = 0; i < CLOSE_DEPTH && runs != 0; i++) begin
+        int place;
+        place = (start + i) % CLOSE_DEPTH;
+        if (write[place]) begin
+          if (ring_number[place] >= 0) begin
+            if (ring_number[place] == ring_sent && !reuse_due) begin
+              reuse_due = 1'b1;
+              reuse_number = ring_sent;
+            end else begin
+              $display("ERROR ring place %0d written while its record %0d waits", place, ring_number[place]);
+              errors++;
+            end
+          end
+          ring_number[place] = ring_written;
+          ring_written++;
+        end
+      end
     end
   end
 
@@ -840,7 +944,7 @@ module strip_tb;
       hit = table_hit;
       hit[2] = 1'b1;
       hit[10] = 1'b1;
-      add_row(hit);
+      add_row(hit, 1'b0, pass == 0 && D == 10);
       add_row('0);
       run_until_empty(1000);
     end
@@ -948,6 +1052,53 @@ module strip_tb;
       add_row(hit);
     end
     rate_check("one entry closing and taken again in every row");
+
+    // Entry 0 is taken again twice while its first record waits behind four
+    // or five records of other entries
+    for (int closes = 4; closes <= 5; closes++) begin
+      rate_start();
+      for (int i = 0; i < 600; i++) begin
+        bit [C-1:0] hit;
+        hit = '0;
+        case (i % 10)
+          0: for (int k = 0; k <= closes; k++) hit[2+4*k] = 1'b1;
+          1: hit[2] = 1'b1;
+          3: hit[27] = 1'b1;
+          5: hit[30] = 1'b1;
+          default: ;
+        endcase
+        add_row(hit);
+      end
+      rate_check($sformatf("entry 0 taken again twice behind %0d records", closes));
+    end
+
+    // Six clusters close together, and then a new single-pixel cluster in
+    // each of the next twelve rows takes the free entries whose records
+    // still wait
+    rate_start();
+    for (int i = 0; i < 600; i++) begin
+      bit [C-1:0] hit;
+      hit = '0;
+      if (i % 20 == 0) hit = pixel_row(6);
+      else if (i % 20 <= 12) hit[i % 2 == 1 ? C - 1 : C - 3] = 1'b1;
+      add_row(hit);
+    end
+    rate_check("a cluster in each of twelve rows after six closes");
+
+    // Strip 1's side of the top's pair_closes workloads: five clusters close
+    // together, and a single pixel in column 0 then closes every second row
+    rate_start();
+    for (int i = 0; i < 600; i++) begin
+      bit [C-1:0] hit;
+      hit = '0;
+      if (i % 20 == 0) begin
+        for (int k = 0; k < 5; k++) hit[8+4*k] = 1'b1;
+      end else if (i % 2 == 1 && i % 20 <= 11) begin
+        hit[0] = 1'b1;
+      end
+      add_row(hit);
+    end
+    rate_check("five closes, then a pixel in column 0 every second row");
   endtask
 
   // With clo_ready low, P records wait, a row closes D - 1 clusters and the
