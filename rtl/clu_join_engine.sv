@@ -4,9 +4,9 @@
 // union and at most one grouped merge per strip is applied in one cycle. Its
 // union is held in the rename registers and reaches the stored tags at the
 // next edge, while the next row is applied. Other rows are first worked off
-// in extra cycles, one grouped merge per strip or one union per cycle. Closes
-// leave a ticket per strip, in record order, and the record path follows the
-// tickets to find the group of each record.
+// in extra cycles, one grouped merge per strip or one union per cycle. Every
+// close leaves a ticket item with its group in its strip's item store, in
+// record order, and the record path takes one item with each record.
 module clu_join_engine
   import clu_pkg::*;
 (
@@ -59,9 +59,11 @@ module clu_join_engine
   localparam int BOUNDS = STRIPS - 1;
   localparam int REFS = 4;
   localparam int SPARE_W = $clog2(STRIPS);
-  localparam int ITEM_DEPTH = 4;
-  localparam int ITEM_PTR_W = $clog2(ITEM_DEPTH);
-  localparam int ITEM_W = 2 * OPEN_DEPTH;
+  localparam int ITEM_SPAN = CLOSE_DEPTH + CAPTURE_DEPTH;
+  localparam int LEVELS = (ITEM_SPAN + OPEN_DEPTH - 1) / OPEN_DEPTH;
+  localparam int ITEMS = LEVELS * OPEN_DEPTH;
+  localparam int ITEM_COUNT_W = $clog2(ITEMS + 1);
+  localparam int RANK_W = $clog2(OPEN_DEPTH + 1);
 
   // Boundary reference slots, east side of strip k then west side of strip k+1
   localparam int REF_EAST = 0;
@@ -102,7 +104,7 @@ module clu_join_engine
   endfunction
 
   // Union renaming
-  // The stored tags and close tags take a union one cycle late, so that the
+  // The stored tags and ticket items take a union one cycle late, so that the
   // late union of a row never reaches the tag registers' inputs. Only the
   // tags that are written, and the completion check, read the renamed
   // groups. The decisions compare the stored groups, which keeps the rename
@@ -110,14 +112,10 @@ module clu_join_engine
   // the union takes them for two, finds a union, and waits one cycle for the
   // union job, after which the stored tags agree.
   group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] stored_tag;
-  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] stored_close;
-  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] stored_next;
   logic rename_pending;
   logic [GROUP_W-1:0] rename_from;
   logic [GROUP_W-1:0] rename_to;
   group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] tag;
-  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] close_tag;
-  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] close_next;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] tag_valid;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] gone;
 
@@ -133,8 +131,6 @@ module clu_join_engine
     for (int s = 0; s < STRIPS; s++) begin
       for (int e = 0; e < OPEN_DEPTH; e++) begin
         tag[s][e] = renamed(stored_tag[s][e], rename_pending, rename_from, rename_to);
-        close_tag[s][e] = renamed(stored_close[s][e], rename_pending, rename_from, rename_to);
-        close_next[s][e] = renamed(stored_next[s][e], rename_pending, rename_from, rename_to);
         tag_valid[s][e] = stored_tag[s][e].valid;
       end
       gone[s] = merged[s] | closed[s];
@@ -514,26 +510,6 @@ module clu_join_engine
     end
   end
 
-  // Walker over the ticket items, one record per take
-  // The head item is copied into registers that already hold its next record,
-  // so that a strip's ticket comes straight from flops.
-  logic [STRIPS-1:0][ITEM_DEPTH-1:0][ITEM_W-1:0] item_slot;
-  logic [STRIPS-1:0][ITEM_PTR_W-1:0] item_write_ptr;
-  logic [STRIPS-1:0][ITEM_PTR_W-1:0] item_read_ptr;
-  logic [STRIPS-1:0][ITEM_PTR_W:0] item_count;
-  logic [STRIPS-1:0][OPEN_DEPTH-1:0] remaining;
-  logic [STRIPS-1:0][OPEN_DEPTH-1:0] item_grouped;
-  logic [STRIPS-1:0][OPEN_DEPTH-1:0] record_hit;
-  logic [STRIPS-1:0] ticket_last;
-
-  always_comb begin
-    for (int s = 0; s < STRIPS; s++) begin
-      ticket_valid[s] = item_count[s] != '0;
-      ticket_grouped[s] = |(record_hit[s] & item_grouped[s]);
-      ticket_gid[s] = pick_tag(close_tag[s], record_hit[s]).gid;
-    end
-  end
-
   // Step 3 and 4: closes and the entries' new tags
   // Old tags follow the old fragment through the pairs, and closes take them.
   // Partial tags carry the grouped merges of an extra cycle.
@@ -542,9 +518,6 @@ module clu_join_engine
   group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] final_tag;
   group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] part_tag;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] grouped_close;
-  logic [STRIPS-1:0] item_room;
-  logic [STRIPS-1:0][OPEN_DEPTH-1:0] second_waiting;
-  logic [STRIPS-1:0] collide;
   logic [STRIPS-1:0] move_commit;
   logic full_union;
   logic partial_commit;
@@ -603,11 +576,8 @@ module clu_join_engine
         end
 
         grouped_close[s][e] = closed[s][e] && (tag_valid[s][e] || west_keep[e] || east_keep[e]);
-        second_waiting[s][e] = stored_next[s][e].valid;
       end
 
-      item_room[s] = !any_closed[s] || item_count[s] != (ITEM_PTR_W + 1)'(ITEM_DEPTH);
-      collide[s] = |(grouped_close[s] & second_waiting[s]);
     end
   end
 
@@ -618,7 +588,7 @@ module clu_join_engine
   assign heads_ready = &head_valid;
   assign full_union = any_union || merge_union;
   assign full_commit = heads_ready && !need_extra && (!full_union || job_free)
-                    && new_count <= spare_count && &item_room && !(|collide);
+                    && new_count <= spare_count;
   assign partial_commit = heads_ready && need_extra && (any_move ? (!merge_union || job_free) : job_free);
   assign partial_union = partial_commit && (!any_move || merge_union);
   assign union_commit = full_commit ? full_union : partial_union;
@@ -678,138 +648,173 @@ module clu_join_engine
     end
   end
 
-  // Close tags, two per entry, pending until the record has been taken
-  // The first one belongs to the entry's oldest record that has not been
-  // taken. A grouped entry can close again while that record is still on
-  // its way, and its new close tag then waits in the second place. A third
-  // grouped close of the entry holds the row (collide).
-  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] close_first;
-  group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] close_second;
+  // Ticket items, one per close
+  // Each strip keeps an item for every record of a close that has not been
+  // taken, which is at most the records of its close queue and its capture
+  // queue. Items take consecutive places in record order, and place q lies in
+  // bank q mod D at level q / D, so the closes of one row fill different
+  // banks and every bank is written at most once per row. The banks are
+  // written whenever the strip's head row has closes and only the pointers
+  // and live bits wait for the commit, which keeps full_commit off the item
+  // data. A head that is not valid still shows the last row, whose closes
+  // could overrun the live items, so it writes nothing.
+  typedef struct packed {
+    logic grouped;
+    logic [GROUP_W-1:0] gid;
+  } ticket_item_t;
 
-  always_comb begin
-    for (int s = 0; s < STRIPS; s++) begin
-      for (int e = 0; e < OPEN_DEPTH; e++) begin
-        close_first[s][e] = close_tag[s][e];
-        close_second[s][e] = close_next[s][e];
-        if (ticket_take[s] && ticket_grouped[s] && record_hit[s][e]) begin
-          close_first[s][e] = close_second[s][e];
-          close_second[s][e] = '0;
-        end
-        if (full_commit && grouped_close[s][e]) begin
-          if (close_first[s][e].valid) begin
-            close_second[s][e] = old_tag[s][e];
-          end else begin
-            close_first[s][e] = old_tag[s][e];
-          end
-        end
-      end
-    end
-  end
+  ticket_item_t [STRIPS-1:0][OPEN_DEPTH-1:0][LEVELS-1:0] item;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0][LEVELS-1:0] item_live;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0][LEVELS-1:0] item_write;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0][LEVELS-1:0] item_read;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0][LEVELS-1:0] item_busy;
+  logic [STRIPS-1:0][ITEM_COUNT_W-1:0] item_count;
+  logic [STRIPS-1:0][RANK_W-1:0] close_count;
+  logic rename_check;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      stored_close <= '0;
-      stored_next <= '0;
-    end else begin
-      stored_close <= close_first;
-      stored_next <= close_second;
-    end
-  end
-
-  // Ticket items, one per row and strip with closes
-  function automatic logic [OPEN_DEPTH-1:0] lowest(input logic [OPEN_DEPTH-1:0] bits);
-    return bits & (~bits + 1'b1);
-  endfunction
+  assign rename_check = rename_to == check_gid;
 
   for (genvar s = 0; s < STRIPS; s++) begin : g_item
-    logic item_push;
-    logic item_pop;
-    logic [OPEN_DEPTH-1:0] next_closed;
-    logic [OPEN_DEPTH-1:0] next_grouped;
-    logic [OPEN_DEPTH-1:0] rest;
+    logic [ENTRY_W-1:0] write_bank;
+    logic [LEVELS-1:0] write_level;
+    logic [OPEN_DEPTH-1:0] read_bank;
+    logic [LEVELS-1:0] read_level;
+    logic [OPEN_DEPTH-1:0][OPEN_DEPTH-1:0] select;
+    logic [OPEN_DEPTH-1:0] bank_write;
+    ticket_item_t [OPEN_DEPTH-1:0] bank_item;
+    logic [ENTRY_W:0] next_bank;
+    ticket_item_t head_item;
 
-    assign item_push = full_commit && any_closed[s];
-    assign item_pop = ticket_take[s] && ticket_last[s];
-
-    // A row with closes writes its item at the write pointer whenever there
-    // is room, and the pointer moves only on a commit. An item that is not
-    // committed lands in a free slot, which keeps the commit off the gates.
-    for (genvar i = 0; i < ITEM_DEPTH; i++) begin : g_slot
-      logic slot_clk;
-
-      clu_clock_gate u_gate (
-        .clk      (clk_core),
-        .enable   (any_closed[s] && item_room[s] && item_write_ptr[s] == ITEM_PTR_W'(i)),
-        .scan_en  (scan_en),
-        .gated_clk(slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) begin
-        item_slot[s][i] <= {closed[s], grouped_close[s]};
-      end
-    end
-
-    // The item after the head, or the one being pushed when there is none
+    // Bank of each close from its rank among the row's closes
     always_comb begin
-      if (item_count[s] > (ITEM_PTR_W + 1)'(1)) begin
-        {next_closed, next_grouped} = item_slot[s][item_read_ptr[s] + 1'b1];
-      end else begin
-        next_closed = closed[s];
-        next_grouped = grouped_close[s];
+      logic [RANK_W-1:0] rank;
+      logic [ENTRY_W:0] place;
+
+      rank = '0;
+      select = '0;
+      for (int e = 0; e < OPEN_DEPTH; e++) begin
+        place = (ENTRY_W + 1)'(rank) + (ENTRY_W + 1)'(write_bank);
+        if (place >= (ENTRY_W + 1)'(OPEN_DEPTH)) begin
+          place = place - (ENTRY_W + 1)'(OPEN_DEPTH);
+        end
+        for (int b = 0; b < OPEN_DEPTH; b++) begin
+          select[b][e] = closed[s][e] && place == (ENTRY_W + 1)'(b);
+        end
+        rank = rank + RANK_W'(closed[s][e]);
       end
-      rest = remaining[s] & ~record_hit[s];
+      close_count[s] = rank;
+      next_bank = (ENTRY_W + 1)'(write_bank) + (ENTRY_W + 1)'(rank);
     end
 
+    // Item of each bank, and its level: one past the write level for banks
+    // west of the write bank, since their place comes after the wrap
+    always_comb begin
+      for (int b = 0; b < OPEN_DEPTH; b++) begin
+        bank_write[b] = head_valid[s] && |select[b];
+        bank_item[b] = '0;
+        for (int e = 0; e < OPEN_DEPTH; e++) begin
+          bank_item[b].grouped |= select[b][e] && grouped_close[s][e];
+          bank_item[b].gid |= old_tag[s][e].gid & {GROUP_W{select[b][e]}};
+        end
+        for (int l = 0; l < LEVELS; l++) begin
+          item_write[s][b][l] = bank_write[b]
+                             && (b >= int'(write_bank) ? write_level[l] : write_level[(l + LEVELS - 1) % LEVELS]);
+          item_read[s][b][l] = read_bank[b] && read_level[l];
+        end
+      end
+    end
+
+    // Item storage
+    for (genvar b = 0; b < OPEN_DEPTH; b++) begin : g_bank
+      for (genvar l = 0; l < LEVELS; l++) begin : g_level
+        logic item_clk;
+        logic rename_hit;
+        ticket_item_t stored;
+
+        assign rename_hit = rename_pending && stored.gid == rename_from;
+
+        clu_clock_gate u_gate (
+          .clk      (clk_core),
+          .enable   (item_write[s][b][l] || rename_hit),
+          .scan_en  (scan_en),
+          .gated_clk(item_clk)
+        );
+
+        always_ff @(posedge item_clk) begin
+          if (item_write[s][b][l]) begin
+            stored <= bank_item[b];
+          end else begin
+            stored.gid <= rename_to;
+          end
+        end
+
+        assign item[s][b][l] = stored;
+        assign item_busy[s][b][l] = item_live[s][b][l] && stored.grouped
+                                 && (rename_hit ? rename_check : stored.gid == check_gid);
+      end
+    end
+
+    // Head item, renamed as the stored tags are
+    always_comb begin
+      head_item = '0;
+      for (int b = 0; b < OPEN_DEPTH; b++) begin
+        for (int l = 0; l < LEVELS; l++) begin
+          head_item |= item[s][b][l] & {($bits(ticket_item_t)){item_read[s][b][l]}};
+        end
+      end
+      ticket_valid[s] = item_count[s] != '0;
+      ticket_grouped[s] = head_item.grouped;
+      ticket_gid[s] = rename_pending && head_item.gid == rename_from ? rename_to : head_item.gid;
+    end
+
+    // Pointers, fill level and live bits
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
-        item_write_ptr[s] <= '0;
-        item_read_ptr[s] <= '0;
+        write_bank <= '0;
+        write_level <= LEVELS'(1);
+        read_bank <= OPEN_DEPTH'(1);
+        read_level <= LEVELS'(1);
         item_count[s] <= '0;
+        item_live[s] <= '0;
       end else begin
-        if (item_push) begin
-          item_write_ptr[s] <= item_write_ptr[s] + 1'b1;
+        if (full_commit) begin
+          if (next_bank >= (ENTRY_W + 1)'(OPEN_DEPTH)) begin
+            write_bank <= ENTRY_W'(next_bank - (ENTRY_W + 1)'(OPEN_DEPTH));
+            write_level <= {write_level[LEVELS-2:0], write_level[LEVELS-1]};
+          end else begin
+            write_bank <= ENTRY_W'(next_bank);
+          end
         end
-        if (item_pop) begin
-          item_read_ptr[s] <= item_read_ptr[s] + 1'b1;
+        if (ticket_take[s]) begin
+          read_bank <= {read_bank[OPEN_DEPTH-2:0], read_bank[OPEN_DEPTH-1]};
+          if (read_bank[OPEN_DEPTH-1]) begin
+            read_level <= {read_level[LEVELS-2:0], read_level[LEVELS-1]};
+          end
         end
-        item_count[s] <= item_count[s] + (ITEM_PTR_W + 1)'(item_push) - (ITEM_PTR_W + 1)'(item_pop);
-      end
-    end
-
-    always_ff @(posedge clk_core) begin
-      if (item_pop || item_count[s] == '0) begin
-        remaining[s] <= next_closed;
-        item_grouped[s] <= next_grouped;
-        record_hit[s] <= lowest(next_closed);
-        ticket_last[s] <= (next_closed & ~lowest(next_closed)) == '0;
-      end else if (ticket_take[s]) begin
-        remaining[s] <= rest;
-        record_hit[s] <= lowest(rest);
-        ticket_last[s] <= (rest & ~lowest(rest)) == '0;
+        item_count[s] <= item_count[s] + (full_commit ? ITEM_COUNT_W'(close_count[s]) : '0)
+                       - ITEM_COUNT_W'(ticket_take[s]);
+        item_live[s] <= (item_live[s] & ~(item_read[s] & {ITEMS{ticket_take[s]}}))
+                      | (item_write[s] & {ITEMS{full_commit}});
       end
     end
   end
 
   // Completion check
-  // A group is complete when no open entry and no pending close tag names it.
+  // A group is complete when no open entry and no live grouped item names it.
   // A union job is applied in the cycle after the union, while the stored
   // tags still name the dropped group, so the check reads the renamed tags.
   // The matches are ORed as one vector. Written as a sequential loop, they
   // were mapped by one of the ABC scripts as a chain through all the compares.
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] open_match;
-  logic [STRIPS-1:0][OPEN_DEPTH-1:0] close_match;
-  logic [STRIPS-1:0][OPEN_DEPTH-1:0] next_match;
 
   always_comb begin
     for (int s = 0; s < STRIPS; s++) begin
       for (int e = 0; e < OPEN_DEPTH; e++) begin
         open_match[s][e] = tag[s][e].valid && tag[s][e].gid == check_gid;
-        close_match[s][e] = close_tag[s][e].valid && close_tag[s][e].gid == check_gid;
-        next_match[s][e] = close_next[s][e].valid && close_next[s][e].gid == check_gid;
       end
     end
   end
 
-  assign check_busy = |{open_match, close_match, next_match};
+  assign check_busy = |{open_match, item_busy};
 
 endmodule

@@ -38,7 +38,8 @@ module clu_join_groups
 );
 
   localparam int STRIP_W = $clog2(STRIPS);
-  localparam int SPARES = STRIPS;
+  localparam int REFILL = STRIPS - 1;
+  localparam int SPARES = 2 * REFILL;
   localparam int HELD_W = $clog2(SPARES + 1);
   localparam int INPUTS = STRIPS;
   localparam int TOTAL_W = SUM_W + $clog2(INPUTS);
@@ -420,34 +421,84 @@ module clu_join_groups
 
   assign joined_valid = joined_count != '0;
 
-  // Spare groups for the engine, refilled with the lowest free group
-  // A row takes at most STRIPS - 1 spares, and one is refilled per cycle. We
-  // hold one more than a row can take, so that rows needing three new groups
-  // can follow every third row. The take comes late in the cycle, so the
-  // shifted lists for every take are formed first and the take only selects
-  // one.
-  logic [JOIN_GROUPS-1:0] refill_hit;
-  logic [GROUP_W-1:0] refill_gid;
-  logic refill;
+  // Spare groups for the engine
+  // A row takes at most REFILL spares, and a row two cycles later can take
+  // as many again. We hold twice that many, and the lowest REFILL free groups
+  // wait in candidate registers, which join the list at its tail whenever it
+  // holds REFILL or fewer. The take comes late in the cycle, so the lists for
+  // every take are formed first and the take only selects one.
+  localparam int BELOW_W = $clog2(REFILL + 1);
+
+  logic [REFILL-1:0][JOIN_GROUPS-1:0] candidate_hit;
+  logic [JOIN_GROUPS-1:0] candidate_taken;
+  logic [REFILL-1:0] candidate_next;
+  logic [REFILL-1:0][GROUP_W-1:0] candidate_next_gid;
+  logic [REFILL-1:0] candidate;
+  logic [REFILL-1:0][GROUP_W-1:0] candidate_gid;
+  logic [HELD_W-1:0] candidate_count;
+  logic append;
+  logic reload;
   logic [HELD_W-1:0] held;
   logic [HELD_W-1:0] held_next;
   logic [SPARES-1:0][GROUP_W-1:0] spare_list;
   logic [STRIPS-1:0][SPARES-1:0][GROUP_W-1:0] shifted;
 
+  // Lowest free groups by their count of free groups below
+  // The counts saturate at REFILL and are formed as a prefix tree, since a
+  // chain through all the groups would not fit the cycle.
+  function automatic logic [BELOW_W-1:0] saturated(input logic [BELOW_W-1:0] a, input logic [BELOW_W-1:0] b);
+    return 32'(a) + 32'(b) > REFILL ? BELOW_W'(REFILL) : a + b;
+  endfunction
+
   always_comb begin
-    refill_hit = free & (~free + 1'b1);
-    refill_gid = '0;
+    logic [JOIN_GROUPS-1:0][BELOW_W-1:0] upto;
+    logic [JOIN_GROUPS-1:0][BELOW_W-1:0] wider;
+
     for (int g = 0; g < JOIN_GROUPS; g++) begin
-      refill_gid |= GROUP_W'(g) & {GROUP_W{refill_hit[g]}};
+      upto[g] = BELOW_W'(free[g]);
     end
-    refill = free != '0 && held != HELD_W'(SPARES);
-    held_next = held - HELD_W'(spare_take) + HELD_W'(refill);
+    for (int span = 1; span < JOIN_GROUPS; span = span * 2) begin
+      wider = upto;
+      for (int g = span; g < JOIN_GROUPS; g++) begin
+        wider[g] = saturated(upto[g], upto[g-span]);
+      end
+      upto = wider;
+    end
+
+    candidate_hit = '0;
+    for (int g = 0; g < JOIN_GROUPS; g++) begin
+      for (int j = 0; j < REFILL; j++) begin
+        candidate_hit[j][g] = free[g] && (g == 0 ? j == 0 : upto[(g + JOIN_GROUPS - 1) % JOIN_GROUPS] == BELOW_W'(j));
+      end
+    end
+
+    candidate_taken = '0;
+    candidate_next_gid = '0;
+    for (int j = 0; j < REFILL; j++) begin
+      candidate_taken |= candidate_hit[j];
+      candidate_next[j] = |candidate_hit[j];
+      for (int g = 0; g < JOIN_GROUPS; g++) begin
+        candidate_next_gid[j] |= GROUP_W'(g) & {GROUP_W{candidate_hit[j][g]}};
+      end
+    end
+  end
+
+  always_comb begin
+    candidate_count = '0;
+    for (int j = 0; j < REFILL; j++) begin
+      candidate_count = candidate_count + HELD_W'(candidate[j]);
+    end
+    append = held <= HELD_W'(SPARES - REFILL);
+    reload = append || candidate == '0;
+    held_next = held - HELD_W'(spare_take) + (append ? candidate_count : '0);
 
     for (int n = 0; n < STRIPS; n++) begin
       for (int i = 0; i < SPARES; i++) begin
         shifted[n][i] = i + n < SPARES ? spare_list[(i + n) % SPARES] : '0;
-        if (refill && i + n == int'(held)) begin
-          shifted[n][i] = refill_gid;
+        for (int j = 0; j < REFILL; j++) begin
+          if (append && i + n == int'(held) + j) begin
+            shifted[n][i] = candidate_gid[j];
+          end
         end
       end
     end
@@ -458,9 +509,10 @@ module clu_join_groups
       free <= '1;
       held <= '0;
       spare_count <= '0;
+      candidate <= '0;
     end else begin
       for (int g = 0; g < JOIN_GROUPS; g++) begin
-        if (refill && refill_hit[g]) begin
+        if (reload && candidate_taken[g]) begin
           free[g] <= 1'b0;
         end else if ((complete && second_hot[g]) || (second_valid && second_job && second_drop_hot[g])) begin
           free[g] <= 1'b1;
@@ -468,11 +520,17 @@ module clu_join_groups
       end
       held <= held_next;
       spare_count <= held_next > HELD_W'(STRIPS - 1) ? STRIP_W'(STRIPS - 1) : STRIP_W'(held_next);
+      if (reload) begin
+        candidate <= candidate_next;
+      end
     end
   end
 
   always_ff @(posedge clk_core) begin
     spare_list <= shifted[spare_take];
+    if (reload) begin
+      candidate_gid <= candidate_next_gid;
+    end
   end
 
   assign spare_gid = spare_list[STRIPS-2:0];

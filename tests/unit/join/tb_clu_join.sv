@@ -815,6 +815,92 @@ module tb_clu_join;
     end
   end
 
+  // Ticket items
+  // The banks may write only places that hold no live item, each take must
+  // find a live head item, and the fill level must match the live bits.
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      for (int s = 0; s < STRIPS; s++) begin
+        if ((dut.u_engine.item_write[s] & dut.u_engine.item_live[s]) != '0) begin
+          errors++;
+          $display("ERROR strip %0d ticket item store overflow at cycle %0d", s, cycle);
+        end
+        if (dut.ticket_take[s] && (dut.u_engine.item_read[s] & dut.u_engine.item_live[s]) == '0) begin
+          errors++;
+          $display("ERROR strip %0d record taken without a live ticket item at cycle %0d", s, cycle);
+        end
+        if (int'(dut.u_engine.item_count[s]) != $countones(dut.u_engine.item_live[s])) begin
+          errors++;
+          $display("ERROR strip %0d ticket item count %0d against %0d live items at cycle %0d",
+                   s, dut.u_engine.item_count[s], $countones(dut.u_engine.item_live[s]), cycle);
+        end
+        if (int'(dut.u_engine.item_count[s]) > cov_items_max) cov_items_max = int'(dut.u_engine.item_count[s]);
+      end
+    end
+  end
+
+  // Spare groups
+  // Every held spare and candidate is a different group that is neither free
+  // nor holding a sum, and a spare that the engine takes is named by no open
+  // entry and no live ticket item.
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      int owner[int];
+      owner.delete();
+      for (int i = 0; i < int'(dut.u_groups.held); i++) begin
+        int g;
+        g = int'(dut.u_groups.spare_list[i]);
+        if (owner.exists(g)) begin
+          errors++;
+          $display("ERROR spare group %0d held twice at cycle %0d", g, cycle);
+        end
+        owner[g] = i;
+      end
+      for (int j = 0; j < STRIPS - 1; j++) begin
+        if (dut.u_groups.candidate[j]) begin
+          int g;
+          g = int'(dut.u_groups.candidate_gid[j]);
+          if (owner.exists(g)) begin
+            errors++;
+            $display("ERROR candidate group %0d also held as a spare at cycle %0d", g, cycle);
+          end
+          owner[g] = STRIPS + j;
+        end
+      end
+      foreach (owner[g]) begin
+        if (dut.u_groups.free[g] || !dut.u_groups.empty[g]) begin
+          errors++;
+          $display("ERROR spare group %0d is free or holds a sum at cycle %0d", g, cycle);
+        end
+      end
+      for (int i = 0; i < int'(dut.spare_take); i++) begin
+        int g;
+        g = int'(dut.spare_gid[i]);
+        if (i >= int'(dut.u_groups.held)) begin
+          errors++;
+          $display("ERROR spare %0d taken with %0d held at cycle %0d", i, dut.u_groups.held, cycle);
+        end
+        for (int s = 0; s < STRIPS; s++) begin
+          for (int e = 0; e < OPEN_DEPTH; e++) begin
+            if (dut.u_engine.stored_tag[s][e].valid && int'(dut.u_engine.stored_tag[s][e].gid) == g) begin
+              errors++;
+              $display("ERROR spare group %0d taken while strip %0d entry %0d holds it at cycle %0d", g, s, e, cycle);
+            end
+          end
+          for (int b = 0; b < OPEN_DEPTH; b++) begin
+            for (int l = 0; l < dut.u_engine.LEVELS; l++) begin
+              if (dut.u_engine.item_live[s][b][l] && dut.u_engine.item[s][b][l].grouped
+                  && int'(dut.u_engine.item[s][b][l].gid) == g) begin
+                errors++;
+                $display("ERROR spare group %0d taken while a ticket item of strip %0d names it at cycle %0d", g, s, cycle);
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
   // Rate and latency probes
   int record_cycles;
   int first_record_cycle;
@@ -827,8 +913,8 @@ module tb_clu_join;
   int cov_partial_move;
   int cov_wait_job;
   int cov_wait_spare;
-  int cov_wait_item;
-  int cov_wait_collide;
+  int cov_wait_other;
+  int cov_items_max;
   int cov_link;
   int cov_new2;
   int cov_reuse_ref;
@@ -844,8 +930,7 @@ module tb_clu_join;
         else if (dut.u_engine.partial_commit) cov_partial_move++;
         else if (dut.u_engine.any_union && !dut.u_engine.job_free) cov_wait_job++;
         else if (dut.u_engine.new_count > dut.u_engine.spare_count) cov_wait_spare++;
-        else if (!(&dut.u_engine.item_room)) cov_wait_item++;
-        else cov_wait_collide++;
+        else cov_wait_other++;
       end else begin
         if (dut.u_engine.any_union) cov_union_rows++;
         if (dut.u_engine.link != 0) cov_link++;
@@ -940,12 +1025,12 @@ module tb_clu_join;
       end
     end
     $display("engine cycles %0d, cycles without retire %0d", engine_busy_cycles, extra_cycles);
-    $display("  extra: multi union %0d, multi move %0d, wait job %0d, spare %0d, item %0d, collide %0d",
-             cov_partial_union, cov_partial_move, cov_wait_job, cov_wait_spare, cov_wait_item, cov_wait_collide);
+    $display("  extra: multi union %0d, multi move %0d, wait job %0d, spare %0d, other %0d",
+             cov_partial_union, cov_partial_move, cov_wait_job, cov_wait_spare, cov_wait_other);
     $display("  rows with one union %0d, chained components %0d, two or more new groups %0d",
              cov_union_rows, cov_link, cov_new2);
-    $display("  reused entry as current owner %0d, closing prev holder %0d, four-strip clusters %0d, groups held max %0d",
-             cov_reuse_ref, cov_closing_prev, stat_four_strips, cov_groups_max);
+    $display("  reused entry as current owner %0d, closing prev holder %0d, four-strip clusters %0d, groups held max %0d, items max %0d",
+             cov_reuse_ref, cov_closing_prev, stat_four_strips, cov_groups_max, cov_items_max);
     $display("  credit stalls %0d %0d %0d %0d, records sent %0d %0d %0d %0d, pass-through latency %0d..%0d",
              credit_stalls[0], credit_stalls[1], credit_stalls[2], credit_stalls[3],
              sent_cycles[0], sent_cycles[1], sent_cycles[2], sent_cycles[3], latency_min, latency_max);
