@@ -392,8 +392,9 @@ applies the row's events in this order:
    pair joins the groups of its two entries, forming a new group if neither
    has one.
 3. Closes. A closed entry that belongs to a group leaves the group's open
-   members and joins its pending records. A ticket with the group number is
-   queued for the strip, in record order.
+   members and joins its pending records. Every close queues a ticket item
+   for the strip, in record order, which carries the group number when the
+   entry belongs to a group.
 4. Allocations. An entry allocated in this row starts without a group,
    unless a pair of step 2 named it as a current-row owner.
 
@@ -428,17 +429,24 @@ another union or names both groups of the first one, in which case it
 waits one cycle. Rows with a union can therefore follow each other every
 second cycle.
 
-Each open entry keeps the groups of its two oldest grouped closes whose
-records have not yet been taken. A row that closes a grouped entry a third
-time before the first of those records has been taken waits until it has.
-The boundary merge keeps four spare groups and refills one per cycle, and a
-row takes at most three.
+A strip's ticket items stay until their records are taken. They are held
+in ``OPEN_DEPTH`` banks of ``ceil((CLOSE_DEPTH + CAPTURE_DEPTH) / OPEN_DEPTH)``
+places (30 places at a depth of 10 and 32 at 16), and consecutive items go
+to consecutive banks, so the closes of one row never share a bank. Since
+there is a place for every record that the strip's close queue and its
+capture queue can hold, the closes of a row never hold it, even when an
+entry closes again and again while its earlier records wait.
+
+A row takes at most three new groups, one for each boundary. The group
+accumulators keep six spare groups, and the three lowest free groups wait
+in candidate registers. The candidates join the spares in every cycle that
+starts with three or fewer spares, so a row can take three new groups in
+every cycle as long as free groups remain.
 
 Rows queue in the link queues while the boundary merge waits, and
 ``row_stall`` rises only when ``LINK_DEPTH`` rows are outstanding. At one
 row per cycle the boundary merge keeps up with a joined pair closed by
-every row and a union every third row, but the rules above hold rows that
-the testbench's ``full_rate`` run lists as misses.
+every row and a union every third row.
 
 Lanes and arbiter
 -----------------
