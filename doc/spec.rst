@@ -418,15 +418,21 @@ free, and the one that frees next holds only pending records, which arrive
 without waiting for the boundary merge. A group is therefore never split,
 and the split flag and the ``SPLITS`` counter stay 0.
 
-The boundary merge applies a row in one cycle when the row needs at most
-one union of existing groups and each strip has at most one merged-away
-entry that carries a group. Each further union, and each further such entry
-in the strip that has the most, takes one more cycle. The first stage takes
-a union in the cycle after its row, together with the staged records of
-both groups, and the stored group numbers are renamed in that cycle too. The next row is applied in the same cycle unless it needs
-another union or names both groups of the first one, in which case it
-waits one cycle. Rows with a union can therefore follow each other every
-second cycle.
+The boundary merge applies a row in one cycle when its merges inside the
+strips and its boundary pairs need at most one union of existing groups,
+however many merged-away entries carry a group. For example, a run that
+merges three fragments of a strip, two of them in group A and one in group
+B, needs one union. A row that needs more unions takes extra cycles, each of
+which moves at most one merged-away entry with a group per strip and applies
+at most one union.
+
+A union is queued as a job for the group accumulators, which have two job
+places. The stored group numbers are renamed in the cycle after the union,
+and a row applied in that cycle already counts the two groups as one, so
+rows with one union each can follow each other in every cycle. The first
+stage takes the oldest job, together with the staged records of both its
+groups, as soon as the joined queue has room. A row with a union waits only
+while both job places are taken.
 
 Each open entry keeps the groups of its two oldest grouped closes whose
 records have not yet been taken. A row that closes a grouped entry a third

@@ -1,12 +1,12 @@
 // Row engine of the boundary merge. It takes one row from the link queue heads
 // and updates the group tag of every open entry: merges inside the strips,
 // then the boundary pairs, then closes and allocations. A row with at most one
-// union and at most one grouped merge per strip is applied in one cycle. Its
-// union is held in the rename registers and reaches the stored tags at the
-// next edge, while the next row is applied. Other rows are first worked off
-// in extra cycles, one grouped merge per strip or one union per cycle. Closes
-// leave a ticket per strip, in record order, and the record path follows the
-// tickets to find the group of each record.
+// union of existing groups is applied in one cycle, whatever its grouped
+// merges. Its union is held in the rename registers and reaches the stored
+// tags at the next edge, while the next row is applied. Other rows are first
+// worked off in extra cycles, one grouped merge per strip or one union per
+// cycle. Closes leave a ticket per strip, in record order, and the record path
+// follows the tickets to find the group of each record.
 module clu_join_engine
   import clu_pkg::*;
 (
@@ -105,10 +105,11 @@ module clu_join_engine
   // The stored tags and close tags take a union one cycle late, so that the
   // late union of a row never reaches the tag registers' inputs. Only the
   // tags that are written, and the completion check, read the renamed
-  // groups. The decisions compare the stored groups, which keeps the rename
-  // compares out of the commit. A row in that cycle that sees both groups of
-  // the union takes them for two, finds a union, and waits one cycle for the
-  // union job, after which the stored tags agree.
+  // groups. The decisions compare the stored groups, and each stored tag
+  // carries two flags, taken from registers only, that say whether it names
+  // the dropped or the kept group of the pending rename. Two tags are the
+  // same group when their stored groups agree or the rename joins them, so
+  // a row right after a union sees its groups as they are after the union.
   group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] stored_tag;
   group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] stored_close;
   group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] stored_next;
@@ -129,6 +130,44 @@ module clu_join_engine
     end
   endfunction
 
+  typedef struct packed {
+    logic valid;
+    logic dropped;
+    logic kept;
+    logic [GROUP_W-1:0] gid;
+  } group_view_t;
+
+  function automatic logic same_group(input group_view_t a, input group_view_t b);
+    return a.gid == b.gid || (a.dropped && b.kept) || (a.kept && b.dropped);
+  endfunction
+
+  function automatic group_view_t pick_view(input group_view_t [OPEN_DEPTH-1:0] views,
+                                            input logic [OPEN_DEPTH-1:0] hit);
+    group_view_t picked;
+    picked = '0;
+    for (int e = 0; e < OPEN_DEPTH; e++) begin
+      picked |= views[e] & {($bits(group_view_t)){hit[e]}};
+    end
+    return picked;
+  endfunction
+
+  function automatic logic [OPEN_DEPTH-1:0] lowest_entry(input logic [OPEN_DEPTH-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
+
+  group_view_t [STRIPS-1:0][OPEN_DEPTH-1:0] view;
+
+  always_comb begin
+    for (int s = 0; s < STRIPS; s++) begin
+      for (int e = 0; e < OPEN_DEPTH; e++) begin
+        view[s][e].valid = stored_tag[s][e].valid;
+        view[s][e].dropped = rename_pending && stored_tag[s][e].gid == rename_from;
+        view[s][e].kept = rename_pending && stored_tag[s][e].gid == rename_to;
+        view[s][e].gid = stored_tag[s][e].gid;
+      end
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < STRIPS; s++) begin
       for (int e = 0; e < OPEN_DEPTH; e++) begin
@@ -141,17 +180,32 @@ module clu_join_engine
     end
   end
 
+  // Group compares between the entries of each strip
+  // Every pair of stored tags in a strip is compared at the start of the
+  // cycle, so that the merge decisions below only select compare results by
+  // the head's entry masks.
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0][OPEN_DEPTH-1:0] same_entry;
+
+  always_comb begin
+    for (int s = 0; s < STRIPS; s++) begin
+      for (int e = 0; e < OPEN_DEPTH; e++) begin
+        same_entry[s][e][e] = view[s][e].valid;
+        for (int f = 0; f < e; f++) begin
+          same_entry[s][e][f] = view[s][e].valid && view[s][f].valid && same_group(view[s][e], view[s][f]);
+          same_entry[s][f][e] = same_entry[s][e][f];
+        end
+      end
+    end
+  end
+
   // Step 1: grouped merges inside each strip
-  // The one-cycle path takes the lowest grouped merge of every strip, and a
-  // strip with two or more leaves it. Each extra cycle then moves the lowest
-  // grouped merge of every strip, and at most one of these moves may be a
-  // union. The union test is made for every entry and its own target, and
-  // the lowest grouped merge selects one.
+  // Each extra cycle moves the lowest grouped merge of every strip, and at
+  // most one of these moves may be a union. The union test is made for every
+  // entry and its own target, and the lowest grouped merge selects one.
   group_tag_t [STRIPS-1:0][OPEN_DEPTH-1:0] target_tag;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] merge_unites;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] grouped_merge;
   logic [STRIPS-1:0] move_any;
-  logic [STRIPS-1:0] move_several;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] low_merge;
   logic [STRIPS-1:0][OPEN_DEPTH-1:0] low_target_hit;
   logic [STRIPS-1:0] low_union;
@@ -168,10 +222,9 @@ module clu_join_engine
       grouped_merge[s] = merged[s] & tag_valid[s];
       move_any[s] = |grouped_merge[s];
       low_merge[s] = grouped_merge[s] & (~grouped_merge[s] + 1'b1);
-      move_several[s] = (grouped_merge[s] & ~low_merge[s]) != '0;
       for (int e = 0; e < OPEN_DEPTH; e++) begin
         target_tag[s][e] = pick_tag(stored_tag[s], decode(1'b1, target[s][e]));
-        merge_unites[s][e] = target_tag[s][e].valid && target_tag[s][e].gid != stored_tag[s][e].gid;
+        merge_unites[s][e] = target_tag[s][e].valid && !(|(decode(1'b1, target[s][e]) & same_entry[s][e]));
       end
       low_source_gid[s] = pick_tag(tag[s], low_merge[s]).gid;
       low_target_hit[s] = decode(move_any[s], pick_target(target[s], low_merge[s]));
@@ -186,55 +239,110 @@ module clu_join_engine
     low_keep = '0;
     low_drop = '0;
     for (int s = 0; s < STRIPS; s++) begin
-      low_keep |= low_target_tag[s].gid & {GROUP_W{low_chosen[s]}};
+      low_keep |= low_moved_tag[s].gid & {GROUP_W{low_chosen[s]}};
       low_drop |= low_source_gid[s] & {GROUP_W{low_chosen[s]}};
+    end
+  end
+
+  // Merge classes of the one-cycle path
+  // A class is a merge target with the entries merged into it. Its
+  // representative is the target when that has a group, or else the lowest
+  // grouped entry merged into it, and every other grouped member is tested
+  // against the representative. A strip's first member that differs names
+  // the strip's union, and the strip needs more than one union when any
+  // differing member or its representative lies outside that pair.
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0][OPEN_DEPTH-1:0] target_hot;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0][OPEN_DEPTH-1:0] representative;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0][OPEN_DEPTH-1:0] member_hot;
+  logic [STRIPS-1:0][OPEN_DEPTH-1:0] member_differs;
+  logic [STRIPS-1:0] strip_union;
+  logic [STRIPS-1:0] strip_several;
+  group_view_t [STRIPS-1:0] strip_keep_view;
+  group_view_t [STRIPS-1:0] strip_drop_view;
+  logic [STRIPS-1:0][GROUP_W-1:0] strip_keep;
+  logic [STRIPS-1:0][GROUP_W-1:0] strip_drop;
+
+  always_comb begin
+    for (int s = 0; s < STRIPS; s++) begin
+      logic [OPEN_DEPTH-1:0] first_member;
+      logic [OPEN_DEPTH-1:0] first_representative;
+      logic [OPEN_DEPTH-1:0] in_pair;
+
+      for (int m = 0; m < OPEN_DEPTH; m++) begin
+        logic [OPEN_DEPTH-1:0] lower_members;
+
+        target_hot[s][m] = decode(1'b1, target[s][m]);
+        lower_members = '0;
+        for (int n = 0; n < m; n++) begin
+          lower_members[n] = grouped_merge[s][n] && target[s][n] == target[s][m];
+        end
+        representative[s][m] = |(target_hot[s][m] & tag_valid[s]) ? target_hot[s][m] : lowest_entry(lower_members);
+        member_differs[s][m] = grouped_merge[s][m] && |(representative[s][m] & ~same_entry[s][m]);
+      end
+
+      // Grouped members of each target, for the target's moved group
+      for (int t = 0; t < OPEN_DEPTH; t++) begin
+        logic [OPEN_DEPTH-1:0] members;
+
+        for (int m = 0; m < OPEN_DEPTH; m++) begin
+          members[m] = grouped_merge[s][m] && target_hot[s][m][t];
+        end
+        member_hot[s][t] = lowest_entry(members);
+      end
+
+      first_member = lowest_entry(member_differs[s]);
+      first_representative = '0;
+      for (int m = 0; m < OPEN_DEPTH; m++) begin
+        first_representative |= representative[s][m] & {OPEN_DEPTH{first_member[m]}};
+      end
+      for (int x = 0; x < OPEN_DEPTH; x++) begin
+        in_pair[x] = |(same_entry[s][x] & (first_member | first_representative));
+      end
+      strip_several[s] = 1'b0;
+      for (int m = 0; m < OPEN_DEPTH; m++) begin
+        if (member_differs[s][m] && !(in_pair[m] && |(representative[s][m] & in_pair))) begin
+          strip_several[s] = 1'b1;
+        end
+      end
+
+      strip_union[s] = |member_differs[s];
+      strip_keep_view[s] = pick_view(view[s], first_representative);
+      strip_drop_view[s] = pick_view(view[s], first_member);
+      strip_keep[s] = pick_tag(tag[s], first_representative).gid;
+      strip_drop[s] = pick_tag(tag[s], first_member).gid;
     end
   end
 
   // Step 2: boundary references and pairs
   // A current-row reference to an entry that closed or merged away in this
   // row names the entry's new fragment, which has no group yet. A reference
-  // to a merge target without a group reads the group moved into it. The
-  // one-cycle path has at most one grouped merge per strip, so the moved
-  // group is the strip's only one. Each boundary finds its first group (base)
-  // and at most one other group to unite with.
-  logic [STRIPS-1:0][GROUP_W-1:0] moved_stored;
-  logic [STRIPS-1:0][GROUP_W-1:0] moved_gid;
-
-  always_comb begin
-    for (int s = 0; s < STRIPS; s++) begin
-      moved_stored[s] = '0;
-      moved_gid[s] = '0;
-      for (int e = 0; e < OPEN_DEPTH; e++) begin
-        moved_stored[s] |= stored_tag[s][e].gid & {GROUP_W{grouped_merge[s][e]}};
-        moved_gid[s] |= tag[s][e].gid & {GROUP_W{grouped_merge[s][e]}};
-      end
-    end
-  end
+  // to a merge target without a group reads the group moved into it, which
+  // is that of the lowest grouped entry merged into it. Each boundary finds
+  // its first group (base) and at most one other group to unite with.
 
   // Reference tags, stored for the decisions and renamed for the writes
   typedef struct packed {
-    group_tag_t stored;
+    group_view_t stored;
     group_tag_t value;
   } reference_t;
 
   function automatic reference_t read_ref(input logic reused,
-                                          input group_tag_t [OPEN_DEPTH-1:0] stored,
+                                          input group_view_t [OPEN_DEPTH-1:0] stored,
                                           input group_tag_t [OPEN_DEPTH-1:0] value,
                                           input logic [OPEN_DEPTH-1:0] grouped,
-                                          input logic [GROUP_W-1:0] moved_from_store,
-                                          input logic [GROUP_W-1:0] moved_value,
                                           input logic [OPEN_DEPTH-1:0] hit,
                                           input logic [OPEN_DEPTH-1:0] into);
     reference_t found;
-    group_tag_t own;
+    group_view_t own;
+    logic [OPEN_DEPTH-1:0] moved_hit;
 
-    own = pick_tag(stored, hit);
+    own = pick_view(stored, hit);
+    moved_hit = lowest_entry(into & grouped);
     if (reused) begin
       found = '0;
-    end else if (!own.valid && |(into & grouped)) begin
-      found.stored = {1'b1, moved_from_store};
-      found.value = {1'b1, moved_value};
+    end else if (!own.valid && moved_hit != '0) begin
+      found.stored = pick_view(stored, moved_hit);
+      found.value = pick_tag(value, moved_hit);
     end else begin
       found.stored = own;
       found.value = pick_tag(value, hit);
@@ -242,7 +350,7 @@ module clu_join_engine
     return found;
   endfunction
 
-  group_tag_t [BOUNDS-1:0][REFS-1:0] ref_tag;
+  group_view_t [BOUNDS-1:0][REFS-1:0] ref_tag;
   group_tag_t [BOUNDS-1:0][REFS-1:0] ref_value;
   logic [BOUNDS-1:0][REFS-1:0] ref_active;
   logic [BOUNDS-1:0][REFS-1:0] ref_differs;
@@ -260,14 +368,12 @@ module clu_join_engine
       logic [REFS-1:0][REFS-1:0] same;
       reference_t [REFS-1:0] found;
 
-      found[REF_EAST] = read_ref(east_reused[k], stored_tag[k], tag[k], grouped_merge[k],
-                                 moved_stored[k], moved_gid[k], east_current[k], east_into[k]);
-      found[REF_EAST_PREV] = read_ref(1'b0, stored_tag[k], tag[k], grouped_merge[k],
-                                      moved_stored[k], moved_gid[k], east_old[k], east_old_into[k]);
-      found[REF_WEST] = read_ref(west_reused[k+1], stored_tag[k+1], tag[k+1], grouped_merge[k+1],
-                                 moved_stored[k+1], moved_gid[k+1], west_current[k+1], west_into[k+1]);
-      found[REF_WEST_PREV] = read_ref(1'b0, stored_tag[k+1], tag[k+1], grouped_merge[k+1],
-                                      moved_stored[k+1], moved_gid[k+1], west_old[k+1], west_old_into[k+1]);
+      found[REF_EAST] = read_ref(east_reused[k], view[k], tag[k], grouped_merge[k], east_current[k], east_into[k]);
+      found[REF_EAST_PREV] = read_ref(1'b0, view[k], tag[k], grouped_merge[k], east_old[k], east_old_into[k]);
+      found[REF_WEST] = read_ref(west_reused[k+1], view[k+1], tag[k+1], grouped_merge[k+1],
+                                 west_current[k+1], west_into[k+1]);
+      found[REF_WEST_PREV] = read_ref(1'b0, view[k+1], tag[k+1], grouped_merge[k+1],
+                                      west_old[k+1], west_old_into[k+1]);
       for (int r = 0; r < REFS; r++) begin
         ref_tag[k][r] = found[r].stored;
         ref_value[k][r] = found[r].value;
@@ -283,7 +389,7 @@ module clu_join_engine
       for (int r = 0; r < REFS; r++) begin
         ref_valid[r] = ref_active[k][r] && ref_tag[k][r].valid;
         for (int q = 0; q < REFS; q++) begin
-          same[r][q] = ref_tag[k][r].gid == ref_tag[k][q].gid;
+          same[r][q] = same_group(ref_tag[k][r], ref_tag[k][q]);
         end
       end
       base_hit[k] = ref_valid & (~ref_valid + 1'b1);
@@ -322,7 +428,7 @@ module clu_join_engine
       for (int k = j + 1; k < BOUNDS; k++) begin
         for (int r = 0; r < REFS; r++) begin
           for (int q = 0; q < REFS; q++) begin
-            if (base_hit[j][r] && base_hit[k][q] && ref_tag[j][r].gid == ref_tag[k][q].gid) begin
+            if (base_hit[j][r] && base_hit[k][q] && same_group(ref_tag[j][r], ref_tag[k][q])) begin
               base_same[j][k] = 1'b1;
             end
           end
@@ -430,11 +536,18 @@ module clu_join_engine
   // entry's group on another member. A boundary candidate is the same union
   // when every group that its boundaries see is one of the merge's two, which
   // is tested on the references so that the test runs beside the candidate
-  // select. The union of the row is then the merge union.
+  // select. The union of the row is then the merge union, and the merge
+  // unions of other strips must name the same two groups.
   logic merge_union;
+  logic move_union;
   logic merge_several;
-  logic [GROUP_W-1:0] merge_keep;
-  logic [GROUP_W-1:0] merge_drop;
+  logic [STRIPS-1:0] merge_chosen;
+  logic [STRIPS-1:0] strip_in_merge;
+  group_view_t merge_keep;
+  group_view_t merge_drop;
+  logic [GROUP_W-1:0] merge_keep_gid;
+  logic [GROUP_W-1:0] merge_drop_gid;
+  logic [JOIN_GROUPS-1:0] merge_drop_hot;
   logic [BOUNDS-1:0] seen_in_merge;
   logic [CANDIDATES-1:0] cand_same;
   logic need_extra;
@@ -442,20 +555,33 @@ module clu_join_engine
   logic [GROUP_W-1:0] union_drop;
 
   always_comb begin
-    merge_union = |low_union;
-    merge_several = (low_union & ~low_chosen) != '0;
+    move_union = |low_union;
+    merge_union = |strip_union;
+    merge_chosen = strip_union & (~strip_union + 1'b1);
     merge_keep = '0;
     merge_drop = '0;
+    merge_keep_gid = '0;
+    merge_drop_gid = '0;
+    merge_drop_hot = merge_chosen == '0 ? group_hot('0) : '0;
     for (int s = 0; s < STRIPS; s++) begin
-      merge_keep |= low_target_tag[s].gid & {GROUP_W{low_union[s]}};
-      merge_drop |= moved_stored[s] & {GROUP_W{low_union[s]}};
+      merge_keep |= strip_keep_view[s] & {($bits(group_view_t)){merge_chosen[s]}};
+      merge_drop |= strip_drop_view[s] & {($bits(group_view_t)){merge_chosen[s]}};
+      merge_keep_gid |= strip_keep[s] & {GROUP_W{merge_chosen[s]}};
+      merge_drop_gid |= strip_drop[s] & {GROUP_W{merge_chosen[s]}};
+      merge_drop_hot |= group_hot(strip_drop[s]) & {JOIN_GROUPS{merge_chosen[s]}};
     end
+
+    for (int s = 0; s < STRIPS; s++) begin
+      strip_in_merge[s] = (same_group(strip_keep_view[s], merge_keep) || same_group(strip_keep_view[s], merge_drop))
+                       && (same_group(strip_drop_view[s], merge_keep) || same_group(strip_drop_view[s], merge_drop));
+    end
+    merge_several = |strip_several || |(strip_union & ~merge_chosen & ~strip_in_merge);
 
     for (int k = 0; k < BOUNDS; k++) begin
       seen_in_merge[k] = 1'b1;
       for (int r = 0; r < REFS; r++) begin
         if (ref_active[k][r] && ref_tag[k][r].valid
-            && ref_tag[k][r].gid != merge_keep && ref_tag[k][r].gid != merge_drop) begin
+            && !same_group(ref_tag[k][r], merge_keep) && !same_group(ref_tag[k][r], merge_drop)) begin
           seen_in_merge[k] = 1'b0;
         end
       end
@@ -470,10 +596,19 @@ module clu_join_engine
       end
     end
 
-    need_extra = |move_several || several_unions || merge_several
-              || (merge_union && |(cand_valid & ~cand_same));
-    union_keep = merge_union ? low_keep : keep;
-    union_drop = merge_union ? low_drop : drop;
+    need_extra = several_unions || merge_several || (merge_union && |(cand_valid & ~cand_same));
+
+    // An extra cycle with a grouped move unites only by that move
+    if (need_extra && any_move) begin
+      union_keep = low_keep;
+      union_drop = low_drop;
+    end else if (!need_extra && merge_union) begin
+      union_keep = merge_keep_gid;
+      union_drop = merge_drop_gid;
+    end else begin
+      union_keep = keep;
+      union_drop = drop;
+    end
   end
 
   // The early compares must agree with direct compares of the selected tags
@@ -492,15 +627,15 @@ module clu_join_engine
         end
       end
       for (int s = 0; s < STRIPS; s++) begin
-        assert (rename_pending || low_union[s] == (move_any[s] && pick_tag(tag[s], low_target_hit[s]).valid
-                                                   && pick_tag(tag[s], low_target_hit[s]).gid != low_source_gid[s]));
+        assert (low_union[s] == (move_any[s] && pick_tag(tag[s], low_target_hit[s]).valid
+                                 && pick_tag(tag[s], low_target_hit[s]).gid != low_source_gid[s]));
         assert (low_target_tag[s] == pick_tag(stored_tag[s], low_target_hit[s]));
       end
       assert (job_drop_hot == group_hot(job_drop));
-      assert (!rename_pending || !job_free);
+      assert (!job_push || job_keep != job_drop);
       for (int k = 1; k < BOUNDS; k++) begin
-        assert (rename_pending || cand_valid[BOUNDS + k - 1] == (link[k] && forward_base[k-1].valid && local_base[k].valid
-                                                                 && forward_base[k-1].gid != local_base[k].gid));
+        assert (cand_valid[BOUNDS + k - 1] == (link[k] && forward_base[k-1].valid && local_base[k].valid
+                                               && forward_base[k-1].gid != local_base[k].gid));
       end
     end
   end
@@ -570,10 +705,8 @@ module clu_join_engine
       for (int e = 0; e < OPEN_DEPTH; e++) begin
         if (tag[s][e].valid) begin
           moved_tag[s][e] = tag[s][e];
-        end else if (low_target_hit[s][e]) begin
-          moved_tag[s][e] = {1'b1, low_source_gid[s]};
         end else begin
-          moved_tag[s][e] = '0;
+          moved_tag[s][e] = pick_tag(tag[s], member_hot[s][e]);
         end
 
         if (west_keep[e]) begin
@@ -619,8 +752,8 @@ module clu_join_engine
   assign full_union = any_union || merge_union;
   assign full_commit = heads_ready && !need_extra && (!full_union || job_free)
                     && new_count <= spare_count && &item_room && !(|collide);
-  assign partial_commit = heads_ready && need_extra && (any_move ? (!merge_union || job_free) : job_free);
-  assign partial_union = partial_commit && (!any_move || merge_union);
+  assign partial_commit = heads_ready && need_extra && (any_move ? (!move_union || job_free) : job_free);
+  assign partial_union = partial_commit && (!any_move || move_union);
   assign union_commit = full_commit ? full_union : partial_union;
 
   always_comb begin
@@ -653,7 +786,15 @@ module clu_join_engine
     end
   end
 
-  assign job_drop_hot = merge_union ? low_drop_hot : drop_hot;
+  always_comb begin
+    if (need_extra && any_move) begin
+      job_drop_hot = low_drop_hot;
+    end else if (!need_extra && merge_union) begin
+      job_drop_hot = merge_drop_hot;
+    end else begin
+      job_drop_hot = drop_hot;
+    end
+  end
 
   assign head_pop = full_commit;
   assign spare_take = full_commit ? new_count : '0;

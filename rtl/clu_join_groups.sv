@@ -179,6 +179,10 @@ module clu_join_groups
   logic [GROUP_W-1:0] keep_gid;
   logic [GROUP_W-1:0] drop_gid;
   logic [JOIN_GROUPS-1:0] drop_hot;
+  logic queued_valid;
+  logic [GROUP_W-1:0] queued_keep;
+  logic [GROUP_W-1:0] queued_drop;
+  logic [JOIN_GROUPS-1:0] queued_drop_hot;
   join_acc_t [JOINED_DEPTH-1:0] result;
 
   // Stage registers
@@ -268,7 +272,7 @@ module clu_join_groups
   assign first_room = 32'(joined_count) + 32'(second_valid) < JOINED_DEPTH;
   assign job_step = job_valid && first_room;
   assign record_step = !job_valid && first_room && staged != '0;
-  assign job_free = !job_valid;
+  assign job_free = !queued_valid;
 
   always_comb begin
     for (int s = 0; s < STRIPS; s++) begin
@@ -334,7 +338,8 @@ module clu_join_groups
     for (int s = 0; s < STRIPS; s++) begin
       staged_busy |= staged[s] && staged_gid[s] == second_gid;
     end
-    job_busy = job_valid && (keep_gid == second_gid || drop_gid == second_gid);
+    job_busy = (job_valid && (keep_gid == second_gid || drop_gid == second_gid))
+            || (queued_valid && (queued_keep == second_gid || queued_drop == second_gid));
   end
 
   assign sum_out = combine(operand, operand_valid);
@@ -358,9 +363,12 @@ module clu_join_groups
     end
   end
 
-  // Group state and union job
-  // The job registers load in every cycle without a job, so that the late
-  // push only sets the valid bit.
+  // Group state and union jobs
+  // Two job places, so that a union can follow a union in the next row. The
+  // second place holds a job that waits behind the one in the first stage's
+  // place, and its groups are named as they are after the first job. Each
+  // place loads in every cycle in which a push would land in it, so that the
+  // late push only sets the valid bit.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       empty <= '1;
@@ -368,14 +376,27 @@ module clu_join_groups
       keep_gid <= '0;
       drop_gid <= '0;
       drop_hot <= '0;
+      queued_valid <= 1'b0;
+      queued_keep <= '0;
+      queued_drop <= '0;
+      queued_drop_hot <= '0;
     end else begin
-      if (!job_valid) begin
+      if (job_step && queued_valid) begin
+        keep_gid <= queued_keep;
+        drop_gid <= queued_drop;
+        drop_hot <= queued_drop_hot;
+      end else if (!job_valid || job_step) begin
         job_valid <= job_push;
         keep_gid <= job_keep;
         drop_gid <= job_drop;
         drop_hot <= job_drop_hot;
-      end else if (job_step) begin
-        job_valid <= 1'b0;
+      end
+
+      if (job_step ? queued_valid : job_valid && !queued_valid) begin
+        queued_valid <= job_push;
+        queued_keep <= job_keep;
+        queued_drop <= job_drop;
+        queued_drop_hot <= job_drop_hot;
       end
 
       for (int g = 0; g < JOIN_GROUPS; g++) begin

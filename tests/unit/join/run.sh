@@ -69,6 +69,9 @@ for depth in 10 16; do
   done
   run $depth +rate=1 +rows=600 +min_row_rate=100 +pattern=union +boundary=1 +period=4
   run $depth +rate=1 +rows=600 +min_row_rate=100 +pattern=union +boundary=1 +period=3
+  run $depth +rate=1 +rows=600 +min_row_rate=100 +pattern=chain +period=4
+  run $depth +rate=1 +rows=600 +min_row_rate=100 +pattern=grouped +period=6
+  run $depth +rate=1 +rows=600 +min_row_rate=100 +pattern=grouped_free +period=5
 done
 
 exit $status

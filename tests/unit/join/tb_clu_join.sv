@@ -182,9 +182,17 @@ module tb_clu_join;
   //   union   pairs on the boundary and the next one, then a run that
   //           continues both fragments of the middle strip (one merge and one
   //           union), closed in the row after
+  //   chain   pairs on all three boundaries, then a union in strip 1 and in
+  //           the next row one in strip 2, whose groups are those of the
+  //           first union's rename, closed in the row after
+  //   grouped two fragments of strip 1 joined to strip 0 in turn and one
+  //           joined to strip 2, then one run of strip 1 merges the last two
+  //           into the first (two grouped merges, one union)
+  //   grouped_free  the same into a fragment of strip 1 without a group
   typedef struct {
     bit close_all;
     int merge_from;
+    int merge_also;
     int merge_to;
     int new_count;
     int west;
@@ -197,7 +205,7 @@ module tb_clu_join;
     script_t sc;
     int phase;
     int k;
-    sc = '{close_all: 0, merge_from: -1, merge_to: -1, new_count: 0, west: -1, east: -1};
+    sc = '{close_all: 0, merge_from: -1, merge_also: -1, merge_to: -1, new_count: 0, west: -1, east: -1};
     phase = i % period;
     k = boundary;
     case (pattern)
@@ -231,6 +239,62 @@ module tb_clu_join;
           if (s == k) begin sc.merge_from = 1; sc.merge_to = 0; sc.west = 0; sc.east = 0; end
         end
         sc.close_all |= phase == 2;
+      end
+      "chain": begin
+        if (phase == 0) begin
+          sc.new_count = s == 0 || s == STRIPS - 1 ? 1 : 2;
+          sc.west = s > 0 ? NEW_FRAG : -1;
+          sc.east = s < STRIPS - 1 ? NEW_FRAG + sc.new_count - 1 : -1;
+        end
+        if (phase == 1 || phase == 2) begin
+          sc.west = s > 0 ? 0 : -1;
+          sc.east = s == 0 ? 0 : s < STRIPS - 1 ? 1 : -1;
+          if (s == phase) begin
+            sc.merge_from = 1;
+            sc.merge_to = 0;
+            sc.east = 0;
+          end
+          if (s == 1 && phase == 2) begin
+            sc.east = 0;
+          end
+        end
+        sc.close_all = phase == 3;
+      end
+      "grouped": begin
+        // strip 1 entries: 0 and 1 joined to strip 0, 2 joined to strip 2
+        if (s == 0) begin
+          if (phase == 0) begin sc.new_count = 1; sc.east = NEW_FRAG; end
+          if (phase >= 1 && phase <= 4) sc.east = 0;
+        end
+        if (s == 1) begin
+          if (phase == 0) begin sc.new_count = 1; sc.west = NEW_FRAG; end
+          if (phase == 2) begin sc.new_count = 1; sc.west = NEW_FRAG; end
+          if (phase == 3) begin sc.new_count = 1; sc.east = NEW_FRAG; end
+          if (phase == 4) begin sc.merge_from = 1; sc.merge_also = 2; sc.merge_to = 0; sc.west = 0; sc.east = 0; end
+        end
+        if (s == 2) begin
+          if (phase == 3) begin sc.new_count = 1; sc.west = NEW_FRAG; end
+          if (phase == 4) sc.west = 0;
+        end
+        sc.close_all = phase == 5;
+      end
+      "grouped_free": begin
+        // strip 1 entry 0 has no group, 1 is joined to strip 0 and 2 to strip 2
+        if (s == 0) begin
+          if (phase == 1) begin sc.new_count = 1; sc.east = NEW_FRAG; end
+          if (phase >= 2 && phase <= 3) sc.east = 0;
+        end
+        if (s == 1) begin
+          if (phase == 0) sc.new_count = 1;
+          if (phase == 1) begin sc.new_count = 1; sc.west = NEW_FRAG; end
+          if (phase == 2) begin sc.new_count = 1; sc.east = NEW_FRAG; end
+          if (phase == 3) begin sc.merge_from = 1; sc.merge_also = 2; sc.merge_to = 0; sc.west = 0; sc.east = 0; end
+        end
+        if (s == 2) begin
+          if (phase == 2) begin sc.new_count = 1; sc.west = NEW_FRAG; end
+          if (phase == 3) sc.west = 0;
+        end
+        sc.close_all = phase == 4;
       end
       default: $fatal(1, "unknown pattern %s", pattern);
     endcase
@@ -328,6 +392,11 @@ module tb_clu_join;
             is_target[sc.merge_to] = 1;
             word[s].merged[sc.merge_from] = 1'b1;
             word[s].target[sc.merge_from*ENTRY_W +: ENTRY_W] = ENTRY_W'(sc.merge_to);
+          end
+          if (!last && sc.merge_also >= 0) begin
+            merging[sc.merge_also] = 1;
+            word[s].merged[sc.merge_also] = 1'b1;
+            word[s].target[sc.merge_also*ENTRY_W +: ENTRY_W] = ENTRY_W'(sc.merge_to);
           end
         end else if (adjacent && !last && pick(merge_pct)) begin
           int tries;
