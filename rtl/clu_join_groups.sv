@@ -338,8 +338,7 @@ module clu_join_groups
     for (int s = 0; s < STRIPS; s++) begin
       staged_busy |= staged[s] && staged_gid[s] == second_gid;
     end
-    job_busy = (job_valid && (keep_gid == second_gid || drop_gid == second_gid))
-            || (queued_valid && (queued_keep == second_gid || queued_drop == second_gid));
+    job_busy = job_valid && (keep_gid == second_gid || drop_gid == second_gid);
   end
 
   assign sum_out = combine(operand, operand_valid);
@@ -517,11 +516,16 @@ module clu_join_groups
   end
 
   // A completed group must hold at least one record, and the joined queue
-  // must have room for it
+  // must have room for it. The second job place is empty whenever the
+  // second stage works, since a push lands there only while neither place
+  // moves, so the completion check reads only the first place.
   always_ff @(posedge clk_core) begin
     if (rst_core_n && complete) begin
       assert (!sum_empty);
       assert (32'(joined_count) < JOINED_DEPTH || joined_take);
+    end
+    if (rst_core_n) begin
+      assert (!second_valid || !queued_valid);
     end
   end
 

@@ -74,4 +74,11 @@ for depth in 10 16; do
   run $depth +rate=1 +rows=600 +min_row_rate=100 +pattern=grouped_free +period=5
 done
 
+# Unions that follow each other while slow lanes hold the joined queue, so
+# that a second union job waits behind the first
+for depth in 10 16; do
+  run $depth +seed=51 +rows=600 +pattern=chain +period=4 +lane_pct=15
+  run $depth +seed=52 +rows=600 +pattern=union +boundary=1 +period=3 +lane_pct=15
+done
+
 exit $status

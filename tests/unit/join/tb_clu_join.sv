@@ -182,9 +182,11 @@ module tb_clu_join;
   //   union   pairs on the boundary and the next one, then a run that
   //           continues both fragments of the middle strip (one merge and one
   //           union), closed in the row after
-  //   chain   pairs on all three boundaries, then a union in strip 1 and in
-  //           the next row one in strip 2, whose groups are those of the
-  //           first union's rename, closed in the row after
+  //   chain   pairs on all three boundaries (groups X, Y and Z west to
+  //           east), then a union of X into Y in strip 1 that leaves strip
+  //           0's member of X untouched, and in the next row a union of Z
+  //           into Y in strip 2 while strip 0's X member touches Y again,
+  //           closed in the row after
   //   grouped two fragments of strip 1 joined to strip 0 in turn and one
   //           joined to strip 2, then one run of strip 1 merges the last two
   //           into the first (two grouped merges, one union)
@@ -241,23 +243,26 @@ module tb_clu_join;
         sc.close_all |= phase == 2;
       end
       "chain": begin
-        if (phase == 0) begin
-          sc.new_count = s == 0 || s == STRIPS - 1 ? 1 : 2;
-          sc.west = s > 0 ? NEW_FRAG : -1;
-          sc.east = s < STRIPS - 1 ? NEW_FRAG + sc.new_count - 1 : -1;
-        end
-        if (phase == 1 || phase == 2) begin
-          sc.west = s > 0 ? 0 : -1;
-          sc.east = s == 0 ? 0 : s < STRIPS - 1 ? 1 : -1;
-          if (s == phase) begin
-            sc.merge_from = 1;
-            sc.merge_to = 0;
-            sc.east = 0;
+        case (s)
+          0: begin
+            if (phase == 0) begin sc.new_count = 1; sc.east = NEW_FRAG; end
+            if (phase == 2) sc.east = 0;
           end
-          if (s == 1 && phase == 2) begin
-            sc.east = 0;
+          1: begin
+            if (phase == 0) begin sc.new_count = 2; sc.west = NEW_FRAG + 1; sc.east = NEW_FRAG; end
+            if (phase == 1) begin sc.merge_from = 1; sc.merge_to = 0; sc.east = 0; end
+            if (phase == 2) begin sc.west = 0; sc.east = 0; end
           end
-        end
+          2: begin
+            if (phase == 0) begin sc.new_count = 2; sc.west = NEW_FRAG; sc.east = NEW_FRAG + 1; end
+            if (phase == 1) begin sc.west = 0; sc.east = 1; end
+            if (phase == 2) begin sc.merge_from = 1; sc.merge_to = 0; sc.west = 0; sc.east = 0; end
+          end
+          default: begin
+            if (phase == 0) begin sc.new_count = 1; sc.west = NEW_FRAG; end
+            if (phase == 1 || phase == 2) sc.west = 0;
+          end
+        endcase
         sc.close_all = phase == 3;
       end
       "grouped": begin
@@ -559,7 +564,8 @@ module tb_clu_join;
           expected.push_back(record_key(s, to_cluster(r, s)));
         end
 
-        // Edge owners. A column that stays hit keeps its fragment.
+        // Edge owners. A column that stays hit keeps its fragment, and a
+        // scripted row can let an open fragment touch the edge again.
         west_prev_frag[s] = -1;
         if (adjacent && west_owner[s] >= 0) begin
           h = holder(west_owner[s]);
@@ -574,6 +580,9 @@ module tb_clu_join;
           if (sc.west >= NEW_FRAG && !last) begin
             word[s].west_hit = 1'b1;
             word[s].west_entry = ENTRY_W'(new_entries[sc.west - NEW_FRAG]);
+          end else if (sc.west >= 0 && sc.west < NEW_FRAG && !last && current_frag[s][sc.west] >= 0) begin
+            word[s].west_hit = 1'b1;
+            word[s].west_entry = ENTRY_W'(sc.west);
           end
         end else if (present.size() > 0 && pick(edge_pct)) begin
           word[s].west_hit = 1'b1;
@@ -594,6 +603,9 @@ module tb_clu_join;
           if (sc.east >= NEW_FRAG && !last) begin
             word[s].east_hit = 1'b1;
             word[s].east_entry = ENTRY_W'(new_entries[sc.east - NEW_FRAG]);
+          end else if (sc.east >= 0 && sc.east < NEW_FRAG && !last && current_frag[s][sc.east] >= 0) begin
+            word[s].east_hit = 1'b1;
+            word[s].east_entry = ENTRY_W'(sc.east);
           end
         end else if (present.size() > 0 && pick(edge_pct)) begin
           word[s].east_hit = 1'b1;
@@ -903,6 +915,7 @@ module tb_clu_join;
   int cov_reuse_ref;
   int cov_closing_prev;
   int cov_groups_max;
+  int cov_job_queued;
 
   always @(posedge clk_core) begin
     if (rst_core_n && &dut.link_head_valid) begin
@@ -927,6 +940,7 @@ module tb_clu_join;
         end
       end
     end
+    if (rst_core_n && dut.u_groups.queued_valid) cov_job_queued++;
     if (rst_core_n && JOIN_GROUPS - $countones(dut.u_groups.free) > cov_groups_max) begin
       cov_groups_max = JOIN_GROUPS - $countones(dut.u_groups.free);
     end
@@ -1011,8 +1025,8 @@ module tb_clu_join;
     $display("engine cycles %0d, cycles without retire %0d", engine_busy_cycles, extra_cycles);
     $display("  extra: multi union %0d, multi move %0d, wait job %0d, spare %0d, item %0d, collide %0d",
              cov_partial_union, cov_partial_move, cov_wait_job, cov_wait_spare, cov_wait_item, cov_wait_collide);
-    $display("  rows with one union %0d, chained components %0d, two or more new groups %0d",
-             cov_union_rows, cov_link, cov_new2);
+    $display("  rows with one union %0d, chained components %0d, two or more new groups %0d, second job place taken %0d",
+             cov_union_rows, cov_link, cov_new2, cov_job_queued);
     $display("  reused entry as current owner %0d, closing prev holder %0d, four-strip clusters %0d, groups held max %0d",
              cov_reuse_ref, cov_closing_prev, stat_four_strips, cov_groups_max);
     $display("  credit stalls %0d %0d %0d %0d, records sent %0d %0d %0d %0d, pass-through latency %0d..%0d",
