@@ -151,10 +151,6 @@ module clu_join_engine
     return picked;
   endfunction
 
-  function automatic logic [OPEN_DEPTH-1:0] lowest_entry(input logic [OPEN_DEPTH-1:0] bits);
-    return bits & (~bits + 1'b1);
-  endfunction
-
   group_view_t [STRIPS-1:0][OPEN_DEPTH-1:0] view;
 
   always_comb begin
@@ -276,7 +272,7 @@ module clu_join_engine
         for (int n = 0; n < m; n++) begin
           lower_members[n] = grouped_merge[s][n] && target[s][n] == target[s][m];
         end
-        representative[s][m] = |(target_hot[s][m] & tag_valid[s]) ? target_hot[s][m] : lowest_entry(lower_members);
+        representative[s][m] = |(target_hot[s][m] & tag_valid[s]) ? target_hot[s][m] : lowest(lower_members);
         member_differs[s][m] = grouped_merge[s][m] && |(representative[s][m] & ~same_entry[s][m]);
       end
 
@@ -287,10 +283,10 @@ module clu_join_engine
         for (int m = 0; m < OPEN_DEPTH; m++) begin
           members[m] = grouped_merge[s][m] && target_hot[s][m][t];
         end
-        member_hot[s][t] = lowest_entry(members);
+        member_hot[s][t] = lowest(members);
       end
 
-      first_member = lowest_entry(member_differs[s]);
+      first_member = lowest(member_differs[s]);
       first_representative = '0;
       for (int m = 0; m < OPEN_DEPTH; m++) begin
         first_representative |= representative[s][m] & {OPEN_DEPTH{first_member[m]}};
@@ -337,7 +333,7 @@ module clu_join_engine
     logic [OPEN_DEPTH-1:0] moved_hit;
 
     own = pick_view(stored, hit);
-    moved_hit = lowest_entry(into & grouped);
+    moved_hit = lowest(into & grouped);
     if (reused) begin
       found = '0;
     end else if (!own.valid && moved_hit != '0) begin
