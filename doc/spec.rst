@@ -421,15 +421,21 @@ free, and the one that frees next holds only pending records, which arrive
 without waiting for the boundary merge. A group is therefore never split,
 and the split flag and the ``SPLITS`` counter stay 0.
 
-The boundary merge applies a row in one cycle when the row needs at most
-one union of existing groups and each strip has at most one merged-away
-entry that carries a group. Each further union, and each further such entry
-in the strip that has the most, takes one more cycle. The first stage takes
-a union in the cycle after its row, together with the staged records of
-both groups, and the stored group numbers are renamed in that cycle too. The next row is applied in the same cycle unless it needs
-another union or names both groups of the first one, in which case it
-waits one cycle. Rows with a union can therefore follow each other every
-second cycle.
+The boundary merge applies a row in one cycle when its merges inside the
+strips and its boundary pairs need at most one union of existing groups,
+however many merged-away entries carry a group. For example, a run that
+merges three fragments of a strip, two of them in group A and one in group
+B, needs one union. A row that needs more unions takes extra cycles, each of
+which moves at most one merged-away entry with a group per strip and applies
+at most one union.
+
+A union is queued as a job for the group accumulators, which have two job
+places. The stored group numbers are renamed in the cycle after the union,
+and a row applied in that cycle already counts the two groups as one, so
+rows with one union each can follow each other in every cycle. The first
+stage takes the oldest job, together with the staged records of both its
+groups, as soon as the joined queue has room. A row with a union waits only
+while both job places are taken.
 
 A strip's ticket items stay until their records are taken. They are held
 in ``OPEN_DEPTH`` banks of ``ceil((CLOSE_DEPTH + CAPTURE_DEPTH) / OPEN_DEPTH)``
@@ -446,9 +452,7 @@ starts with three or fewer spares, so a row can take three new groups in
 every cycle as long as free groups remain.
 
 Rows queue in the link queues while the boundary merge waits, and
-``row_stall`` rises only when ``LINK_DEPTH`` rows are outstanding. At one
-row per cycle the boundary merge keeps up with a joined pair closed by
-every row and a union every third row.
+``row_stall`` rises only when ``LINK_DEPTH`` rows are outstanding.
 
 Lanes and arbiter
 -----------------

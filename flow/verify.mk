@@ -77,35 +77,51 @@ $(FULL_RATE_DIR)/summary.txt: $(STAMP_DIR)/full_rate.sha
 bench-full-rate: $(FULL_RATE_DIR)/summary.txt
 	tests/full_rate_misses.py $(FULL_RATE_MISSES) $(FULL_RATE_LOGS)
 
-# The check must reject a list without its first miss, a list with a workload
-# that passes, a line without a reason, a log that ends inside a workload and
-# a listed miss with an error other than its row and record rate
+# The check must reject a log with a held workload that is not listed, a
+# list with a workload that passes, a line without a reason, a log that ends
+# inside a workload and a listed miss with an error other than its row and
+# record rate. The bad logs are made from the first workload at depth 10,
+# with one error added to it and to the run's count.
+FULL_RATE_BAD := $(FULL_RATE_DIR)/bad
 bench-full-rate-bad: $(FULL_RATE_DIR)/summary.txt
-	@rm -rf $(FULL_RATE_DIR)/bad
-	@mkdir -p $(FULL_RATE_DIR)/bad
-	sed '0,/^[0-9]/{/^[0-9]/d}' $(FULL_RATE_MISSES) > $(FULL_RATE_DIR)/bad/removed.txt
-	cp $(FULL_RATE_MISSES) $(FULL_RATE_DIR)/bad/added.txt
-	awk '$$1 == "WORKLOAD" && $$3 == "PASS" {print "10", $$2, "added though it passes"; exit}' \
-	  $(FULL_RATE_DIR)/obj/run_full_rate.log >> $(FULL_RATE_DIR)/bad/added.txt
-	cp $(FULL_RATE_MISSES) $(FULL_RATE_DIR)/bad/unparsed.txt
-	grep -m 1 '^16 ' $(FULL_RATE_MISSES) | awk '{print $$1, $$2}' >> $(FULL_RATE_DIR)/bad/unparsed.txt
+	@rm -rf $(FULL_RATE_BAD)
+	@mkdir -p $(FULL_RATE_BAD)
+	log=$(FULL_RATE_DIR)/obj/run_full_rate.log; \
+	name=$$(awk '$$1 == "WORKLOAD" && $$3 == "PASS" {print $$2; exit}' $$log); \
+	[ -n "$$name" ] || { echo "no passing workload at depth 10"; exit 1; }; \
+	echo $$name > $(FULL_RATE_BAD)/name.txt; \
+	held="ERROR cycle 1: $$name: row_stall held the periphery in 1 of 601 cycles, row rate 99.8"; \
+	wrong="ERROR cycle 1: record 1 differs from the model"; \
+	for case in held wrong; do \
+	  [ $$case = held ] && message=$$held || message=$$wrong; \
+	  awk -v name=$$name -v message="$$message" \
+	    '$$1 == "WORKLOAD" && $$2 == name {print message; $$3 = "FAIL"; $$4 = "1"} \
+	     /^run full_rate seed/ {sub(/, 0 errors$$/, ", 1 errors")} {print}' $$log > $(FULL_RATE_BAD)/run_full_rate_$$case.log; \
+	  cmp -s $$log $(FULL_RATE_BAD)/run_full_rate_$$case.log && exit 1; \
+	done; \
+	cp $(FULL_RATE_MISSES) $(FULL_RATE_BAD)/unlisted.txt; \
+	cp $(FULL_RATE_MISSES) $(FULL_RATE_BAD)/added.txt; \
+	echo "10 $$name added though it passes" >> $(FULL_RATE_BAD)/added.txt; \
+	cp $(FULL_RATE_MISSES) $(FULL_RATE_BAD)/unparsed.txt; \
+	echo "16 $$name" >> $(FULL_RATE_BAD)/unparsed.txt; \
+	cp $(FULL_RATE_MISSES) $(FULL_RATE_BAD)/wrong.txt; \
+	echo "10 $$name holds rows" >> $(FULL_RATE_BAD)/wrong.txt
 	last=$$(grep -n '^WORKLOAD' $(FULL_RATE_DIR)/obj/run_full_rate_d16.log | tail -n 1 | cut -d: -f1); \
-	  head -n $$((last - 1)) $(FULL_RATE_DIR)/obj/run_full_rate_d16.log > $(FULL_RATE_DIR)/bad/run_full_rate_d16.log
-	sed '0,/: record rate [0-9.]* against [0-9.]* offered$$/s//: record 1 differs from the model/' \
-	  $(FULL_RATE_DIR)/obj/run_full_rate.log > $(FULL_RATE_DIR)/bad/run_full_rate.log
-	cmp -s $(FULL_RATE_DIR)/obj/run_full_rate.log $(FULL_RATE_DIR)/bad/run_full_rate.log && exit 1; \
-	for case in removed added unparsed cut wrong; do \
-	  list=$(FULL_RATE_DIR)/bad/$$case.txt logs="$(FULL_RATE_LOGS)"; \
-	  [ $$case = cut ] && list=$(FULL_RATE_MISSES) logs="$(word 1,$(FULL_RATE_LOGS)) $(FULL_RATE_DIR)/bad/run_full_rate_d16.log"; \
-	  [ $$case = wrong ] && list=$(FULL_RATE_MISSES) logs="$(FULL_RATE_DIR)/bad/run_full_rate.log $(word 2,$(FULL_RATE_LOGS))"; \
-	  if tests/full_rate_misses.py $$list $$logs > $(FULL_RATE_DIR)/bad/$$case.log; then \
-	    cat $(FULL_RATE_DIR)/bad/$$case.log; echo "the miss check passed on the $$case case"; exit 1; fi; \
+	  head -n $$((last - 1)) $(FULL_RATE_DIR)/obj/run_full_rate_d16.log > $(FULL_RATE_BAD)/run_full_rate_d16.log
+	for case in unlisted added unparsed cut wrong; do \
+	  list=$(FULL_RATE_BAD)/$$case.txt logs="$(FULL_RATE_LOGS)"; \
+	  [ $$case = unlisted ] && logs="$(FULL_RATE_BAD)/run_full_rate_held.log $(word 2,$(FULL_RATE_LOGS))"; \
+	  [ $$case = cut ] && list=$(FULL_RATE_MISSES) logs="$(word 1,$(FULL_RATE_LOGS)) $(FULL_RATE_BAD)/run_full_rate_d16.log"; \
+	  [ $$case = wrong ] && logs="$(FULL_RATE_BAD)/run_full_rate_wrong.log $(word 2,$(FULL_RATE_LOGS))"; \
+	  if tests/full_rate_misses.py $$list $$logs > $(FULL_RATE_BAD)/$$case.log; then \
+	    cat $(FULL_RATE_BAD)/$$case.log; echo "the miss check passed on the $$case case"; exit 1; fi; \
 	done
-	grep -q '^depth 10: [a-z0-9_]* fails but is not listed$$' $(FULL_RATE_DIR)/bad/removed.log
-	grep -q '^depth 10: [a-z0-9_]* is listed but passes$$' $(FULL_RATE_DIR)/bad/added.log
-	grep -q "line [0-9]*: cannot parse '16 [a-z0-9_]*'$$" $(FULL_RATE_DIR)/bad/unparsed.log
-	grep -q 'run_full_rate_d16.log: ends before the run.s result' $(FULL_RATE_DIR)/bad/cut.log
-	grep -q '^depth 10: [a-z0-9_]* is listed, but fails on more than its row and record rate$$' $(FULL_RATE_DIR)/bad/wrong.log
+	name=$$(cat $(FULL_RATE_BAD)/name.txt); \
+	grep -qx "depth 10: $$name fails but is not listed" $(FULL_RATE_BAD)/unlisted.log && \
+	grep -qx "depth 10: $$name is listed but passes" $(FULL_RATE_BAD)/added.log && \
+	grep -q "line [0-9]*: cannot parse '16 $$name'$$" $(FULL_RATE_BAD)/unparsed.log && \
+	grep -q 'run_full_rate_d16.log: ends before the run.s result' $(FULL_RATE_BAD)/cut.log && \
+	grep -qx "depth 10: $$name is listed, but fails on more than its row and record rate" $(FULL_RATE_BAD)/wrong.log
 	@echo "the miss check rejected all five bad inputs, as expected"
 
 join-unit:
