@@ -321,11 +321,10 @@ periods in every run and every reset is asserted low.
 Full-rate misses
 ~~~~~~~~~~~~~~~~
 
-On the present RTL every ``full_rate`` workload from
-``strip_requeue_five`` on holds rows at both depths, except
-``strip_requeue_three``. These 13 are listed misses in
-``tests/cases/full_rate/misses.txt``, one line each with the depth, the
-workload and the reason. The others take every row.
+On the present RTL every ``full_rate`` workload takes every row at both
+depths, so ``tests/cases/full_rate/misses.txt`` lists no miss. A workload
+that holds rows on a later RTL goes on that list, one line with the depth,
+the workload and the reason, until it is mended.
 
 The ``full_rate`` runs stand outside the sign-off lists, which take twelve
 runs, so CI runs them at both depths by ``make bench-full-rate``. It reads
@@ -337,11 +336,12 @@ loses or changes a record is caught. A listed
 miss that passes fails the check, so the list has to be kept true. So does
 a listed workload that did not run, a log that ends before its run's result
 line or lacks a workload, errors outside the workloads and a line of the
-list that cannot be parsed. ``make bench-full-rate-bad`` runs the check on
-the same logs with the first miss taken out of the list, with a passing
-workload added to it, with a line that has no reason, with the log at
-depth 16 cut short, and with a listed miss's record-rate error at depth 10
-replaced by a record error, and each of these must be rejected.
+list that cannot be parsed. ``make bench-full-rate-bad`` builds bad inputs
+from the same logs and the first passing workload at depth 10: a log in
+which that workload holds a row but the list does not name it, a list that
+names it though it passes, a line that has no reason, the log at depth 16
+cut short, and a log in which it fails on a record error while the list
+names it as a miss. Each of these must be rejected with its own message.
 
 Figures
 -------
@@ -788,10 +788,11 @@ logic 92, the capture queue's ``clo_ready`` never reset. In the strip
 the take, and 26, ``clu_strip_prefix_count.sv:35``, a node of the fresh
 count stuck at 1; and 91, the skid's ``hold`` never reset.
 
-The short ``row_stall`` seen in some seeds of the sustained workload (see
-Measured figures) is consistent with the strip's second hold rule, which
-holds a row while an entry's shadow record is still waiting. This has not
-been traced inside the strip.
+The strip's shadow-copy hold rule, which an earlier note named as the
+likely cause of a short ``row_stall`` in some seeds of the sustained
+workload, no longer exists. The bench's own seed of the workload run holds
+the periphery in 0 of 2,200 cycles; other seeds have not been run on the
+present RTL.
 
 Four-state simulation
 ---------------------
@@ -874,8 +875,16 @@ Other benches
   joined pairs on each boundary every second row and on one every third,
   a full line and pairs on all boundaries every fourth row, all
   boundaries every third row, one joined cluster rotating over the
-  boundaries, and one union every sixth, fourth and third row, at depths 10
-  and 16. All 41 runs pass on the RTL of R38.
+  boundaries, one union every sixth, fourth and third row, unions in two
+  rows back to back whose second names a group of the first (``chain``),
+  and several merged-away entries with groups in one strip (``grouped``
+  and ``grouped_free``), at depths 10 and 16. Two more runs a depth hold
+  the joined queue with slow lanes, so that a second union job waits
+  behind the first. Its checks include the ticket item store (no bank
+  written while live, no take without a live item, the count against the
+  live bits) and the spare groups (spares and candidates distinct, free of
+  sums and of open or live references). All 51 runs pass on the RTL of
+  R41.
 - The strip's unit bench (``tests/unit/strip/run.sh``) runs the strip alone
   against its own model for 20,000 random rows at depths 10 and 16, and the
   sum tree's bench (``tests/unit/sum_tree/run.sh``) checks 200,000 random

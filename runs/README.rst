@@ -612,6 +612,26 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - not run
      - 53,915
      - not read
+   * - R41
+     - RTL and flow of the commit that records it
+     - strip
+     - placement, tree and views (8 threads)
+     - -2.106 placed; -3.523 slow after the tree
+     - -0.286 placed; 0.050 slow after the tree
+     - 505 placed (64.7%)
+     - not run
+     - 52,593
+     - 646,899 placed (32%)
+   * - R41
+     - RTL and flow of the commit that records it
+     - top
+     - placement on R41's strip tree views (8 threads)
+     - -7.498 placed (rename compares into ``full_commit``)
+     - -1.187 placed
+     - see record
+     - not run
+     - 73,855
+     - see record
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement
@@ -643,7 +663,8 @@ the full-rate repairs laid out to the global route (``r37_full_rate.rst``),
 R38 full row rate at the boundary merge (``r38_boundary_merge.rst``),
 R39 the boundary merge's commit path and the top past placement
 (``r39_commit_path.rst``), R40 link queue heads, the strip's record ring
-and the control clock's hold (``r40_link_queue_heads.rst``).
+and the control clock's hold (``r40_link_queue_heads.rst``), R41 the last
+full-rate mends, placed (``r41_full_rate_mends.rst``).
 
 WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
 uncertainty. The R01 depth-16 run was placed by a timing-driven global

@@ -12,7 +12,7 @@ cp "$root"/rtl/clu_pkg.sv "$root"/rtl/clu_clock_gate.sv "$root"/rtl/clu_strip*.s
 patch -s -p1 -d "$out" < "$case_file"
 
 # The RTL's own assertions would stop the run first, so they are left out
-verilator --binary --timing -j "${JOBS:-4}" --no-assert -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+verilator --binary --timing -j "${JOBS:-4}" --no-assert +define+STRIP_RING_PROBE -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --top-module strip_tb --Mdir "$out/obj" -o strip_tb \
   "$out/rtl/clu_pkg.sv" "$root/tb/sim_cells.sv" "$out/rtl/clu_clock_gate.sv" \
   "$out"/rtl/clu_strip*.sv "$root/tests/unit/strip/strip_tb.sv" > "$out/build.log" 2>&1 \

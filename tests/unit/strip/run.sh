@@ -14,7 +14,7 @@ if [ -n "$depth" ]; then
   pkg=$out/clu_pkg.sv
 fi
 
-verilator --binary --timing -j "${JOBS:-4}" -CFLAGS -O0 --assert -Wno-fatal -Wno-MULTIDRIVEN \
+verilator --binary --timing -j "${JOBS:-4}" -CFLAGS -O0 --assert +define+STRIP_RING_PROBE -Wno-fatal -Wno-MULTIDRIVEN \
   --top-module strip_tb --Mdir "$out/obj" -o strip_tb \
   "$pkg" "$root/tb/sim_cells.sv" "$root/rtl/clu_clock_gate.sv" \
   "$root"/rtl/clu_strip*.sv "$root/tests/unit/strip/strip_tb.sv" > "$out/build.log" 2>&1 \

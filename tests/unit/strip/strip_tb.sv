@@ -754,6 +754,10 @@ module strip_tb;
   end
 
   // Record ring of the close queue
+  // The check reads the queue's write vector, which the flattened netlists
+  // of the sign-off mutant runs do not keep, so only this project's own
+  // scripts build it (STRIP_RING_PROBE).
+`ifdef STRIP_RING_PROBE
   // Record k of the ring must go to place k modulo 16, the records of a row
   // to consecutive places, and a record must still be in its place when it
   // is sent. A place may be written again at the edge that ends the cycle
@@ -833,6 +837,7 @@ module strip_tb;
       end
     end
   end
+`endif
 
   task automatic run_until_empty(int limit);
     int waited;
