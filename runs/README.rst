@@ -628,7 +628,7 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - placement on R41's strip tree views (8 threads)
      - -7.498 placed (rename compares into ``full_commit``)
      - -1.187 placed
-     - see record
+     - 0 placed (28.6%)
      - not run
      - 73,855
      - see record

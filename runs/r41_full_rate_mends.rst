@@ -112,6 +112,7 @@ strip route estimate       46 (61.2%)    505 (64.7%)   overflow, usage
 strip die                  1,363.44 x    1,427.84 x    um
                            1,370.88      1,436.16
 top placed                 -2.997 ns     -7.498 ns
+top route estimate         0 (22.8%)     0 (28.6%)     overflow, usage
 =========================  ============  ============  =================
 
 The top's worst path on R41 starts at ``u_join.u_engine.rename_to[2]``,
@@ -139,5 +140,5 @@ Not done
 The commit path was not restructured, and neither level was routed, so the
 layout of the full-rate repairs and its sign-off are still to be made. The
 last finished layouts are the strip of R34 and the top of R35. The top's
-tree, the strip's global route and the new mutant survivors were not
-looked at further.
+tree, the strip's global route after its tree and the new mutant survivors
+were not looked at further.
