@@ -1,6 +1,7 @@
 // Close queue: the records of a row's closing entries are copied into a ring
-// of CLOSE_DEPTH record places in the accumulate cycle, in entry order, so an
-// entry can be taken again at once. A line per row that produced records
+// of record places in the accumulate cycle, in entry order, so an entry can be
+// taken again at once. The ring holds the CLOSE_DEPTH records that can wait,
+// in OPEN_DEPTH banks of whole levels. A line per row that produced records
 // keeps its count of ring records and its overflow slots, and the head line
 // is sent ring records first, then overflow records west to east, one record
 // in every cycle with clo_ready set.
@@ -35,8 +36,9 @@ module clu_strip_close_queue
   localparam int C = STRIP_COLS;
   localparam int LINES = CLOSE_DEPTH;
   localparam int PTR_W = $clog2(LINES);
-  localparam int PLACES = CLOSE_DEPTH;
-  localparam int PLACE_W = $clog2(PLACES);
+  localparam int BANK_W = $clog2(D);
+  localparam int LEVELS = (CLOSE_DEPTH + D - 1) / D;
+  localparam int PLACES = D * LEVELS;
   localparam int CNT_W = $clog2(CLOSE_DEPTH) + 1;
   localparam bit SPARE = D < 16;
 
@@ -56,58 +58,82 @@ module clu_strip_close_queue
   endfunction
 
   // Ring places of the closing entries
-  // Entry e goes to the tail plus the number of closing entries below it.
-  logic [PLACE_W-1:0] ring_tail;
-  logic [PLACE_W-1:0] ring_head;
-  logic [D-1:0][PLACE_W-1:0] target;
+  // Ring place q lies in bank q mod D at level q / D. The closes of one row
+  // take consecutive places, so they fall in different banks and a bank is
+  // written at most once per row. Close e goes to the bank that follows the
+  // write bank by its rank among the row's closes, and banks west of the
+  // write bank take the next level.
+  logic [BANK_W-1:0] write_bank;
+  logic [LEVELS-1:0] write_level;
+  logic [D-1:0] read_bank;
+  logic [LEVELS-1:0] read_level;
+  logic [D-1:0][D-1:0] select;
   logic [CNT_W-1:0] push_count;
+  logic [BANK_W:0] next_bank;
 
   always_comb begin
+    logic [BANK_W:0] bank;
+
     push_count = '0;
+    select = '0;
     for (int e = 0; e < D; e++) begin
-      target[e] = ring_tail + PLACE_W'(push_count);
+      bank = (BANK_W + 1)'(write_bank) + (BANK_W + 1)'(push_count);
+      if (bank >= (BANK_W + 1)'(D)) begin
+        bank = bank - (BANK_W + 1)'(D);
+      end
+      for (int b = 0; b < D; b++) begin
+        select[b][e] = push_close[e] && bank == (BANK_W + 1)'(b);
+      end
       push_count += CNT_W'(push_close[e]);
+    end
+    next_bank = (BANK_W + 1)'(write_bank) + (BANK_W + 1)'(push_count);
+  end
+
+  // Record of each bank
+  strip_record_t [D-1:0] close_record;
+  strip_record_t [D-1:0] bank_record;
+
+  for (genvar e = 0; e < D; e++) begin : g_close_record
+    always_comb begin
+      close_record[e] = live_record[e];
+      {close_record[e].max_col, close_record[e].min_col} = column_bounds(live_occupancy[e]);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < D; b++) begin
+      bank_record[b] = '0;
+      for (int e = 0; e < D; e++) begin
+        bank_record[b] |= select[b][e] ? close_record[e] : '0;
+      end
     end
   end
 
   // Record ring
-  strip_record_t [PLACES-1:0] ring_record;
+  strip_record_t [LEVELS-1:0][D-1:0] ring_record;
   logic [PLACES-1:0] ring_write;
 
-  for (genvar p = 0; p < PLACES; p++) begin : g_place
-    logic [D-1:0] pick;
-    strip_record_t record_in;
-    strip_record_t record;
-    logic place_clk;
+  for (genvar l = 0; l < LEVELS; l++) begin : g_level
+    for (genvar b = 0; b < D; b++) begin : g_bank
+      strip_record_t record;
+      logic place_clk;
 
-    for (genvar e = 0; e < D; e++) begin : g_entry
-      assign pick[e] = push_close[e] && target[e] == PLACE_W'(p);
-    end
+      assign ring_write[l*D+b] = push_valid && select[b] != '0
+                              && (b >= int'(write_bank) ? write_level[l] : write_level[(l + LEVELS - 1) % LEVELS]);
 
-    always_comb begin
-      record_in = '0;
-      for (int e = 0; e < D; e++) begin
-        if (pick[e]) begin
-          record_in |= live_record[e];
-          {record_in.max_col, record_in.min_col} |= column_bounds(live_occupancy[e]);
-        end
+      clu_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (ring_write[l*D+b]),
+        .scan_en  (scan_en),
+        .gated_clk(place_clk)
+      );
+
+      always_ff @(posedge place_clk) begin
+        record <= bank_record[b];
       end
+
+      assign ring_record[l][b] = record;
     end
-
-    assign ring_write[p] = push_valid && pick != '0;
-
-    clu_clock_gate u_gate (
-      .clk      (clk),
-      .enable   (ring_write[p]),
-      .scan_en  (scan_en),
-      .gated_clk(place_clk)
-    );
-
-    always_ff @(posedge place_clk) begin
-      record <= record_in;
-    end
-
-    assign ring_record[p] = record;
   end
 
   // Line store
@@ -231,7 +257,14 @@ module clu_strip_close_queue
 
   always_comb begin
     if (entry_turn) begin
-      record = ring_record[ring_head];
+      record = '0;
+      for (int l = 0; l < LEVELS; l++) begin
+        for (int b = 0; b < D; b++) begin
+          if (read_level[l] && read_bank[b]) begin
+            record |= ring_record[l][b];
+          end
+        end
+      end
       record.last_row = head_last_row;
     end else begin
       record = spill_record;
@@ -244,8 +277,10 @@ module clu_strip_close_queue
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
-      ring_tail <= '0;
-      ring_head <= '0;
+      write_bank <= '0;
+      write_level <= LEVELS'(1);
+      read_bank <= D'(1);
+      read_level <= LEVELS'(1);
       lines <= '0;
       pending <= '0;
       left_count <= '0;
@@ -257,13 +292,21 @@ module clu_strip_close_queue
       clo_valid <= send;
       if (push_valid) begin
         write_ptr <= write_ptr + 1'b1;
-        ring_tail <= ring_tail + PLACE_W'(push_count);
+        if (next_bank >= (BANK_W + 1)'(D)) begin
+          write_bank <= BANK_W'(next_bank - (BANK_W + 1)'(D));
+          write_level <= LEVELS'({write_level, write_level} >> (LEVELS - 1));
+        end else begin
+          write_bank <= BANK_W'(next_bank);
+        end
       end
       if (pop_line) begin
         read_ptr <= read_next;
       end
       if (send_ring) begin
-        ring_head <= ring_head + 1'b1;
+        read_bank <= D'({read_bank, read_bank} >> (D - 1));
+        if (read_bank[D-1]) begin
+          read_level <= LEVELS'({read_level, read_level} >> (LEVELS - 1));
+        end
       end
       left_count <= left_count_next;
       left_overflow <= left_overflow_next;
@@ -278,8 +321,21 @@ module clu_strip_close_queue
     end
   end
 
-  // Ring records not yet sent, for the checks only
+  // Ring records not yet sent, and the ring's span, for the checks only
   logic [CNT_W-1:0] ring_used;
+  int tail_place;
+  int head_place;
+
+  always_comb begin
+    tail_place = int'(write_bank);
+    head_place = 0;
+    for (int l = 0; l < LEVELS; l++) begin
+      if (write_level[l]) tail_place += l * D;
+      for (int b = 0; b < D; b++) begin
+        if (read_level[l] && read_bank[b]) head_place = l * D + b;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -292,10 +348,10 @@ module clu_strip_close_queue
   always_ff @(posedge clk) begin
     if (rst_n && push_valid) begin
       no_overrun: assert (int'(pending) + int'(push_records) - int'(send) <= CLOSE_DEPTH);
-      ring_room: assert (int'(ring_used) + int'(push_count) - int'(send_ring) <= PLACES);
+      ring_room: assert (int'(ring_used) + int'(push_count) - int'(send_ring) <= CLOSE_DEPTH);
     end
     if (rst_n) begin
-      ring_span: assert (PLACE_W'(ring_tail - ring_head) == PLACE_W'(ring_used));
+      ring_span: assert ((tail_place - head_place + PLACES) % PLACES == int'(ring_used) % PLACES);
     end
     if (rst_n && lines != '0) begin
       head_left: assert (left_count <= line_count[read_ptr] && (left_overflow & ~line_overflow[read_ptr]) == '0);

@@ -758,22 +758,31 @@ module strip_tb;
   // of the sign-off mutant runs do not keep, so only this project's own
   // scripts build it (STRIP_RING_PROBE).
 `ifdef STRIP_RING_PROBE
-  // Record k of the ring must go to place k modulo 16, the records of a row
-  // to consecutive places, and a record must still be in its place when it
-  // is sent. A place may be written again at the edge that ends the cycle
-  // in which its record is read, so that record must then be the next one
-  // on clo_data.
-  int ring_number [CLOSE_DEPTH];
+  // Record k of the ring must go to place k modulo the ring's size (OPEN_DEPTH
+  // banks of whole levels, 20 places at depth 10 and 16 at 16), the records
+  // of a row to consecutive places, and a record must still be in its place
+  // when it is sent. A place may be written again at the edge that ends the
+  // cycle in which its record is read, so that record must then be the next
+  // one on clo_data.
+  localparam int RING_PLACES = D * ((CLOSE_DEPTH + D - 1) / D);
+
+  int ring_number [RING_PLACES];
   int ring_written = 0;
   int ring_sent = 0;
   bit reuse_due = 1'b0;
   int reuse_number;
 
-  initial foreach (ring_number[p]) ring_number[p] = -1;
+  initial begin
+    foreach (ring_number[p]) ring_number[p] = -1;
+    if ($bits(dut.u_queue.ring_write) != RING_PLACES) begin
+      $display("ERROR the ring has %0d places, not %0d", $bits(dut.u_queue.ring_write), RING_PLACES);
+      errors++;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      logic [CLOSE_DEPTH-1:0] write;
+      logic [RING_PLACES-1:0] write;
       bit sent_now;
       int start;
       int runs;
@@ -800,27 +809,27 @@ module strip_tb;
       write = dut.u_queue.ring_write;
       start = -1;
       runs = 0;
-      for (int p = 0; p < CLOSE_DEPTH; p++) begin
-        if (write[p] && !write[(p + CLOSE_DEPTH - 1) % CLOSE_DEPTH]) begin
+      for (int p = 0; p < RING_PLACES; p++) begin
+        if (write[p] && !write[(p + RING_PLACES - 1) % RING_PLACES]) begin
           start = p;
           runs++;
         end
       end
       if (write == '1) begin
-        start = ring_written % CLOSE_DEPTH;
+        start = ring_written % RING_PLACES;
         runs = 1;
       end
       if (runs > 1) begin
         $display("ERROR ring places %b written apart", write);
         errors++;
-      end else if (runs == 1 && start != ring_written % CLOSE_DEPTH) begin
+      end else if (runs == 1 && start != ring_written % RING_PLACES) begin
         $display("ERROR ring record %0d written to place %0d, not %0d", ring_written, start,
-                 ring_written % CLOSE_DEPTH);
+                 ring_written % RING_PLACES);
         errors++;
       end
-      for (int i = 0; i < CLOSE_DEPTH && runs != 0; i++) begin
+      for (int i = 0; i < RING_PLACES && runs != 0; i++) begin
         int place;
-        place = (start + i) % CLOSE_DEPTH;
+        place = (start + i) % RING_PLACES;
         if (write[place]) begin
           if (ring_number[place] >= 0) begin
             if (ring_number[place] == ring_sent && !reuse_due) begin
