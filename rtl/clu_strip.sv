@@ -45,6 +45,26 @@ module clu_strip
   // Scan chains are stitched after synthesis
   assign scan_out = '0;
 
+  // Reset
+  // The strip's flops leave reset one cycle after the port releases it, so
+  // the reset tree has a whole period. A strip out of reset is idle and gets
+  // no row in that cycle, because the top presents a row only after
+  // slice_hold was low, so no flop would change in it anyway. slice_hold
+  // falls in that cycle, and its register keeps the port's reset. Shift
+  // mode holds the strip out of reset, since the retiming flop is on a chain.
+  logic rst_retimed_n;
+  logic rst_strip_n;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      rst_retimed_n <= 1'b0;
+    end else begin
+      rst_retimed_n <= 1'b1;
+    end
+  end
+
+  assign rst_strip_n = rst_retimed_n | scan_en;
+
   // Slice skid
   logic skid_valid;
   logic skid_adjacent;
@@ -55,7 +75,8 @@ module clu_strip
 
   clu_strip_skid u_skid (
     .clk         (clk_core),
-    .rst_n       (rst_core_n),
+    .rst_n       (rst_strip_n),
+    .hold_rst_n  (rst_core_n),
     .scan_en     (scan_en),
     .in_valid    (slice_valid),
     .in_row      (slice_row),
@@ -93,7 +114,7 @@ module clu_strip
     .GSUM_W(GSUM_W)
   ) u_find (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_strip_n),
     .scan_en        (scan_en),
     .in_valid       (skid_valid),
     .in_adjacent    (skid_adjacent),
@@ -139,7 +160,7 @@ module clu_strip
 
   clu_strip_merge u_merge (
     .clk                 (clk_core),
-    .rst_n               (rst_core_n),
+    .rst_n               (rst_strip_n),
     .scan_en             (scan_en),
     .find_valid          (find_valid),
     .find_row            (find_row),
@@ -197,7 +218,7 @@ module clu_strip
     .GSUM_W(GSUM_W)
   ) u_accumulate (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_strip_n),
     .scan_en        (scan_en),
     .apply          (apply),
     .find_sum       (find_sum),
@@ -225,7 +246,7 @@ module clu_strip
   // Close queue
   clu_strip_close_queue u_queue (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_strip_n),
     .scan_en        (scan_en),
     .push_valid     (acc_valid && (acc_close != '0 || acc_overflow != '0)),
     .push_records   (acc_records),

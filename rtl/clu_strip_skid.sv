@@ -10,6 +10,7 @@ module clu_strip_skid
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic hold_rst_n,
   input  logic scan_en,
 
   input  logic in_valid,
@@ -89,17 +90,24 @@ module clu_strip_skid
     end
   end
 
+  // hold has a reset of its own, see clu_strip
+  always_ff @(posedge clk or negedge hold_rst_n) begin
+    if (!hold_rst_n) begin
+      hold <= 1'b1;
+    end else begin
+      hold <= hold_next;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 2'd0;
-      hold <= 1'b1;
       have_last <= 1'b0;
       last_row <= '0;
       read_slot <= SLOTS'(1);
       write_slot <= SLOTS'(1);
     end else begin
       count <= count_next;
-      hold <= hold_next;
       if (pop) begin
         read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
       end
