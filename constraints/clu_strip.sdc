@@ -80,3 +80,14 @@ foreach {ports direction share} $port_shares {
     }
   }
 }
+
+# Scan enable in the flow
+# The flat timing holds scan_en by case analysis in both modes, as sign-off
+# does, so the top's 9.559 ns behind the scan share was measured on
+# scan_in. scan_en keeps the share in the sign-off modes, where it times
+# nothing. The flow leaves it free and gives it the default half period,
+# because at the scan share R41's strip placed at -2.106 ns on the scan
+# enable net.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max $input_budget [get_ports scan_en]
+}
