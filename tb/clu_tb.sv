@@ -1452,6 +1452,23 @@ module clu_tb;
     last_number = (last_number + 5) & 1023;
     queue_lines('{"#.#.#.#.#.#.#.#.#.#.#.#.#......."}, 0);
     queue_close();
+
+    // Every last column at every ring place of the close queues. Nine single
+    // pixels close together in each strip, so the ring's tail moves nine
+    // places a block, and in sixteen blocks each of the nine records meets
+    // every place. The four offsets give every column as a last column.
+    begin
+      int offsets[4] = '{0, 1, 14, 15};
+      foreach (offsets[i]) begin
+        repeat (16) begin
+          item = blank_row(next_number());
+          for (int k = 0; k < STRIPS; k++)
+            for (int j = 0; j < 9; j++) item.set_pixel(32 * k + offsets[i] + 2 * j, 1 + j);
+          queue_row(item);
+          queue_close();
+        end
+      end
+    end
     finish_phase("merge");
     $display("most open fragments in one strip: %0d, overflow records %0d", model.max_open, model.overflows);
   endtask
@@ -1596,6 +1613,50 @@ module clu_tb;
         end
       end
     end
+
+    // A grouped fragment at a strip's west edge merged into a lower entry
+    // that has no group, while a new fragment across the boundary touches
+    // it diagonally. Only the merged-away entry carries the group, so the
+    // pair must find it through the merge. Single pixels in local columns
+    // 2, 4, ... hold the entries below, and the fragment in column 0 takes
+    // each entry number from 1 up. The run in local columns 1 and 2 merges
+    // it into entry 0.
+    for (int k = 1; k < STRIPS; k++) begin
+      int b = 32 * k;
+      for (int below = 1; below < OPEN_DEPTH; below++) begin
+        for (int r = 0; r < 4; r++) begin
+          item = blank_row(next_number());
+          for (int e = (r == 3) ? 1 : 0; e < below; e++) item.set_pixel(b + 2 + 2 * e);
+          if (r == 1 || r == 3) item.set_pixel(b - 1);
+          if (r == 1 || r == 2) item.set_pixel(b);
+          if (r == 3) item.set_span(b + 1, b + 2);
+          queue_row(item);
+        end
+        queue_close();
+      end
+    end
+
+    // A union that drops the group of a close whose record still waits.
+    // Strip 1 closes a joined fragment at each edge with four single pixels
+    // between them, and the next row joins both groups through one run, which
+    // keeps the western group. The eastern close's record leaves the strip
+    // after the others, so its ticket is taken after the union. Seven closes
+    // of strip 1 a block move that ticket over every item place in 32 blocks.
+    repeat (32) begin
+      item = blank_row(next_number());
+      item.set_span(31, 32);
+      for (int c = 40; c <= 52; c += 4) item.set_pixel(c);
+      item.set_span(63, 64);
+      queue_row(item);
+      item = blank_row(next_number());
+      item.set_pixel(31);
+      item.set_pixel(64);
+      queue_row(item);
+      item = blank_row(next_number());
+      item.set_span(31, 64);
+      queue_row(item);
+      queue_close();
+    end
     finish_phase("join");
   endtask
 
@@ -1639,6 +1700,51 @@ module clu_tb;
     foreach (expected[i]) begin
       if (expected[i].record.split) error("model made a split record");
     end
+
+    // Joined records held at the arbiter. While a readout reset holds the
+    // write side empty the arbiter waits, so the joined queue fills and the
+    // group accumulators stop. This comes last, because the reset leaves
+    // the run without the check of KEPT against the records read.
+    // First joined pairs at boundaries 0|1 and 1|2, whose strip 2 member
+    // closes a row later, and then a run of strip 1 that joins both groups.
+    // Union jobs then wait in both job places while the record of the
+    // dropped group's close is already staged, and a third union row waits
+    // for a place.
+    rd_reset_begin();
+    for (int r = 0; r < 64; r++) begin
+      clu_row item = blank_row(next_number());
+      case (r % 4)
+        0: begin
+          item.set_span(31, 32);
+          item.set_span(63, 64);
+        end
+        1: begin
+          item.set_span(31, 32);
+          item.set_pixel(63);
+        end
+        2: item.set_span(31, 63);
+        default: ;
+      endcase
+      queue_row(item);
+    end
+    wait_core(300);
+    rd_reset_end();
+    finish_phase("union jobs held");
+
+    // Then two new joined pairs in every second row, which take every free
+    // group long before the strips fill, so rows wait for groups
+    rd_reset_begin();
+    for (int r = 0; r < 60; r++) begin
+      clu_row item = blank_row(next_number());
+      if (r % 2 == 0) begin
+        item.set_span(31, 32);
+        item.set_span(95, 96);
+      end
+      queue_row(item);
+    end
+    wait_core(400);
+    rd_reset_end();
+    finish_phase("groups held");
   endtask
 
   // Row gaps, frame wraps and full tables
