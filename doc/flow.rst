@@ -713,7 +713,12 @@ Constraints
 ``SIGNOFF_MODE``. In func (the default) ``clk_core`` has a period of
 13.333 ns and ``scan_en`` is held low. In shift the period is 40 ns and
 ``scan_en`` is held high. The flow uses the mode flow, which is func with
-``scan_en`` free, so that repair sees the shift paths for hold.
+``scan_en`` free, so that repair sees the shift paths for hold. In the
+flow mode ``scan_en`` takes the default half period as its input delay,
+not the scan ports' share: the flat timing holds ``scan_en`` by case
+analysis in both sign-off modes, so the share was measured on
+``scan_in``, and at that share the R41 strip placed at -2.106 ns on the
+scan enable net alone.
 
 The top takes 50% of the period on strip inputs and 60% on outputs, so
 inputs have 6.667 ns of input delay and outputs 8.0 ns of output delay

@@ -206,6 +206,13 @@ Strip partition
 
 A strip contains five stages.
 
+The strip's flops leave reset one cycle after ``rst_core_n`` rises, through
+a retiming flop that the port clears at once, so the strip's reset tree has
+a whole period. Only ``slice_hold``'s register takes the port's reset, and
+since the top presents a row only after sampling ``slice_hold`` low, no row
+reaches a strip in that cycle. In shift mode ``scan_en`` holds the retimed
+reset inactive.
+
 1. Slice skid. Three entries in a ring, so that ``slice_hold`` can be a
    registered output. The top presents a row only in a cycle in which it
    sampled ``slice_hold`` low in every strip in the cycle before, and the
@@ -247,8 +254,11 @@ A strip contains five stages.
    east.
 5. Close queue. Up to ``CLOSE_DEPTH`` (16) records wait at every depth.
    The records of closing entries are written in the accumulate cycle into
-   a ring of 16 record places, starting at the ring's tail, so the entries
-   can be taken again in the same row. Overflow records wait in one slot
+   a ring of record places, starting at the ring's tail, so the entries
+   can be taken again in the same row. The ring holds ``OPEN_DEPTH`` banks
+   of ``ceil(16 / OPEN_DEPTH)`` places (20 places at depth 10, 16 at 16);
+   place q lies in bank q mod ``OPEN_DEPTH``, so the closes of one row fall
+   in different banks and each bank takes at most one close a row. Overflow records wait in one slot
    per overflow position. A line per row holds its number of ring records,
    its overflow slots and its row numbers, and the records leave on
    ``clo_*`` in order, one per cycle.

@@ -137,3 +137,13 @@ strip-bench-bad:
 	done
 
 CI_EXTRA += strip-bench-bad
+
+# The bench's directed rows for mutants that once survived must reject each
+# of them, applied by hand to a copy of the RTL
+.PHONY: bench-bad
+bench-bad:
+	for case in tests/cases/bench_bad/*.diff; do \
+	  tests/cases/bench_bad/run_bad.sh $$case build/bench_bad || exit 1; \
+	done
+
+CI_EXTRA += bench-bad
