@@ -141,6 +141,7 @@ module clu_strip
   );
 
   // Merge and close
+  logic apply;
   logic [CNT_W-1:0] queue_pending;
   logic [MAX_RUNS-1:0] send_overflow_next;
   logic [MAX_RUNS-1:0] overflow_waiting;
@@ -172,6 +173,7 @@ module clu_strip
     .find_fresh          (find_fresh),
     .find_shared         (find_shared),
     .find_ready          (find_ready),
+    .apply               (apply),
     .queue_pending       (queue_pending),
     .send_overflow_next  (send_overflow_next),
     .clo_ready           (clo_ready),
@@ -218,7 +220,7 @@ module clu_strip
     .clk            (clk_core),
     .rst_n          (rst_strip_n),
     .scan_en        (scan_en),
-    .row_valid      (find_valid),
+    .apply          (apply),
     .find_sum       (find_sum),
     .find_first_col (find_first_col),
     .find_first_tot (find_first_tot),

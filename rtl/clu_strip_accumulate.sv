@@ -12,7 +12,7 @@ module clu_strip_accumulate
   input  logic rst_n,
   input  logic scan_en,
 
-  input  logic row_valid,
+  input  logic apply,
   input  logic [MAX_RUNS-1:0][GSUM_W-1:0] find_sum,
   input  logic [MAX_RUNS-1:0][LCOL_W-1:0] find_first_col,
   input  logic [MAX_RUNS-1:0][TOT_W-1:0] find_first_tot,
@@ -45,9 +45,6 @@ module clu_strip_accumulate
   localparam bit SPARE = D < 16;
 
   // Group data of the row, one stage behind the run finder
-  // It is read only in the cycle after an applied row, so it loads with
-  // every row, applied or held, which keeps the merge stage's late apply
-  // off its gate.
   logic [G-1:0][GSUM_W-1:0] group_sum;
   logic [G-1:0][LCOL_W-1:0] group_first_col;
   logic [G-1:0][TOT_W-1:0] group_first_tot;
@@ -57,7 +54,7 @@ module clu_strip_accumulate
 
   clu_clock_gate u_group_gate (
     .clk      (clk),
-    .enable   (row_valid),
+    .enable   (apply),
     .scan_en  (scan_en),
     .gated_clk(group_clk)
   );

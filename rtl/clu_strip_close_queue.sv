@@ -202,21 +202,19 @@ module clu_strip_close_queue
   assign read_next = read_ptr + 1'b1;
 
   // Next record of the head line
-  // The lowest overflow slot left and whether it is the only one are
-  // registered with the slots, so the send decision does not wait for a
-  // carry across the slots.
   logic clo_ready_q;
   logic [G-1:0] next_overflow;
-  logic last_overflow;
   logic entry_turn;
   logic send;
   logic send_ring;
   logic line_done;
 
+  assign next_overflow = left_overflow & (~left_overflow + 1'b1);
   assign entry_turn = left_count != '0;
   assign send = clo_ready_q && lines != '0;
   assign send_ring = send && entry_turn;
-  assign line_done = entry_turn ? left_count == CNT_W'(1) && next_overflow == '0 : last_overflow;
+  assign line_done = entry_turn ? left_count == CNT_W'(1) && left_overflow == '0
+                                : (left_overflow & ~next_overflow) == '0;
   assign send_overflow = send && !entry_turn ? next_overflow : '0;
 
   // A pushed line becomes the head at once when the queue is empty, or
@@ -237,37 +235,12 @@ module clu_strip_close_queue
     end
   end
 
-  // Lowest slot of the next head state
-  // The OR of the slots below each slot is a prefix network whose levels are
-  // kept nets, because the mapper otherwise folds it into a ripple of or4
-  // cells on the way into the merge stage's hold.
-  localparam int STEPS = $clog2(G);
-
-  (* keep *) logic [G-1:0] below_next [STEPS+1];
-  logic [G-1:0] lowest_next;
-  logic last_next;
-
-  assign below_next[0] = {left_overflow_next[G-2:0], 1'b0};
-
-  for (genvar s = 0; s < STEPS; s++) begin : g_below
-    for (genvar k = 0; k < G; k++) begin : g_slot
-      if (k >= (1 << s)) begin : g_join
-        assign below_next[s+1][k] = below_next[s][k] | below_next[s][k-(1<<s)];
-      end else begin : g_pass
-        assign below_next[s+1][k] = below_next[s][k];
-      end
-    end
-  end
-
-  assign lowest_next = left_overflow_next & ~below_next[STEPS];
-  assign last_next = (left_overflow_next & below_next[STEPS]) == '0;
-
   // Overflow record sent in the next cycle when clo_ready is high in this
   // one. The merge stage needs it to see that a slot will be free in time.
   logic lines_left;
 
   assign lines_left = push_valid || (lines != '0 && !(lines == (PTR_W+1)'(1) && pop_line));
-  assign send_overflow_next = lines_left && left_count_next == '0 ? lowest_next : '0;
+  assign send_overflow_next = lines_left && left_count_next == '0 ? left_overflow_next & (~left_overflow_next + 1'b1) : '0;
 
   // Record select
   strip_record_t spill_record;
@@ -312,8 +285,6 @@ module clu_strip_close_queue
       pending <= '0;
       left_count <= '0;
       left_overflow <= '0;
-      next_overflow <= '0;
-      last_overflow <= 1'b1;
       clo_ready_q <= 1'b0;
       clo_valid <= 1'b0;
     end else begin
@@ -339,8 +310,6 @@ module clu_strip_close_queue
       end
       left_count <= left_count_next;
       left_overflow <= left_overflow_next;
-      next_overflow <= lowest_next;
-      last_overflow <= last_next;
       lines <= lines + (PTR_W+1)'(push_valid) - (PTR_W+1)'(pop_line);
       pending <= pending + (push_valid ? CNT_W'(push_records) : '0) - CNT_W'(send);
     end
@@ -383,10 +352,6 @@ module clu_strip_close_queue
     end
     if (rst_n) begin
       ring_span: assert ((tail_place - head_place + PLACES) % PLACES == int'(ring_used) % PLACES);
-    end
-    if (rst_n) begin
-      lowest_left: assert (next_overflow == (left_overflow & (~left_overflow + 1'b1))
-                           && last_overflow == ((left_overflow & (left_overflow - 1'b1)) == '0));
     end
     if (rst_n && lines != '0) begin
       head_left: assert (left_count <= line_count[read_ptr] && (left_overflow & ~line_overflow[read_ptr]) == '0);

@@ -29,6 +29,7 @@ module clu_strip_merge
   input  logic [MAX_RUNS-1:0] find_fresh,
   input  logic [MAX_RUNS-1:0] find_shared,
   output logic find_ready,
+  output logic apply,
 
   input  logic [$clog2(CLOSE_DEPTH):0] queue_pending,
   input  logic [MAX_RUNS-1:0] send_overflow_next,
@@ -123,7 +124,6 @@ module clu_strip_merge
   logic applied_adjacent;
   logic [D-1:0] applied_west_before;
   logic [D-1:0] applied_east_before;
-  logic apply;
 
   // Touch matrix
   // The run finder clears the links of a row that is not adjacent.
@@ -650,14 +650,11 @@ module clu_strip_merge
   // A second copy on a clock gate of its own keeps the accumulate stage's
   // loads off the loop's registers. Separate gates also keep synthesis from
   // merging the two copies.
-  // The copy and the map below are read only in the cycle after an applied
-  // row, so they load with every row, applied or held, and their gates take
-  // find_valid, a register, instead of the late apply.
   logic copy_clk;
 
   clu_clock_gate u_copy_gate (
     .clk      (clk),
-    .enable   (find_valid),
+    .enable   (apply),
     .scan_en  (scan_en),
     .gated_clk(copy_clk)
   );
@@ -739,16 +736,7 @@ module clu_strip_merge
   end
 
   // Map of the row for the accumulate stage, and the link word
-  logic map_clk;
-
-  clu_clock_gate u_map_gate (
-    .clk      (clk),
-    .enable   (find_valid),
-    .scan_en  (scan_en),
-    .gated_clk(map_clk)
-  );
-
-  always_ff @(posedge map_clk) begin
+  always_ff @(posedge state_clk) begin
     acc_row <= find_row;
     acc_last_row <= applied_row;
     acc_survivor <= survivor;
