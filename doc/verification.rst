@@ -788,6 +788,34 @@ logic 92, the capture queue's ``clo_ready`` never reset. In the strip
 the take, and 26, ``clu_strip_prefix_count.sv:35``, a node of the fresh
 count stuck at 1; and 91, the skid's ``hold`` never reset.
 
+The draw on the RTL of R41 (top, 26 of 30 and 17 of 20) left survivors
+4, 5, 8, 20, 91, 92 and 100. Directed rows now catch five of them, each
+shown by its mutant applied to a copy of the RTL, kept as a diff in
+``tests/cases/bench_bad`` and rejected by its run in ``make bench-bad``
+(CI):
+
+=========  ===========================================  ======  =================================
+survivor   mutant                                       run     rows
+=========  ===========================================  ======  =================================
+4          a ticket item misses the pending rename      join    a union that drops the group of a
+                                                                close whose record still waits,
+                                                                moved over every item place
+5          a target bit inverted where the link queue   join    a grouped west-edge fragment merged
+           finds the entries merged into an edge owner          into an ungrouped lower entry, with
+                                                                a diagonal pair across the boundary
+8          a ring place's last column                   merge   nine closes a block at four column
+                                                                offsets, so every place meets every
+                                                                last column (the diff is written
+                                                                for the banked ring)
+91         ``new_count <= spare_count`` held true in    live    new groups and union jobs held
+           ``full_commit``                                      behind the arbiter during a readout
+                                                                reset, so rows wait for spares
+100        the second job place's dropped group         live    the same, with both job places full
+=========  ===========================================  ======  =================================
+
+Survivors 20 (the arbiter's grant), 92 (``clo_ready`` never reset) and
+the strip's 17, 28 and 93 have no catching test.
+
 The strip's shadow-copy hold rule, which an earlier note named as the
 likely cause of a short ``row_stall`` in some seeds of the sustained
 workload, no longer exists. The bench's own seed of the workload run holds

@@ -632,6 +632,36 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - not run
      - 73,855
      - see record
+   * - R42
+     - b677d22
+     - strip
+     - placement, tree and views (8 threads)
+     - -0.647 placed; -2.370 slow after the tree
+     - -0.357 placed; 0.260 slow, 0.050 fast after the tree
+     - 867 placed (61.66%)
+     - not run
+     - 51,018
+     - 631,942 placed (32%)
+   * - R42
+     - 0e92fbe (not kept)
+     - strip
+     - placement and tree (8 threads)
+     - -1.362 placed; -3.838 slow after the tree
+     - 0.262 slow, 0.050 fast after the tree
+     - 1,414 placed (62.88%)
+     - not run
+     - 50,985
+     - not read
+   * - R42
+     - R41's top RTL on R41's strip views
+     - top
+     - placement (8 threads), repeat of R41
+     - -7.498 placed
+     - -1.187 placed
+     - 0 placed (28.57%)
+     - not run
+     - 73,855
+     - see R41
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement
@@ -664,7 +694,9 @@ R38 full row rate at the boundary merge (``r38_boundary_merge.rst``),
 R39 the boundary merge's commit path and the top past placement
 (``r39_commit_path.rst``), R40 link queue heads, the strip's record ring
 and the control clock's hold (``r40_link_queue_heads.rst``), R41 the last
-full-rate mends, placed (``r41_full_rate_mends.rst``).
+full-rate mends, placed (``r41_full_rate_mends.rst``), R42 the strip's
+placed timing, a banked record ring and tests for five survivors
+(``r42_strip_timing.rst``).
 
 WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
 uncertainty. The R01 depth-16 run was placed by a timing-driven global
