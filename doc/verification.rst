@@ -804,8 +804,8 @@ survivor   mutant                                       run     rows
            finds the entries merged into an edge owner          into an ungrouped lower entry, with
                                                                 a diagonal pair across the boundary
 8          a ring place's last column                   merge   nine closes a block at four column
-                                                                offsets, so every place meets every
-                                                                last column (the diff is written
+                                                                offsets, so the banks meet many
+                                                                last columns (the diff is written
                                                                 for the banked ring)
 91         ``new_count <= spare_count`` held true in    live    new groups and union jobs held
            ``full_commit``                                      behind the arbiter during a readout

@@ -92,7 +92,9 @@ Sign-off's mutant draw on R41's RTL (top, 28 minutes on 4 threads) left
 survivors 4, 5, 8, 20, 91, 92 and 100. New directed rows in the bench:
 
 - merge run: nine single-pixel closes a block in every strip at four column
-  offsets, so the ring's places meet every last column (survivor 8);
+  offsets, so the ring's banks meet many last columns (survivor 8 in the
+  banked ring's form; R41's form, a search of entry 6 at one ring place,
+  needs a narrower stimulus that is not in this tree);
 - join run: a grouped west-edge fragment merged into an ungrouped lower
   entry while a diagonal pair crosses the boundary (5), and a union that
   drops the group of a close whose record still waits, moved over every
@@ -104,7 +106,7 @@ survivors 4, 5, 8, 20, 91, 92 and 100. New directed rows in the bench:
 Each mutant is kept as a diff in ``tests/cases/bench_bad`` and ``make
 bench-bad`` (in CI) requires its run to fail on the patched copy. Survivor
 8's diff is written for the banked ring, since R41's per-place bounds no
-longer exist. Survivors 20 (the arbiter), 92 (``clo_ready`` never reset)
+longer exist; the merge run rejects it. Survivors 20 (the arbiter), 92 (``clo_ready`` never reset)
 and the strip's 17, 28 and 93 have no new test.
 
 Sign-off's function checks on b677d22 (``make ci`` on a clean clone,
@@ -123,19 +125,35 @@ joined records at 18 cycles and direct ones at 14, as before.
 Commit path of the boundary merge (not kept)
 --------------------------------------------
 
-A split of the commit decision was written and checked in lockstep
-against R41's boundary merge (cycle for cycle over 30 directed and random
-patterns, no mismatch): copies of the rename registers for each strip's
-tags and items, the spare lists and counts formed for both outcomes of the
-commit, a head register in each link queue that the commit loads at once
-while the ring's pointers follow a cycle later, and the merge union's
-compares made on renamed groups. On ``clu_join`` alone, synthesized and
-buffered without wires at the slow corner (a scratch script that buffers
-high-fanout nets by gain before repair), it read -1.59 ns against -1.81 ns
-for R41's RTL and 0.00 ns for R39's; a form whose link queue head takes
-the commit on the data side instead of its clock gate read -0.89 ns. It
-was not placed and did not run the benches, so it is not in the RTL; the
-patch against 1f70d78 is ``runs/r42/join_commit_split.patch``.
+A split of the commit decision was written and kept cycle for cycle with
+R41's boundary merge: the link queues' ring pointers and counts follow the
+engine's take a cycle late, so the take loads only the head registers
+(through their clock gates); the spare groups' held count, shown count and
+list are formed with and without the take, and the commit selects; each
+strip's stored tags and ticket items compare against their own copy of the
+rename registers; the merge union's pair is picked by a tree of two-way
+selects and the one-union test compares renamed groups; and tags, union
+pair and commit are formed for both values of ``need_extra``, which selects
+last. On it the twelve bench runs, ``full_rate`` at both depths (32 of 32
+each, the same rate and latency lines as R41's RTL) and the boundary
+merge's 51 runs (the same lines) pass, and a scratch lockstep bench that
+drives it beside R41's ``clu_join`` found no mismatch in 67 runs at depths
+10 and 16 and flagged a damaged copy. Sign-off's coverage and mutant draws
+were not run on it.
+
+Its timing was read only on ``clu_join`` alone, synthesized with the
+project's script and buffered without wires at the slow corner, by two
+scratch scripts: with plain repair it read -4.60 ns (R41's RTL -10.69 ns,
+R39's -4.49 ns), and with high-fanout nets buffered by gain first -0.90 ns
+(R41 -1.81 ns, R39 +0.08 ns, and R39's RTL placed at -2.997 ns on the
+top). The same logic read -4.12 and -0.40 ns after a change that synthesis
+ignores, so these figures are rough. The worst path now runs from the
+stored tags through the group compares, merge classes, strip pair and
+one-union test into ``need_extra`` (about 12 ns), and then into the
+commit's loads (about 500 register bits). It was not placed, so it is not
+in the RTL; ``runs/r42/join_commit_split.patch`` applies to 1f70d78 and
+to this RTL. Its bench rows for survivors 4 and 91 patch lines that it
+moves, so ``tests/cases/bench_bad`` needs new diffs with it.
 
 Not done
 --------
