@@ -662,6 +662,16 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - not run
      - 73,855
      - see R41
+   * - R42
+     - R41's RTL with runs/r42/join_commit_split.patch, on b677d22's strip views
+     - top
+     - placement (8 threads)
+     - -9.533 placed (-15.377 after global placement)
+     - -1.080 placed
+     - not read
+     - not run
+     - 73,321
+     - not read
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement

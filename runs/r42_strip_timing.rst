@@ -150,9 +150,13 @@ top). The same logic read -4.12 and -0.40 ns after a change that synthesis
 ignores, so these figures are rough. The worst path now runs from the
 stored tags through the group compares, merge classes, strip pair and
 one-union test into ``need_extra`` (about 12 ns), and then into the
-commit's loads (about 500 register bits). It was not placed, so it is not
-in the RTL; ``runs/r42/join_commit_split.patch`` applies to 1f70d78 and
-to this RTL. Its bench rows for survivors 4 and 91 patch lines that it
+commit's loads (about 500 register bits). Placed on the top (8 threads, on the
+strip tree views of b677d22; 73,321 cells against 73,855), it read
+-15.377 ns after global placement and -9.533 ns placed, against R41's
+-10.618 and -7.498 ns: the worst path now starts at a strip's copy of the
+rename registers (``u_engine.tag_to``) and ends in a ticket item bank's
+write level. So the split is not in the RTL;
+``runs/r42/join_commit_split.patch`` applies to 1f70d78 and to this RTL. Its bench rows for survivors 4 and 91 patch lines that it
 moves, so ``tests/cases/bench_bad`` needs new diffs with it.
 
 Not done
