@@ -237,7 +237,10 @@ shape           128 shape words written and read back, ratio window 40 to
                 ``RATIO_LO`` of 4 to 6 and ``RATIO_HI`` of 4 to 7, where the
                 products lie a little above 256 times 30, the largest
                 charge term
-axi             reset values, unused bits, byte strobes, writes to read-only
+axi             reset values, unused bits, byte strobes (each byte lane of
+                ``CONTROL``, ``RATIO_LO``, ``RATIO_HI`` and
+                ``BUF_THRESHOLD`` written alone with the inverse of the
+                register as data), writes to read-only
                 registers, DECERR on unmapped addresses, a write and a read
                 of one address issued together, rows sent against
                 ``row_stall`` (``ROWS`` growth plus ``DROPPED`` must equal
@@ -815,6 +818,13 @@ survivor   mutant                                       run     rows
 
 Survivors 20 (the arbiter's grant), 92 (``clo_ready`` never reset) and
 the strip's 17, 28 and 93 have no catching test.
+
+A byte gate of the configuration registers on the wrong strobe is caught
+by the axi run's single-lane writes, since a byte that follows the wrong
+strobe either keeps its value or takes the inverted data. The case
+``ratio_lo_strobe.diff`` (``RATIO_LO``'s low byte written on strobe 1
+instead of 0) is rejected by the axi run in ``make bench-bad``, with
+its first error on the write of byte 0 alone.
 
 The strip's shadow-copy hold rule, which an earlier note named as the
 likely cause of a short ``row_stall`` in some seeds of the sustained

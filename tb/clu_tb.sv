@@ -2190,6 +2190,35 @@ module clu_tb;
     expect_register(REG_RATIO_HI, 32'h355, "RATIO_HI after a byte 0 write");
     axi_write(REG_BUF_THRESHOLD, 32'h0000_0200, 4'h2, response);
     expect_register(REG_BUF_THRESHOLD, 32'h2c0, "BUF_THRESHOLD after a byte 1 write");
+    threshold_value = 'h2c0;
+
+    // Each byte lane alone. The data is the inverse of the whole register,
+    // so a byte that follows the wrong strobe reads back changed or unchanged.
+    begin
+      logic [15:0] lane_registers[4] = '{REG_CONTROL, REG_RATIO_LO, REG_RATIO_HI, REG_BUF_THRESHOLD};
+      logic [31:0] lane_bits[4] = '{32'h0000_0001, 32'h0000_03ff, 32'h0000_03ff, 32'h0000_03ff};
+      logic [31:0] lane_values[4] = '{32'h0, 32'h3ff, 32'h355, 32'h2c0};
+      string lane_names[4] = '{"CONTROL", "RATIO_LO", "RATIO_HI", "BUF_THRESHOLD"};
+
+      foreach (lane_registers[r]) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          logic [31:0] value = lane_values[r] ^ (lane_bits[r] & (32'hff << (8 * lane)));
+          clu_config next = begin_config_change();
+          axi_write(lane_registers[r], ~lane_values[r], 4'b0001 << lane, response);
+          if (response !== OKAY) error($sformatf("%s byte %0d write answered %b", lane_names[r], lane, response));
+          case (r)
+            0: next.shape_enable = value[0];
+            1: next.ratio_lo = int'(value[9:0]);
+            2: next.ratio_hi = int'(value[9:0]);
+            default: threshold_value = int'(value[9:0]);
+          endcase
+          settle_config_change();
+          expect_register(lane_registers[r], value, $sformatf("%s after a write of byte %0d alone", lane_names[r], lane));
+          lane_values[r] = value;
+        end
+      end
+    end
+    set_control(0);
     write_register(REG_BUF_THRESHOLD, 448);
     set_ratio(0, 1023);
 
