@@ -928,6 +928,19 @@ Other benches
   sum tree's bench (``tests/unit/sum_tree/run.sh``) checks 200,000 random
   saturating sums and must fail against a wrong reference. Both ran at
   f740597.
+- The strip lockstep bench (``tests/unit/strip/lockstep.sh REF [depth]``)
+  runs the working strip RTL beside the strip RTL of a reference commit
+  under random rows, readout stalls and core resets, and fails on the
+  first cycle in which any output differs. It is a tool for changes meant
+  to keep the strip cycle for cycle, and is not in CI.
+- The module proof (``tests/equiv/prove.sh REF MODULE...``) shows with
+  Yosys's equivalence passes that a module of the working tree has the
+  same registers, matched by name, and the same next-state and output
+  functions as the module at a reference commit, with the clock gates as
+  black boxes on both sides. It is a tool for restructures that must not
+  change function, and is not in CI. ``tests/cases/equiv_bad/run_bad.sh
+  REF`` applies each damaged copy in that folder and requires the proof to
+  fail on it.
 
 Not covered
 -----------

@@ -97,7 +97,7 @@ module clu_join_engine
   endfunction
 
   function automatic logic [OPEN_DEPTH-1:0] lowest(input logic [OPEN_DEPTH-1:0] bits);
-    return bits & (~bits + 1'b1);
+    return OPEN_DEPTH'(lowest_one(16'(bits)));
   endfunction
 
   function automatic logic [OPEN_DEPTH-1:0] decode(input logic enable, input logic [ENTRY_W-1:0] entry);
@@ -217,7 +217,7 @@ module clu_join_engine
     for (int s = 0; s < STRIPS; s++) begin
       grouped_merge[s] = merged[s] & tag_valid[s];
       move_any[s] = |grouped_merge[s];
-      low_merge[s] = grouped_merge[s] & (~grouped_merge[s] + 1'b1);
+      low_merge[s] = lowest(grouped_merge[s]);
       for (int e = 0; e < OPEN_DEPTH; e++) begin
         target_tag[s][e] = pick_tag(stored_tag[s], decode(1'b1, target[s][e]));
         merge_unites[s][e] = target_tag[s][e].valid && !(|(decode(1'b1, target[s][e]) & same_entry[s][e]));
@@ -231,7 +231,7 @@ module clu_join_engine
     end
 
     any_move = |move_any;
-    low_chosen = low_union & (~low_union + 1'b1);
+    low_chosen = STRIPS'(lowest_one(16'(low_union)));
     low_keep = '0;
     low_drop = '0;
     for (int s = 0; s < STRIPS; s++) begin
@@ -388,7 +388,7 @@ module clu_join_engine
           same[r][q] = same_group(ref_tag[k][r], ref_tag[k][q]);
         end
       end
-      base_hit[k] = ref_valid & (~ref_valid + 1'b1);
+      base_hit[k] = REFS'(lowest_one(16'(ref_valid)));
       local_base[k] = '0;
       for (int r = 0; r < REFS; r++) begin
         local_base[k] |= ref_value[k][r] & {($bits(group_tag_t)){base_hit[k][r]}};
@@ -403,7 +403,7 @@ module clu_join_engine
         end
       end
       local_union[k] = |ref_differs[k];
-      other_hit = ref_differs[k] & (~ref_differs[k] + 1'b1);
+      other_hit = REFS'(lowest_one(16'(ref_differs[k])));
       local_other[k] = '0;
       for (int r = 0; r < REFS; r++) begin
         local_other[k] |= ref_value[k][r].gid & {GROUP_W{other_hit[r]}};
@@ -508,7 +508,7 @@ module clu_join_engine
       cand_drop[BOUNDS + k - 1] = local_base[k].gid;
     end
 
-    cand_first = cand_valid & (~cand_valid + 1'b1);
+    cand_first = CANDIDATES'(lowest_one(16'(cand_valid)));
     any_union = |cand_valid;
     several_unions = |local_third;
     for (int i = 0; i < CANDIDATES; i++) begin
@@ -553,7 +553,7 @@ module clu_join_engine
   always_comb begin
     move_union = |low_union;
     merge_union = |strip_union;
-    merge_chosen = strip_union & (~strip_union + 1'b1);
+    merge_chosen = STRIPS'(lowest_one(16'(strip_union)));
     merge_keep = '0;
     merge_drop = '0;
     merge_keep_gid = '0;
@@ -908,6 +908,15 @@ module clu_join_engine
       ticket_gid[s] = rename_pending && head_item.gid == rename_from ? rename_to : head_item.gid;
     end
 
+    // Fill level after the row and without it
+    // Both sums are formed from registers and the head, and full_commit
+    // only selects, so the commit does not pass through the adder.
+    logic [ITEM_COUNT_W-1:0] count_kept;
+    logic [ITEM_COUNT_W-1:0] count_committed;
+
+    assign count_kept = item_count[s] - ITEM_COUNT_W'(ticket_take[s]);
+    assign count_committed = item_count[s] + ITEM_COUNT_W'(close_count[s]) - ITEM_COUNT_W'(ticket_take[s]);
+
     // Pointers, fill level and live bits
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
@@ -932,8 +941,7 @@ module clu_join_engine
             read_level <= {read_level[LEVELS-2:0], read_level[LEVELS-1]};
           end
         end
-        item_count[s] <= item_count[s] + (full_commit ? ITEM_COUNT_W'(close_count[s]) : '0)
-                       - ITEM_COUNT_W'(ticket_take[s]);
+        item_count[s] <= full_commit ? count_committed : count_kept;
         item_live[s] <= (item_live[s] & ~(item_read[s] & {ITEMS{ticket_take[s]}}))
                       | (item_write[s] & {ITEMS{full_commit}});
       end

@@ -460,6 +460,8 @@ module clu_join_groups
   logic reload;
   logic [HELD_W-1:0] held;
   logic [HELD_W-1:0] held_next;
+  logic [STRIPS-1:0][HELD_W-1:0] held_after;
+  logic [STRIPS-1:0][STRIP_W-1:0] shown_after;
   logic [SPARES-1:0][GROUP_W-1:0] spare_list;
   logic [STRIPS-1:0][SPARES-1:0][GROUP_W-1:0] shifted;
 
@@ -510,7 +512,13 @@ module clu_join_groups
     end
     append = held <= HELD_W'(SPARES - REFILL);
     reload = append || candidate == '0;
-    held_next = held - HELD_W'(spare_take) + (append ? candidate_count : '0);
+    // The fill after each possible take is formed ahead of the take, which
+    // comes late from the row engine's commit and only selects
+    for (int n = 0; n < STRIPS; n++) begin
+      held_after[n] = held - HELD_W'(n) + (append ? candidate_count : '0);
+      shown_after[n] = held_after[n] > HELD_W'(STRIPS - 1) ? STRIP_W'(STRIPS - 1) : STRIP_W'(held_after[n]);
+    end
+    held_next = held_after[spare_take];
 
     for (int n = 0; n < STRIPS; n++) begin
       for (int i = 0; i < SPARES; i++) begin
@@ -539,7 +547,7 @@ module clu_join_groups
         end
       end
       held <= held_next;
-      spare_count <= held_next > HELD_W'(STRIPS - 1) ? STRIP_W'(STRIPS - 1) : STRIP_W'(held_next);
+      spare_count <= shown_after[spare_take];
       if (reload) begin
         candidate <= candidate_next;
       end

@@ -117,6 +117,13 @@ module clu_join_link_queue
   assign from_input = head_load && stored == '0 && link_valid;
   assign slot_write = link_valid && !from_input;
 
+  // Count with and without the engine's pop, which only selects
+  logic [COUNT_W-1:0] count_kept;
+  logic [COUNT_W-1:0] count_popped;
+
+  assign count_kept = count + COUNT_W'(link_valid);
+  assign count_popped = count + COUNT_W'(link_valid) - 1'b1;
+
   function automatic logic [PTR_W-1:0] next_ptr(input logic [PTR_W-1:0] ptr);
     return ptr == PTR_W'(SLOTS - 1) ? '0 : ptr + 1'b1;
   endfunction
@@ -137,7 +144,7 @@ module clu_join_link_queue
       if (head_load) begin
         head_valid <= from_slot || from_input;
       end
-      count <= count + COUNT_W'(link_valid) - COUNT_W'(head_valid && head_pop);
+      count <= head_valid && head_pop ? count_popped : count_kept;
     end
   end
 

@@ -86,6 +86,18 @@ package clu_pkg;
   localparam logic [15:0] SHAPE0_BASE = 16'h1000;
   localparam logic [15:0] SHAPE1_BASE = 16'h2000;
 
+  // Lowest set bit of a word of up to 16 bits
+  // Each bit is kept unless any bit below it is set, and each of those ORs
+  // is built as a tree of its own. Written as x & (~x + 1), the same word
+  // became a carry chain of one gate per bit after synthesis.
+  function automatic logic [15:0] lowest_one(input logic [15:0] bits);
+    logic [15:0] picked;
+    for (int i = 0; i < 16; i++) begin
+      picked[i] = bits[i] && !(|(bits & ((16'd1 << i) - 16'd1)));
+    end
+    return picked;
+  endfunction
+
   localparam logic [RATIO_W-1:0] RATIO_LO_RESET = '0;
   localparam logic [RATIO_W-1:0] RATIO_HI_RESET = '1;
   localparam logic [BUF_ADDR_W:0] BUF_THRESHOLD_RESET = 10'd448;

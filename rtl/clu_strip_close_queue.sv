@@ -209,7 +209,7 @@ module clu_strip_close_queue
   logic send_ring;
   logic line_done;
 
-  assign next_overflow = left_overflow & (~left_overflow + 1'b1);
+  assign next_overflow = G'(lowest_one(16'(left_overflow)));
   assign entry_turn = left_count != '0;
   assign send = clo_ready_q && lines != '0;
   assign send_ring = send && entry_turn;
@@ -237,10 +237,25 @@ module clu_strip_close_queue
 
   // Overflow record sent in the next cycle when clo_ready is high in this
   // one. The merge stage needs it to see that a slot will be free in time.
+  // Whether the head line has ring records left is decided beside
+  // left_count_next rather than from it: a pushed line has none exactly
+  // when its row has no close, which keeps the push count's adders off the
+  // path into the merge stage's hold and its clock gates.
   logic lines_left;
+  logic left_empty_next;
+
+  always_comb begin
+    if (head_from_push) begin
+      left_empty_next = push_close == '0;
+    end else if (pop_line) begin
+      left_empty_next = line_count[read_next] == '0;
+    end else begin
+      left_empty_next = left_count == CNT_W'(send_ring);
+    end
+  end
 
   assign lines_left = push_valid || (lines != '0 && !(lines == (PTR_W+1)'(1) && pop_line));
-  assign send_overflow_next = lines_left && left_count_next == '0 ? left_overflow_next & (~left_overflow_next + 1'b1) : '0;
+  assign send_overflow_next = lines_left && left_empty_next ? G'(lowest_one(16'(left_overflow_next))) : '0;
 
   // Record select
   strip_record_t spill_record;
@@ -352,6 +367,9 @@ module clu_strip_close_queue
     end
     if (rst_n) begin
       ring_span: assert ((tail_place - head_place + PLACES) % PLACES == int'(ring_used) % PLACES);
+    end
+    if (rst_n) begin
+      left_empty: assert (left_empty_next == (left_count_next == '0));
     end
     if (rst_n && lines != '0) begin
       head_left: assert (left_count <= line_count[read_ptr] && (left_overflow & ~line_overflow[read_ptr]) == '0);
