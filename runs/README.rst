@@ -672,6 +672,56 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - not run
      - 73,321
      - not read
+   * - R43
+     - 97a2dd1
+     - strip
+     - placement and tree (8 threads)
+     - -0.959 placed; -3.243 slow after the tree
+     - -0.404 placed; 0.258 slow, 0.050 fast after the tree
+     - 438 placed (61.20%)
+     - not run
+     - 51,018
+     - 636,980 placed (32%)
+   * - R43
+     - 97a2dd1 with the close queue's ``left_empty_next`` (not kept alone)
+     - strip
+     - placement and tree (8 threads)
+     - -0.802 placed; -2.708 slow after the tree
+     - -0.325 placed; 0.191 slow, 0.050 fast after the tree
+     - 591 placed (61.20%)
+     - not run
+     - 50,931
+     - 633,689 placed (32%)
+   * - R43
+     - 83160fb
+     - strip
+     - placement and tree (6 threads)
+     - -0.403 placed; -1.479 slow after the tree
+     - -0.344 placed; 0.222 slow, 0.050 fast after the tree
+     - 587 placed (60.20%)
+     - not run
+     - 50,953
+     - 628,685 placed (32%)
+   * - R43
+     - 97a2dd1, gain buffering before the placed repair (not kept)
+     - top
+     - placement (4 threads) on 97a2dd1's strip tree views
+     - -9.401 placed (-13.530 after global placement, 6 threads)
+     - -1.178 placed
+     - estimate stopped (GRT-0228)
+     - not run
+     - 73,855
+     - 10,264,312 with macros (67%)
+   * - R43
+     - 83160fb
+     - top
+     - placement (4 threads) on 97a2dd1's strip tree views
+     - -10.902 placed (-15.503 after global placement)
+     - -1.174 placed
+     - estimate stopped (GRT-0228)
+     - not run
+     - 73,698
+     - 10,314,601 with macros (67%)
 
 Records: R01 first synthesis (``r01_first_synthesis.rst``), R02 first strip
 placement (``r02_strip_first_place.rst``), R03 first top placement
@@ -706,7 +756,8 @@ R39 the boundary merge's commit path and the top past placement
 and the control clock's hold (``r40_link_queue_heads.rst``), R41 the last
 full-rate mends, placed (``r41_full_rate_mends.rst``), R42 the strip's
 placed timing, a banked record ring and tests for five survivors
-(``r42_strip_timing.rst``).
+(``r42_strip_timing.rst``), R43 timing restructures that keep function,
+and the strip laid out on them (``r43_restructures.rst``).
 
 WNS is setup slack at ss_100C_1v60 with ideal clocks, 5% derate and 0.4 ns
 uncertainty. The R01 depth-16 run was placed by a timing-driven global
