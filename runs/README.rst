@@ -703,6 +703,26 @@ says otherwise. Cells are synthesized cells, buffers and ties included.
      - 50,953
      - 628,685 placed (32%)
    * - R43
+     - 83160fb
+     - strip
+     - global route (6 threads); detailed route started
+     - -4.383 slow at global route (-7.161 before its repair)
+     - 0.054 slow, 0.034 fast
+     - 202 (65.44%)
+     - not run
+     - 50,953
+     - see record
+   * - R43
+     - 97a2dd1
+     - top
+     - placement (4 threads) on 97a2dd1's strip tree views
+     - -9.335 placed (-13.530 after global placement, 6 threads)
+     - -1.177 placed
+     - see record
+     - not run
+     - 73,855
+     - 10,323,246 with macros (67%)
+   * - R43
      - 97a2dd1, gain buffering before the placed repair (not kept)
      - top
      - placement (4 threads) on 97a2dd1's strip tree views

@@ -85,6 +85,18 @@ registers, through the slot selects, ``send_overflow_next`` and the merge
 stage's hold into the accumulate stage's group gate copies, which the tree
 clocks at 2.17 ns.
 
+Global route of 83160fb (6 threads): 202 overflow at 65.44% of the tracks
+(3 and 6 at most on an edge). On the router's parasitics the strip read
+-7.161 ns before repair, from a 0.519 pF net of an and3_1 that the
+placement estimate had seen short; the stage's repair took it to -2.237
+ns, and after the stage's last incremental route it reads -4.383 ns (TNS
+-592.0 ns; hold 0.054 ns slow, 0.034 ns fast), with 1,183 antenna
+violations on the global routes. The worst path is the one after the
+tree, and about 2.9 ns of it is the enable net to the run finder's gate
+copies, which lie all over the die (a 0.922 pF stage). The detailed
+route was started on 10 threads at 22:42 and had not ended when this
+record was written.
+
 Tree trials on the placed strip (not kept)
 ------------------------------------------
 
@@ -102,6 +114,18 @@ Tree trials on the placed strip (not kept)
 
 Top figures
 -----------
+
+97a2dd1's top on this machine (global placement on 6 threads, -13.530 ns;
+placement on 4 threads) placed at -9.335 ns (hold -1.177 ns); 83160fb's
+(both on 4 threads, -15.503 ns after global placement) at -10.902 ns. The
+two global placements differ, so the difference between them is not the
+RTL's; R42 placed R41's RTL at -7.498 ns on another machine. In R43's
+placement the boundary merge's cells lie more scattered than in R42's
+(``doc/layout_top_placed.png``), and the worst path crosses seven wire
+buffers (1.6 ns) between the merge classes and ``need_extra``. The route
+estimate of 83160fb's placement stops with GRT-0228: an edge's usage
+reads 65,535 against a limit of 3,200 in one row of tiles at y 900 um, x
+1,100 to 1,700 um, as in the gain-buffering trial below.
 
 Gain buffering before the placed repair (``repair_design -pre_placement
 -buffer_gain 4``, on 97a2dd1's top after global placement, 4 threads)
